@@ -72,7 +72,8 @@ Ports
    * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, in, out
      - ``clk_core``
-     - scan shift; ``scan_out`` is 0 while ``test_mode`` is 0
+     - scan shift; ``scan_out`` carries the last flop of each chain and has a meaning only
+       while ``test_mode`` is 1
 
 Samples
 ~~~~~~~
@@ -294,7 +295,7 @@ Global registers
      - ``LOST_SAMPLES``
      - RO
      - 0
-     - samples lost to overruns and to crossing overflow
+     - samples of dumps lost to overruns
    * - 0x0024
      - ``OVERRUN_COUNT``
      - RO
@@ -596,8 +597,8 @@ positions. The check bits sit at the powers of two, and the data bits fill the o
 in order, data bit 0 at position 3. ``dump_mem``, the measurement banks and the event log keep
 even parity in their top bit.
 
-After ``rst_n``, after ``CORE_RESET`` is released and after MBIST, the chip writes zero data with
-valid check bits to every word of all nine macros (256 cycles). Until ``STATUS`` bit 0 is set no
+After ``rst_n`` and whenever ``CORE_RESET`` is released (MBIST leaves it set), the chip writes
+zero data with valid check bits to every word of all nine macros (256 cycles). Until ``STATUS`` bit 0 is set no
 channel starts and no memory window read is served.
 
 Protection
@@ -671,7 +672,7 @@ time (``loop_state_a``, ``loop_state_b``, ``golden_a``; then ``golden_b``, ``dum
 first, keeps every functional memory enable low for two cycles before and after each change of
 the BIST select, reports done and fail per macro in ``MBIST_STATUS``, and sets ``IRQ_STATUS``
 bit 2 and, on a failure, ``FAULT_STATUS`` bit 1. ``CORE_RESET`` stays set until the host clears
-it, and its release starts the zero fill of all nine macros, so no March pattern is ever read as
+it (a write that clears it while MBIST runs is ignored), and its release starts the zero fill of all nine macros, so no March pattern is ever read as
 state. A full run takes about 8,000 cycles (60 us).
 
 Interrupt and fault

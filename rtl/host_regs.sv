@@ -1,0 +1,550 @@
+// Host register file with counters, interrupt and fault outputs.
+module host_regs #(
+  parameter int NUM_CHANNELS = 12
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       req_valid,
+  input  logic                       req_write,
+  input  logic [14:0]                req_addr,
+  input  logic [31:0]                req_wdata,
+  output logic                       rsp_valid,
+  output logic [31:0]                rsp_rdata,
+  output logic                       core_reset,
+  output logic                       sample_reset,
+  input  logic                       rst_dp_n,
+  input  logic                       rst_samp_n,
+  output logic                       scrub_enable,
+  output logic [15:0]                scrub_interval,
+  output logic [17:0]                gain_carrier_1,
+  output logic [17:0]                gain_carrier_2,
+  output logic [17:0]                gain_code_1,
+  output logic [17:0]                gain_code_2,
+  output logic [4:0]                 disc_shift_carrier,
+  output logic [4:0]                 disc_shift_code,
+  output logic [4:0]                 ref_shift_carrier_1,
+  output logic [4:0]                 ref_shift_carrier_2,
+  output logic [4:0]                 ref_shift_code_1,
+  output logic [4:0]                 ref_shift_code_2,
+  output logic [30:0]                bound_carrier,
+  output logic [30:0]                bound_code,
+  output logic                       inject_armed,
+  output logic [3:0]                 inject_macro,
+  output logic [7:0]                 inject_addr,
+  output logic [5:0]                 inject_bit_a,
+  output logic [5:0]                 inject_bit_b,
+  output logic                       inject_double,
+  input  logic                       inject_done,
+  output logic [7:0]                 meas_period,
+  input  logic                       meas_done,
+  input  logic                       newest_bank,
+  input  logic [23:0]                meas_count,
+  input  logic [31:0]                epoch_count,
+  output logic [31:0]                agc_level,
+  output logic                       agc_send,
+  input  logic [63:0]                mag_count,
+  output logic [NUM_CHANNELS-1:0]    ch_enable,
+  output logic [2*NUM_CHANNELS-1:0]  ch_fe_sel,
+  output logic [5*NUM_CHANNELS-1:0]  ch_prn,
+  output logic [NUM_CHANNELS-1:0]    ch_code_epoch,
+  output logic [14*NUM_CHANNELS-1:0] ch_int_length,
+  output logic [31*NUM_CHANNELS-1:0] ch_code_init,
+  output logic [32*NUM_CHANNELS-1:0] carrier_center,
+  output logic [32*NUM_CHANNELS-1:0] code_center,
+  output logic [NUM_CHANNELS-1:0]    start_req,
+  input  logic [NUM_CHANNELS-1:0]    ch_running,
+  input  logic [NUM_CHANNELS-1:0]    ch_start_pending,
+  input  logic [32*NUM_CHANNELS-1:0] ch_rate_carrier,
+  input  logic [32*NUM_CHANNELS-1:0] ch_rate_code,
+  output logic                       host_mem_req,
+  output logic [3:0]                 host_mem_macro,
+  output logic [7:0]                 host_mem_addr,
+  output logic                       host_mem_half,
+  input  logic                       host_mem_ack,
+  input  logic [31:0]                host_mem_rdata,
+  input  logic                       fill_done,
+  output logic                       pop_req,
+  input  logic                       pop_ack,
+  input  logic [16:0]                pop_data,
+  input  logic [8:0]                 event_count,
+  input  logic [15:0]                event_dropped,
+  input  logic                       event_logged,
+  output logic                       mbist_start,
+  input  logic                       mbist_set_core_reset,
+  input  logic                       mbist_busy,
+  input  logic [8:0]                 mbist_done,
+  input  logic [8:0]                 mbist_fail,
+  input  logic                       mbist_finished,
+  input  logic                       update_done,
+  input  logic                       update_cycles_valid,
+  input  logic [7:0]                 update_cycles,
+  input  logic                       dump_to_rate_valid,
+  input  logic [7:0]                 dump_to_rate_cycles,
+  input  logic                       overrun_pulse,
+  input  logic [13:0]                lost_length,
+  input  logic                       reload_pulse,
+  input  logic                       uncorrectable,
+  input  logic                       rate_late,
+  output logic                       irq,
+  output logic                       fault
+);
+
+  localparam int N = NUM_CHANNELS;
+  localparam logic [31:0] CHIP_ID = 32'h50A7_0000 + N;
+  localparam logic [13:0] LENGTH_MIN = 14'((24000 * N + 8145) / 8146);
+  localparam logic [13:0] LENGTH_MAX = 14'd16368;
+
+  // REGISTER MAP
+  localparam logic [14:0] ADDR_ID             = 15'h0000;
+  localparam logic [14:0] ADDR_CONTROL        = 15'h0001;
+  localparam logic [14:0] ADDR_STATUS         = 15'h0002;
+  localparam logic [14:0] ADDR_IRQ_STATUS     = 15'h0003;
+  localparam logic [14:0] ADDR_IRQ_ENABLE     = 15'h0004;
+  localparam logic [14:0] ADDR_FAULT_STATUS   = 15'h0005;
+  localparam logic [14:0] ADDR_MBIST_CONTROL  = 15'h0006;
+  localparam logic [14:0] ADDR_MBIST_STATUS   = 15'h0007;
+  localparam logic [14:0] ADDR_GAIN_CARRIER_1 = 15'h0008;
+  localparam logic [14:0] ADDR_GAIN_CARRIER_2 = 15'h0009;
+  localparam logic [14:0] ADDR_GAIN_CODE_1    = 15'h000A;
+  localparam logic [14:0] ADDR_GAIN_CODE_2    = 15'h000B;
+  localparam logic [14:0] ADDR_DISC_SHIFT     = 15'h000C;
+  localparam logic [14:0] ADDR_REF_SHIFT      = 15'h000D;
+  localparam logic [14:0] ADDR_BOUND_CARRIER  = 15'h000E;
+  localparam logic [14:0] ADDR_BOUND_CODE     = 15'h000F;
+  localparam logic [14:0] ADDR_SCRUB_INTERVAL = 15'h0010;
+  localparam logic [14:0] ADDR_ERROR_INJECT   = 15'h0011;
+  localparam logic [14:0] ADDR_MEAS_PERIOD    = 15'h0012;
+  localparam logic [14:0] ADDR_MEAS_STATUS    = 15'h0013;
+  localparam logic [14:0] ADDR_AGC_LEVEL      = 15'h0014;
+  localparam logic [14:0] ADDR_MAG_COUNT_01   = 15'h0015;
+  localparam logic [14:0] ADDR_MAG_COUNT_23   = 15'h0016;
+  localparam logic [14:0] ADDR_EVENT_COUNT    = 15'h0017;
+  localparam logic [14:0] ADDR_EVENT_POP      = 15'h0018;
+  localparam logic [14:0] ADDR_EPOCH_COUNT    = 15'h0019;
+  localparam logic [14:0] ADDR_UPDATE_COUNT   = 15'h0020;
+  localparam logic [14:0] ADDR_UPDATE_CYCLES  = 15'h0021;
+  localparam logic [14:0] ADDR_DUMP_TO_RATE   = 15'h0022;
+  localparam logic [14:0] ADDR_LOST_SAMPLES   = 15'h0023;
+  localparam logic [14:0] ADDR_OVERRUN_COUNT  = 15'h0024;
+  localparam logic [14:0] ADDR_RELOAD_COUNT   = 15'h0025;
+  localparam logic [14:0] ADDR_COUNTER_CLEAR  = 15'h0026;
+
+  localparam logic [3:0] OFFSET_CONTROL        = 4'h0;
+  localparam logic [3:0] OFFSET_START          = 4'h1;
+  localparam logic [3:0] OFFSET_INT_LENGTH     = 4'h2;
+  localparam logic [3:0] OFFSET_CARRIER_CENTER = 4'h3;
+  localparam logic [3:0] OFFSET_CODE_CENTER    = 4'h4;
+  localparam logic [3:0] OFFSET_CODE_INIT      = 4'h5;
+  localparam logic [3:0] OFFSET_CARRIER_RATE   = 4'h6;
+  localparam logic [3:0] OFFSET_CODE_RATE      = 4'h7;
+  localparam logic [3:0] OFFSET_STATUS         = 4'h8;
+
+  // REQUEST DECODE
+  logic        write_request;
+  logic        read_request;
+  logic        channel_space;
+  logic [3:0]  channel_index;
+  logic [3:0]  channel_offset;
+  logic        window_space;
+  logic [3:0]  window_macro;
+  logic        window_blocked;
+  logic        global_write;
+
+  assign write_request  = req_valid & req_write;
+  assign read_request   = req_valid & ~req_write;
+  assign channel_space  = (req_addr[14:8] == 7'h01);
+  assign channel_index  = req_addr[7:4];
+  assign channel_offset = req_addr[3:0];
+  assign global_write   = write_request & (req_addr[14:8] == 7'h00);
+
+  // The window runs from 0x1000 to 0x21FF, so macro 8 is the only one above 0x1FFF.
+  assign window_space   = (req_addr[14:12] == 3'b001) | (req_addr[14:9] == 6'b010000);
+  assign window_macro   = req_addr[13] ? 4'd8 : {1'b0, req_addr[11:9]};
+  assign window_blocked = ~fill_done | mbist_busy | core_reset;
+
+  // SAMPLE DOMAIN RESET
+  logic sample_running;
+  logic sample_running_last;
+  logic sample_release;
+
+  sync_2ff u_sample_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rst_samp_n),
+    .q     (sample_running)
+  );
+
+  assign sample_release = sample_running & ~sample_running_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_running_last <= 1'b0;
+    end else begin
+      sample_running_last <= sample_running;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset   <= 1'b0;
+      sample_reset <= 1'b0;
+      scrub_enable <= 1'b0;
+    end else begin
+      if (global_write && req_addr == ADDR_CONTROL) begin
+        core_reset   <= req_wdata[0] | mbist_busy;
+        sample_reset <= req_wdata[1];
+        scrub_enable <= req_wdata[2];
+      end
+      if (mbist_set_core_reset) begin
+        core_reset <= 1'b1;
+      end
+    end
+  end
+
+  // IRQ AND FAULT STATUS
+  logic [3:0] irq_status;
+  logic [3:0] irq_enable;
+  logic [2:0] fault_status;
+  logic [3:0] irq_set;
+  logic [2:0] fault_set;
+  logic [3:0] irq_clear;
+  logic [2:0] fault_clear;
+  logic       fill_done_last;
+
+  assign irq_set     = {fill_done & ~fill_done_last, mbist_finished, event_logged, meas_done};
+  assign fault_set   = {rate_late, mbist_finished & (|mbist_fail), uncorrectable};
+  assign irq_clear   = (global_write && req_addr == ADDR_IRQ_STATUS) ? req_wdata[3:0] : 4'd0;
+  assign fault_clear = (global_write && req_addr == ADDR_FAULT_STATUS) ? req_wdata[2:0] : 3'd0;
+
+  // A status bit set in the same cycle as its clear stays set, so no event is missed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_done_last <= 1'b0;
+      irq_status     <= 4'd0;
+      fault_status   <= 3'd0;
+      irq_enable     <= 4'd0;
+      irq            <= 1'b0;
+      fault          <= 1'b0;
+    end else begin
+      fill_done_last <= fill_done;
+      irq_status     <= (irq_status & ~irq_clear) | irq_set;
+      fault_status   <= (fault_status & ~fault_clear) | fault_set;
+      if (global_write && req_addr == ADDR_IRQ_ENABLE) begin
+        irq_enable <= req_wdata[3:0];
+      end
+      irq            <= |(irq_status & irq_enable);
+      fault          <= |fault_status;
+    end
+  end
+
+  // MBIST START
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= global_write & (req_addr == ADDR_MBIST_CONTROL) & req_wdata[0] & ~mbist_busy;
+    end
+  end
+
+  // LOOP SETTINGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_carrier_1      <= 18'd0;
+      gain_carrier_2      <= 18'd0;
+      gain_code_1         <= 18'd0;
+      gain_code_2         <= 18'd0;
+      disc_shift_carrier  <= 5'd0;
+      disc_shift_code     <= 5'd0;
+      ref_shift_carrier_1 <= 5'd0;
+      ref_shift_carrier_2 <= 5'd0;
+      ref_shift_code_1    <= 5'd0;
+      ref_shift_code_2    <= 5'd0;
+      bound_carrier       <= 31'h7FFF_FFFF;
+      bound_code          <= 31'h7FFF_FFFF;
+      scrub_interval      <= 16'h0100;
+      meas_period         <= 8'd0;
+    end else if (global_write) begin
+      case (req_addr)
+        ADDR_GAIN_CARRIER_1: gain_carrier_1 <= req_wdata[17:0];
+        ADDR_GAIN_CARRIER_2: gain_carrier_2 <= req_wdata[17:0];
+        ADDR_GAIN_CODE_1:    gain_code_1 <= req_wdata[17:0];
+        ADDR_GAIN_CODE_2:    gain_code_2 <= req_wdata[17:0];
+        ADDR_DISC_SHIFT: begin
+          disc_shift_carrier <= req_wdata[4:0];
+          disc_shift_code    <= req_wdata[12:8];
+        end
+        ADDR_REF_SHIFT: begin
+          ref_shift_carrier_1 <= req_wdata[4:0];
+          ref_shift_carrier_2 <= req_wdata[12:8];
+          ref_shift_code_1    <= req_wdata[20:16];
+          ref_shift_code_2    <= req_wdata[28:24];
+        end
+        ADDR_BOUND_CARRIER:  bound_carrier <= req_wdata[30:0];
+        ADDR_BOUND_CODE:     bound_code <= req_wdata[30:0];
+        ADDR_SCRUB_INTERVAL: scrub_interval <= req_wdata[15:0];
+        ADDR_MEAS_PERIOD:    meas_period <= req_wdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // ERROR INJECTION
+  // A new arming write wins over the completion of the previous injection.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_bit_a  <= 6'd0;
+      inject_bit_b  <= 6'd0;
+      inject_double <= 1'b0;
+      inject_macro  <= 4'd0;
+      inject_addr   <= 8'd0;
+      inject_armed  <= 1'b0;
+    end else if (global_write && req_addr == ADDR_ERROR_INJECT) begin
+      inject_bit_a  <= req_wdata[5:0];
+      inject_bit_b  <= req_wdata[13:8];
+      inject_double <= req_wdata[14];
+      inject_macro  <= req_wdata[19:16];
+      inject_addr   <= req_wdata[27:20];
+      inject_armed  <= req_wdata[31];
+    end else if (inject_done) begin
+      inject_armed  <= 1'b0;
+    end
+  end
+
+  // AGC
+  // The levels are sent again whenever the sample domain leaves reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      agc_level <= 32'd0;
+      agc_send  <= 1'b0;
+    end else begin
+      if (global_write && req_addr == ADDR_AGC_LEVEL) begin
+        agc_level <= req_wdata;
+      end
+      agc_send <= (global_write & (req_addr == ADDR_AGC_LEVEL)) | sample_release;
+    end
+  end
+
+  // COUNTERS
+  logic        counter_clear;
+  logic [31:0] update_count;
+  logic [7:0]  update_cycles_max;
+  logic [7:0]  dump_to_rate_max;
+  logic [31:0] lost_samples;
+  logic [31:0] overrun_count;
+  logic [31:0] reload_count;
+
+  assign counter_clear = ~rst_dp_n | (global_write & (req_addr == ADDR_COUNTER_CLEAR));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_count      <= 32'd0;
+      update_cycles_max <= 8'd0;
+      dump_to_rate_max  <= 8'd0;
+      lost_samples      <= 32'd0;
+      overrun_count     <= 32'd0;
+      reload_count      <= 32'd0;
+    end else if (counter_clear) begin
+      update_count      <= 32'd0;
+      update_cycles_max <= 8'd0;
+      dump_to_rate_max  <= 8'd0;
+      lost_samples      <= 32'd0;
+      overrun_count     <= 32'd0;
+      reload_count      <= 32'd0;
+    end else begin
+      if (update_done) begin
+        update_count <= update_count + 32'd1;
+      end
+      if (update_cycles_valid && update_cycles > update_cycles_max) begin
+        update_cycles_max <= update_cycles;
+      end
+      if (dump_to_rate_valid && dump_to_rate_cycles > dump_to_rate_max) begin
+        dump_to_rate_max <= dump_to_rate_cycles;
+      end
+      if (overrun_pulse) begin
+        lost_samples  <= lost_samples + {18'd0, lost_length};
+        overrun_count <= overrun_count + 32'd1;
+      end
+      if (reload_pulse) begin
+        reload_count <= reload_count + 32'd1;
+      end
+    end
+  end
+
+  // CHANNEL SETTINGS
+  logic [31:0] length_written;
+  logic [13:0] length_clamped;
+  logic [N-1:0] channel_write;
+
+  assign length_written = req_wdata;
+  assign length_clamped = (length_written < 32'(LENGTH_MIN)) ? LENGTH_MIN
+                        : (length_written > 32'(LENGTH_MAX)) ? LENGTH_MAX
+                        : length_written[13:0];
+
+  for (genvar c = 0; c < N; c++) begin : gen_channel
+    assign channel_write[c] = write_request & channel_space & (channel_index == 4'(c));
+
+    // Enables drop while the datapath is held in reset, so no channel restarts by itself.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_enable[c]        <= 1'b0;
+        ch_fe_sel[2*c +: 2] <= 2'd0;
+        ch_prn[5*c +: 5]    <= 5'd0;
+        ch_code_epoch[c]    <= 1'b0;
+      end else if (channel_write[c] && channel_offset == OFFSET_CONTROL) begin
+        ch_enable[c]        <= req_wdata[0] & ~core_reset;
+        ch_fe_sel[2*c +: 2] <= req_wdata[2:1];
+        ch_prn[5*c +: 5]    <= req_wdata[7:3];
+        ch_code_epoch[c]    <= req_wdata[8];
+      end else if (core_reset) begin
+        ch_enable[c]        <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_int_length[14*c +: 14]  <= LENGTH_MIN;
+        carrier_center[32*c +: 32] <= 32'd0;
+        code_center[32*c +: 32]    <= 32'd0;
+        ch_code_init[31*c +: 31]   <= 31'd0;
+      end else if (channel_write[c]) begin
+        case (channel_offset)
+          OFFSET_INT_LENGTH:     ch_int_length[14*c +: 14] <= length_clamped;
+          OFFSET_CARRIER_CENTER: carrier_center[32*c +: 32] <= req_wdata;
+          OFFSET_CODE_CENTER:    code_center[32*c +: 32] <= req_wdata;
+          OFFSET_CODE_INIT:      ch_code_init[31*c +: 31] <= req_wdata[30:0];
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_req[c] <= 1'b0;
+      end else begin
+        start_req[c] <= channel_write[c] & (channel_offset == OFFSET_START) & req_wdata[0];
+      end
+    end
+  end
+
+  // CHANNEL READ DATA
+  logic [31:0] channel_read [16];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      channel_read[c] = 32'd0;
+    end
+    for (int c = 0; c < N; c++) begin
+      case (channel_offset)
+        OFFSET_CONTROL:        channel_read[c] = {23'd0, ch_code_epoch[c], ch_prn[5*c +: 5], ch_fe_sel[2*c +: 2], ch_enable[c]};
+        OFFSET_INT_LENGTH:     channel_read[c] = {18'd0, ch_int_length[14*c +: 14]};
+        OFFSET_CARRIER_CENTER: channel_read[c] = carrier_center[32*c +: 32];
+        OFFSET_CODE_CENTER:    channel_read[c] = code_center[32*c +: 32];
+        OFFSET_CODE_INIT:      channel_read[c] = {1'b0, ch_code_init[31*c +: 31]};
+        OFFSET_CARRIER_RATE:   channel_read[c] = ch_rate_carrier[32*c +: 32];
+        OFFSET_CODE_RATE:      channel_read[c] = ch_rate_code[32*c +: 32];
+        OFFSET_STATUS:         channel_read[c] = {30'd0, ch_start_pending[c], ch_running[c]};
+        default:               channel_read[c] = 32'd0;
+      endcase
+    end
+  end
+
+  // GLOBAL READ DATA
+  logic [31:0] global_read;
+
+  always_comb begin
+    case (req_addr)
+      ADDR_ID:             global_read = CHIP_ID;
+      ADDR_CONTROL:        global_read = {29'd0, scrub_enable, sample_reset, core_reset};
+      ADDR_STATUS:         global_read = {28'd0, ~sample_running, ~rst_dp_n, mbist_busy, fill_done};
+      ADDR_IRQ_STATUS:     global_read = {28'd0, irq_status};
+      ADDR_IRQ_ENABLE:     global_read = {28'd0, irq_enable};
+      ADDR_FAULT_STATUS:   global_read = {29'd0, fault_status};
+      ADDR_MBIST_STATUS:   global_read = {mbist_busy, 6'd0, mbist_fail & mbist_done, 7'd0, mbist_done};
+      ADDR_GAIN_CARRIER_1: global_read = {14'd0, gain_carrier_1};
+      ADDR_GAIN_CARRIER_2: global_read = {14'd0, gain_carrier_2};
+      ADDR_GAIN_CODE_1:    global_read = {14'd0, gain_code_1};
+      ADDR_GAIN_CODE_2:    global_read = {14'd0, gain_code_2};
+      ADDR_DISC_SHIFT:     global_read = {19'd0, disc_shift_code, 3'd0, disc_shift_carrier};
+      ADDR_REF_SHIFT:      global_read = {3'd0, ref_shift_code_2, 3'd0, ref_shift_code_1, 3'd0, ref_shift_carrier_2, 3'd0, ref_shift_carrier_1};
+      ADDR_BOUND_CARRIER:  global_read = {1'b0, bound_carrier};
+      ADDR_BOUND_CODE:     global_read = {1'b0, bound_code};
+      ADDR_SCRUB_INTERVAL: global_read = {16'd0, scrub_interval};
+      ADDR_ERROR_INJECT:   global_read = {inject_armed, 3'd0, inject_addr, inject_macro, 1'b0, inject_double, inject_bit_b, 2'd0, inject_bit_a};
+      ADDR_MEAS_PERIOD:    global_read = {24'd0, meas_period};
+      ADDR_MEAS_STATUS:    global_read = {meas_count, 7'd0, newest_bank};
+      ADDR_AGC_LEVEL:      global_read = agc_level;
+      ADDR_MAG_COUNT_01:   global_read = mag_count[31:0];
+      ADDR_MAG_COUNT_23:   global_read = mag_count[63:32];
+      ADDR_EVENT_COUNT:    global_read = {event_dropped, 7'd0, event_count};
+      ADDR_EPOCH_COUNT:    global_read = epoch_count;
+      ADDR_UPDATE_COUNT:   global_read = update_count;
+      ADDR_UPDATE_CYCLES:  global_read = {24'd0, update_cycles_max};
+      ADDR_DUMP_TO_RATE:   global_read = {24'd0, dump_to_rate_max};
+      ADDR_LOST_SAMPLES:   global_read = lost_samples;
+      ADDR_OVERRUN_COUNT:  global_read = overrun_count;
+      ADDR_RELOAD_COUNT:   global_read = reload_count;
+      default:             global_read = 32'd0;
+    endcase
+  end
+
+  // RESPONSE
+  logic        window_read;
+  logic        pop_read;
+  logic        window_wait;
+  logic        pop_wait;
+  logic        wait_abort;
+  logic [31:0] read_data;
+
+  assign window_read = read_request & window_space & ~window_blocked;
+  assign pop_read    = read_request & (req_addr == ADDR_EVENT_POP) & rst_dp_n;
+  assign read_data   = channel_space ? channel_read[channel_index] : global_read;
+
+  // A wait ends with 0 if the datapath drops into reset, because its answer can no longer come.
+  assign wait_abort  = (window_wait | pop_wait) & ~rst_dp_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wait    <= 1'b0;
+      pop_wait       <= 1'b0;
+      host_mem_req   <= 1'b0;
+      host_mem_macro <= 4'd0;
+      host_mem_addr  <= 8'd0;
+      host_mem_half  <= 1'b0;
+      pop_req        <= 1'b0;
+      rsp_valid      <= 1'b0;
+      rsp_rdata      <= 32'd0;
+    end else begin
+      host_mem_req <= window_read;
+      pop_req      <= pop_read;
+      rsp_valid    <= 1'b0;
+      if (window_read) begin
+        window_wait    <= 1'b1;
+        host_mem_macro <= window_macro;
+        host_mem_addr  <= req_addr[8:1];
+        host_mem_half  <= req_addr[0];
+      end
+      if (pop_read) begin
+        pop_wait <= 1'b1;
+      end
+      if (wait_abort) begin
+        window_wait <= 1'b0;
+        pop_wait    <= 1'b0;
+        rsp_valid   <= 1'b1;
+        rsp_rdata   <= 32'd0;
+      end else if (window_wait && host_mem_ack) begin
+        window_wait <= 1'b0;
+        rsp_valid   <= 1'b1;
+        rsp_rdata   <= host_mem_rdata;
+      end else if (pop_wait && pop_ack) begin
+        pop_wait  <= 1'b0;
+        rsp_valid <= 1'b1;
+        rsp_rdata <= {15'd0, pop_data};
+      end else if (req_valid && !window_read && !pop_read) begin
+        rsp_valid <= 1'b1;
+        rsp_rdata <= req_write ? 32'd0 : read_data;
+      end
+    end
+  end
+
+endmodule
