@@ -513,8 +513,9 @@ Measurements
 ~~~~~~~~~~~~
 
 With ``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's
-release, the P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of its
-state before it correlates that sample, and the chip writes the snapshots to the bank that does
+release, the P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of the
+state with which it correlates that sample (a channel that starts at that sample shows its start
+state), and the chip writes the snapshots to the bank that does
 not hold the newest record, then makes it the newest, sets ``IRQ_STATUS`` bit 0 and adds 1 to the
 count in ``MEAS_STATUS``. The record of channel ``c`` is at words 4c to 4c + 3, and word 255
 holds the measurement epoch number (the count after this record, [23:0]). Each word holds 31

@@ -91,8 +91,8 @@ class Channel:
 
     def run(self, start, end, snapshot_samples, on_dump):
         setup = self.setup
-        snapshots = {sample: Snapshot() for sample in snapshot_samples if sample <= start}
-        later = sorted(sample for sample in snapshot_samples if start < sample < end)
+        snapshots = {sample: Snapshot() for sample in snapshot_samples if sample < start}
+        later = sorted(sample for sample in snapshot_samples if start <= sample < end)
         phase = cycles = code_phase = carries = 0
         rate, code_rate = setup.center, setup.code_center
         pending = (rate, code_rate)

@@ -644,6 +644,10 @@ module state_store (
   logic [7:0]  fix_next_address;
   logic [2:0]  scrub_next_slot;
   logic [7:0]  scrub_next_address;
+  logic        repeat_double;
+  logic        last_double_valid;
+  logic [2:0]  last_double_slot;
+  logic [7:0]  last_double_address;
 
   assign interval  = (scrub_interval == 16'd0) ? 16'd1 : scrub_interval;
   assign scrub_due = scrub_elapsed >= interval;
@@ -658,6 +662,9 @@ module state_store (
   assign fix_cancel       = scrub_fix && (fix_touched || busy_hit(busy_valid, busy_channel, fix_address[7:4]));
   assign scrub_write_want = scrub_fix && !fix_cancel && !fix_double && !event_valid;
   assign fix_commit       = scrub_fix && !fix_cancel && !event_valid && (fix_double || (|scrub_sel));
+
+  // A bad word that the scrubber already logged is passed over quietly until another one is logged.
+  assign repeat_double = fix_double && last_double_valid && (last_double_slot == fix_slot) && (last_double_address == fix_address);
 
   assign scrub_next_slot    = (scrub_address != 8'd255) ? scrub_slot : ((scrub_slot == 3'd4) ? 3'd0 : scrub_slot + 3'd1);
   assign scrub_next_address = scrub_address + 8'd1;
@@ -692,6 +699,9 @@ module state_store (
       event_valid   <= 1'b0;
       event_data    <= '0;
       uncorrectable <= 1'b0;
+      last_double_valid   <= 1'b0;
+      last_double_slot    <= 3'd0;
+      last_double_address <= 8'd0;
     end else begin
       uncorrectable <= 1'b0;
 
@@ -743,9 +753,14 @@ module state_store (
         scrub_fix     <= 1'b0;
         scrub_slot    <= fix_next_slot;
         scrub_address <= fix_next_address;
-        event_valid   <= 1'b1;
+        event_valid   <= !repeat_double;
         event_data    <= {fix_double ? 3'd3 : 3'd2, slot_macro(fix_slot), fix_address};
-        uncorrectable <= fix_double;
+        uncorrectable <= fix_double && !repeat_double;
+        if (fix_double) begin
+          last_double_valid   <= 1'b1;
+          last_double_slot    <= fix_slot;
+          last_double_address <= fix_address;
+        end
       end else if (event_valid && event_ready) begin
         event_valid <= 1'b0;
       end
