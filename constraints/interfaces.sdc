@@ -1,0 +1,83 @@
+source /opt/signoff/sdc.tcl
+
+# BOARD
+set_input_transition 0.5 [all_inputs]
+set_load 10.0 [get_ports {fe_agc[*] epoch}]
+
+set sample_inputs [get_ports {fe_i_sign[*] fe_i_mag[*] fe_q_sign[*] fe_q_mag[*]}]
+set sample_outputs [get_ports {fe_agc[*] epoch}]
+set host_inputs [get_ports {spi_cs_n spi_mosi}]
+set host_outputs [get_ports spi_miso]
+set test_inputs [get_ports {scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+
+# SAMPLE INTERFACE
+if {[llength [get_clocks -quiet clk_samp]]} {
+  set samp [at_mean_arrival clk_samp]
+  set_input_delay {*}$samp -min 2.0 $sample_inputs
+  set_input_delay {*}$samp -max 27.0 $sample_inputs
+  set_output_delay {*}$samp -min 0.0 $sample_outputs
+  set_output_delay {*}$samp -max 49.09 $sample_outputs
+}
+
+# SPI
+# spi_miso leaves a falling-edge register and the host samples it on the next rising edge, so the
+# 35 ns output budget leaves it 15 ns after the falling edge.
+if {[llength [get_clocks -quiet clk_spi]]} {
+  set spi [at_mean_arrival clk_spi]
+  set_input_delay {*}$spi -min 0.0 $host_inputs
+  set_input_delay {*}$spi -max 40.0 $host_inputs
+  set_output_delay {*}$spi -min 0.0 $host_outputs
+  set_output_delay {*}$spi -max 35.0 $host_outputs
+}
+
+# TEST
+# The tester drives and strobes at 40% of the core period, which gives 16 ns in shift.
+set core [at_mean_arrival clk_core]
+set test_budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
+if {$mode eq "shift"} {
+  set test_inputs [concat $test_inputs $sample_inputs $host_inputs]
+  set test_outputs [concat $test_outputs $sample_outputs $host_outputs]
+}
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$core -max $test_budget $test_inputs
+set_output_delay {*}$core -min 0.0 $test_outputs
+set_output_delay {*}$core -max $test_budget $test_outputs
+
+# ASYNCHRONOUS PORTS
+set async_bound 7.5
+# rst_n asserts asynchronously and is released through the reset synchronizers, so its paths to
+# the clear pins get a bound of one core period and no hold check.
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports rst_n]
+# Reset release is timed by the synchronizers' own clocks, never by the pad.
+set_false_path -hold -from [get_ports rst_n]
+# irq and fault are level outputs that the host synchronizes, so they get a bound of one core
+# period from their registers in place of an output delay.
+set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_ports {irq fault}]
+
+# CLOCK DOMAIN CROSSINGS
+# Every crossing is a held word with a toggle through two flops, taken at least one core cycle
+# after the toggle, so its paths need a bound of one core period and no hold check.
+if {[llength [get_clocks -quiet clk_samp]]} {
+  # Sample word and epoch into the core
+  set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_samp] -to [get_clocks clk_core]
+  # Sample word held for a whole sample period
+  set_false_path -hold -from [get_clocks clk_samp] -to [get_clocks clk_core]
+  # AGC settings into the sample domain
+  set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_clocks clk_samp]
+  # AGC settings held until the toggle is seen
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_samp]
+}
+if {[llength [get_clocks -quiet clk_spi]]} {
+  # SPI request word into the core
+  set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_spi] -to [get_clocks clk_core]
+  # Request word held until acknowledged
+  set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+  # Read word and acknowledge back to the shifter
+  set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_clocks clk_spi]
+  # Read word held through the dummy byte
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+  # spi_cs_n also reaches the core through a two-flop synchronizer. Its input delay counts from
+  # clk_spi, so that path is bounded by the SPI input budget plus one core period.
+  set_max_delay -ignore_clock_latency [expr {40.0 + $async_bound}] -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+}

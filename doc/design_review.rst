@@ -1,0 +1,216 @@
+Paprika-TRK design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases through it and
+recomputing its budgets, and each fault below was shown with its failing case and fixed in the
+design. Rows R21 to R25 come from a second reading of the plan after the interface was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - The reference loop was seeded once and then ran on its own. With an engine gain of
+       1.5 x 2^-s against a shift of 2^-s, the integrators part by 33 Hz after a 100 Hz Doppler
+       change, the check fails at every update, the channel reloads every third update, the
+       golden copy is never refreshed and lock is lost.
+     - serious
+     - The reference starts every update from the state that the last update left. A pass writes
+       the new state to loop state, golden copy and reference, and a reload writes the golden copy
+       to the other two.
+     - bench run test=track (Doppler ramp, no reload), bench run test=wronggain (reload at
+       exactly every third update)
+   * - R2
+     - With N of at least 32, twelve channels need 288 engine cycles in a 260.7-cycle dump
+       period and 9.4% of dumps are overwritten. Sixteen channels lose 24% even at N = 36, and
+       eight channels never load the engine fully, so the peak load is never reached.
+     - serious
+     - N_min = ceil(24 ``NUM_CHANNELS`` / 8.146), which is 24, 36 and 48 at 8, 12 and 16
+       channels, is enforced by ``INT_LENGTH``. The workload runs at N_min, the engine has
+       priority on every port it uses and waiting dumps are served oldest first.
+     - bench run test=workload (``bench_update_cycles`` at most 24, ``bench_lost_samples`` 0, no
+       overrun), bench run test=spi (``INT_LENGTH`` below N_min reads back N_min)
+   * - R3
+     - The SPI request toggle sat in the shifter that ``spi_cs_n`` resets. After a write frame the
+       toggle is 1, the rise of ``spi_cs_n`` clears it, and the core sees a second request with
+       address 0 and data 0. The acknowledge synchronizer fails the same way.
+     - serious
+     - ``spi_cs_n`` resets only the bit counter and the shift register. The request toggle, the
+       held words and the acknowledge synchronizer are reset by ``rst_n`` alone.
+     - bench run test=spi (back-to-back frames, read-back of every writable register, a
+       clear-on-read register read twice)
+   * - R4
+     - The carrier state needs 32 + 25 + 4 + 2 bits in a 57-bit payload, a (32,26) word cannot
+       hold a 32-bit rate, and the schedule read one word per macro and never wrote
+       ``ref_state``.
+     - serious
+     - Loop state and golden copy keep the carrier loop in two words. ``ref_state`` keeps only
+       the two reference integrators, because the reference rates are recomputed from the centre
+       rates. Every update reads and writes all eight words, and dump to rate load stays at 21
+       cycles.
+     - bench run test=track (bit-exact rates over a Doppler ramp to 45 kHz), bench run
+       test=workload (``bench_dump_to_rate_cycles`` at most 32), bench run test=wronggain
+       (reloads)
+   * - R5
+     - The epoch flag and the sample word crossed on separate synchronizers. They change on one
+       ``clk_samp`` edge but reach their first stages 0.3 ns apart, so about one epoch in 25 the
+       snapshot is taken one sample early or late, an 18.3 m jump in the time tag.
+     - serious
+     - The epoch flag is bit 16 of the held sample word and crosses with it.
+     - bench run test=track (every measurement record bit-exact, with ``clk_samp`` free-running
+       against ``clk_core``)
+   * - R6
+     - The engine reads a state word of channel c at the start of its update, the scrubber reads
+       the same word during the update, the engine writes the new state, and one cycle later the
+       scrubber writes back its corrected old word. The update is lost, and with it the
+       divergence count.
+     - serious
+     - The scrubber skips the channel whose update is in flight, from its first read to its last
+       write-back (refined in R25). An error that the engine corrected is logged once.
+     - bench run test=scrub, bench run test=workload (fastest scrub)
+   * - R7
+     - The macros start undefined. In simulation the first scrub read drives X onto ``fault``.
+       In silicon about 120 of the unused words of each 256x64 macro read as uncorrectable,
+       flooding the event log and holding ``fault``.
+     - serious
+     - After ``rst_n`` and at every release of ``CORE_RESET`` all nine macros are filled with
+       zero words in 256 cycles before any port accepts a request. A start writes all three
+       state copies.
+     - sign-off gate-level bench from random starts, bench run test=resets, four-state reset
+       simulation (planned)
+   * - R8
+     - ``SAMPLE_RESET`` cleared the receiving side of the AGC toggle. After an even number of
+       writes the toggle is back at 0, no change is seen, and ``fe_agc`` keeps the reset level
+       while the register shows the written one. Resetting the epoch toggle alone starts a false
+       measurement epoch.
+     - serious
+     - Sending toggles are reset by ``rst_n`` alone. A receiving side reset alone takes the
+       synchronized toggle as seen, and the core sends ``AGC_LEVEL`` again when the sample domain
+       leaves reset.
+     - bench run test=resets (each reset alone in mid-traffic after odd and even numbers of AGC
+       writes, checking ``fe_agc`` and the measurement epoch count)
+   * - R9
+     - About 290 nets leave each SRAM corridor through its west end on Metal3 and Metal5. An 80 um
+       corridor offers 227 to 319 tracks after via stacks and router adjustments, 91% to 128% of
+       the demand.
+     - serious
+     - Corridors are 140 um wide (column about 1,150 um tall), no TopMetal1 via stack stands in the
+       last 20 um of a corridor, and demand stays under 75% of the remaining tracks (73% at the
+       low end).
+     - global route of the flow with no overflow, floorplan check (per-corridor demand, planned)
+   * - R10
+     - The macro allows no access one cycle before and after ``A_BIST_EN`` changes, but the
+       scrubber reads nearly all the time. During MBIST the engine would read March patterns as
+       state.
+     - moderate
+     - MBIST sets ``CORE_RESET``, keeps every functional memory enable low for two cycles around
+       each change of ``A_BIST_EN``, and leaves the datapath in reset until the host releases
+       it, which starts the zero fill.
+     - bench run test=mbist (started in mid-traffic with the scrubber on, all nine macros pass,
+       tracking restarts after release)
+   * - R11
+     - March C- on all nine macros at once draws about 52 mW in the SRAMs, against about 4 mW in
+       the workload, and the drop and current checks see only the workload.
+     - moderate
+     - MBIST runs three groups of three macros. Our drop and current-density scripts also take
+       the MBIST run at 1.25 times its power.
+     - drop and current-density scripts on the MBIST run (planned)
+   * - R12
+     - ``rst_n`` released between rising edges 3 and 4 of a frame makes the bit counter reach 8
+       at edge 11, and bits 4 to 11 are taken as an address.
+     - moderate
+     - The shifter stays in reset after ``rst_n`` until ``spi_cs_n`` has been seen high, so a
+       frame under way at the release is ignored (first fix replaced by R22).
+     - bench run test=spi (``rst_n`` released mid-frame, the next frame works)
+   * - R13
+     - ``func`` treats the clocks as asynchronous and ``shift`` held ``scan_en`` at 1, so capture
+       paths from the small ``clk_samp`` tree into core flops, about 1.5 ns short of hold, were
+       timed in no mode.
+     - moderate
+     - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free, so shift and capture
+       are both timed.
+     - sign-off timing in shift mode
+   * - R14
+     - With ``spi_cs_n`` idle high the SPI shifter flops stay in reset during shift and pass
+       zeros, which breaks their chain.
+     - moderate
+     - With ``test_mode`` high every asynchronous reset comes from ``rst_n``, the chip-select reset
+       included.
+     - scan shift simulation through every chain with ``spi_cs_n`` high (planned)
+   * - R15
+     - sg13g2_IOPadOut16mA allows 2.1 pF and 1.2 ns in its Liberty, but at the 10 pF board load
+       its tables give 3.6 to 3.8 ns transitions.
+     - moderate
+     - The five pad pins are held to the pad's own tables, which reach 15 pF, instead of the
+       Liberty limits.
+     - sign-off electrical check
+   * - R16
+     - The plan took the SRAM input hold as 0.85 ns. It is 0.67 to 1.15 ns at the slow corner,
+       and the early macro clock eases it rather than adding to it.
+     - minor
+     - Corrected. About 1,400 delay cells are counted in the corridors.
+     - sign-off hold timing at both corners, delay-cell count from the placed database
+   * - R17
+     - The listed registers alone come to about 5,900 flops before the engine, host logic, MBIST
+       and scrubber, so the flop estimate was low.
+     - minor
+     - 7,000 flops, a cell area of 0.70 mm2 and a core of about 1,630 um.
+     - first synthesis count
+   * - R18
+     - Read as per square micron, the technology LEF's cut figures give 14.4 uA per Via1 cut,
+       where the process specification gives 0.4 mA per via.
+     - minor
+     - The current-density script takes the SG13G2 Process Specification table, per via and per
+       um of width, at 60%.
+     - current-density script, which prints its table (planned)
+   * - R19
+     - The sign-off figure divides by the whole core and the plan's by the core less the reserved
+       square, so one floorplan reads as two utilizations.
+     - minor
+     - The floorplan check reports both and compares ours with 52%.
+     - floorplan check in CI (planned)
+   * - R20
+     - 18-bit accumulators hold 16,368 x 6 only with a ±1 carrier replica. A ±2 replica, or N
+       above 21,845, overflows.
+     - minor
+     - ±1 replica, and N at most 16,368.
+     - bench run test=track (code-epoch integration), a full-scale input run (planned)
+   * - R21
+     - After one failed update the next update passes, because the reference restarted from the
+       engine's failed state, and it writes the damaged state into the golden copy.
+     - serious
+     - After a failed update the reference writes its own prediction to ``ref_state`` and the
+       golden copy stays unchanged, so the damage keeps failing until the third update reloads.
+     - bench run test=upset
+   * - R22
+     - The SPI shifter waited for a rising edge of ``spi_cs_n`` after ``rst_n``, so the first frame
+       after every ordinary reset was ignored.
+     - serious
+     - The shifter is released by the level of ``spi_cs_n``: once ``rst_n`` is released and
+       ``spi_cs_n`` has been seen high, the next fall of ``spi_cs_n`` starts a frame.
+     - bench run test=spi
+   * - R23
+     - Starting a channel left the reference state of its previous signal in place, so the first
+       updates of the new signal failed the check against a stale prediction.
+     - serious
+     - A start writes the same initial state to loop state, golden copy and reference state.
+     - bench run test=restart
+   * - R24
+     - An update in flight when the host restarted the channel wrote its result over the start
+       state.
+     - serious
+     - A start drops the channel's waiting dump, waits for the write-back of an update in flight,
+       and then writes the start state.
+     - bench run test=restart
+   * - R25
+     - A scrub read just before an update of the same channel, written back after it, puts the
+       old word back.
+     - serious
+     - Scrub read and write-back are one operation. If an update or start of that channel begins
+       in between, the write-back is cancelled and the word is read again later.
+     - bench run test=scrub

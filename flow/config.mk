@@ -1,0 +1,60 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = paprika_trk
+export DESIGN_NICKNAME = paprika_trk
+
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
+
+# MACROS
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# SYNTHESIS
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export UTILIZATION_TARGET = 0.52
+export RESERVED_SQUARE = 300
+export PAD_RING_CLEARANCE = 40
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export DONT_BUFFER_PORTS = 1
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export CORRIDOR_WIDTH = 140
+export COLUMN_CLEARANCE = 170
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SCAN_CHAINS = 6
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,27 @@
+cut_rows
+
+# RESERVED SQUARE
+# Rows are cut back to the square's west edge, so that no cell and no follow-pin rail enters it.
+set block [ord::get_db_block]
+set reserved [expr {round($::env(RESERVED_SQUARE) * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set square_lx [expr {[$core xMax] - $reserved}]
+set square_ly [expr {[$core yMax] - $reserved}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $square_ly || [$box xMax] <= $square_lx} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set sites [expr {($square_lx - $origin_x) / $site_width}]
+  odb::dbRow_destroy $row
+  incr removed
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
+  }
+}
+utl::info FLW 930 "$removed rows cut back at the reserved square"
