@@ -37,12 +37,14 @@ module channel #(
   logic stage_settle;      // one cycle after the sample strobe
   logic stage_correlate;   // two cycles after the sample strobe
   logic dump_due;          // three cycles after, when the sample ended an integration
+  logic carrier_wrap;      // three cycles after, when the carrier phase wrapped
   logic armed;
 
   assign gate_enable = sample_valid
                      | stage_settle
                      | stage_correlate
                      | dump_due
+                     | carrier_wrap
                      | dump_valid
                      | start_arm
                      | rate_load
@@ -63,6 +65,8 @@ module channel #(
   logic dump_now;
   logic end_of_integration;
 
+  // A sample is started and strobed in its first cycle, settled and snapshot in the second,
+  // correlated in the third and dumped in the fourth, well inside the shortest sample period.
   assign start_now = sample_valid & sample_word[16] & armed & cfg_enable & ~start_arm;
   assign correlate = stage_correlate & running;
   assign dump_now  = dump_due & running & cfg_enable & ~start_arm;
@@ -117,7 +121,8 @@ module channel #(
     end
   end
 
-  // A rate given in the cycle of a dump lands in the pending register after the copy, so it counts for the next dump.
+  // A rate given in the cycle of a dump reaches the pending register after the copy, so it is
+  // used from the following dump.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       active_carrier <= '0;
@@ -260,24 +265,36 @@ module channel #(
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_phase  <= '0;
-      carrier_cycles <= '0;
-      code_phase     <= '0;
-      half_chip      <= '0;
-      code_epochs    <= '0;
+      carrier_phase <= '0;
+      code_phase    <= '0;
+      half_chip     <= '0;
+      code_epochs   <= '0;
     end else if (start_now) begin
-      carrier_phase  <= '0;
-      carrier_cycles <= '0;
-      code_phase     <= '0;
-      half_chip      <= cfg_code_init[10:0];
-      code_epochs    <= '0;
+      carrier_phase <= '0;
+      code_phase    <= '0;
+      half_chip     <= cfg_code_init[10:0];
+      code_epochs   <= '0;
     end else if (correlate) begin
-      carrier_phase  <= carrier_phase_sum;
-      carrier_cycles <= carrier_cycles + 31'(carrier_carry);
-      code_phase     <= code_phase_sum;
+      carrier_phase <= carrier_phase_sum;
+      code_phase    <= code_phase_sum;
       if (code_carry) begin
         half_chip   <= half_chip_next;
         code_epochs <= code_epochs + 20'(last_half_chip);
+      end
+    end
+  end
+
+  // The cycle count adds the wrap one cycle after the phase, to keep it off the phase adder.
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_wrap   <= 1'b0;
+      carrier_cycles <= '0;
+    end else begin
+      carrier_wrap <= correlate & carrier_carry;
+      if (start_now) begin
+        carrier_cycles <= '0;
+      end else if (carrier_wrap) begin
+        carrier_cycles <= carrier_cycles + 31'd1;
       end
     end
   end

@@ -2,47 +2,73 @@
 module dump_gather #(
   parameter int NUM_CHANNELS = 12
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic [NUM_CHANNELS-1:0]    dump_valid,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [NUM_CHANNELS-1:0]     dump_valid,
   input  logic [108*NUM_CHANNELS-1:0] dump_data,
-  input  logic [14*NUM_CHANNELS-1:0] dump_length,
-  output logic                       dm_req,
-  output logic [7:0]                 dm_addr,
-  output logic [59:0]                dm_wdata,
-  input  logic                       dm_gnt,
-  output logic                       upd_valid,
-  output logic [3:0]                 upd_channel,
-  input  logic                       upd_take,
-  input  logic                       dump_hold,
-  input  logic [3:0]                 dump_hold_channel,
-  input  logic [NUM_CHANNELS-1:0]    discard,
-  input  logic [NUM_CHANNELS-1:0]    rate_load,
-  input  logic                       engine_idle,
-  output logic                       overrun_valid,
-  output logic [3:0]                 overrun_channel,
-  input  logic                       overrun_ready,
-  output logic                       overrun_pulse,
-  output logic [13:0]                lost_length,
-  output logic                       dump_to_rate_valid,
-  output logic [7:0]                 dump_to_rate_cycles
+  input  logic [14*NUM_CHANNELS-1:0]  dump_length,
+  output logic                        dm_req,
+  output logic [7:0]                  dm_addr,
+  output logic [59:0]                 dm_wdata,
+  input  logic                        dm_gnt,
+  output logic                        upd_valid,
+  output logic [3:0]                  upd_channel,
+  input  logic                        upd_take,
+  input  logic                        dump_hold,
+  input  logic [3:0]                  dump_hold_channel,
+  input  logic [NUM_CHANNELS-1:0]     discard,
+  input  logic [NUM_CHANNELS-1:0]     rate_load,
+  input  logic                        engine_idle,
+  output logic                        overrun_valid,
+  output logic [3:0]                  overrun_channel,
+  input  logic                        overrun_ready,
+  output logic                        overrun_pulse,
+  output logic [13:0]                 lost_length,
+  output logic                        dump_to_rate_valid,
+  output logic [7:0]                  dump_to_rate_cycles
 );
 
   localparam int N     = NUM_CHANNELS;
   localparam int PAIRS = N * (N - 1) / 2;
+  localparam int SLOTS = 16;               // every value of a channel number
 
   function automatic int pair(int a, int b);
     return a * N - a * (a + 1) / 2 + b - a - 1;
   endfunction
 
   // CHANNEL STATE
-  logic [N-1:0] queued;           // dump waits for the engine
-  logic [N-1:0] written;          // both words of the waiting dump are in dump_mem
-  logic [PAIRS-1:0] older;        // bit of pair a < b set when a entered the queue before b
-  logic [5:0]   dump_sequence [N];
-  logic [13:0]  length_held [N];  // length of the waiting dump, kept until its loss is counted
-  logic [N-1:0] lost_pending;
-  logic [N-1:0] event_pending;
+  logic [N-1:0]     queued;             // dump waits for the engine
+  logic [N-1:0]     written;            // both words of the waiting dump are in dump_mem
+  logic [PAIRS-1:0] older;              // bit of pair a < b set when a entered the queue first
+  logic [5:0]       dump_sequence [N];
+  logic [13:0]      length_held [N];    // length of the waiting dump, kept until its loss is counted
+  logic [N-1:0]     lost_pending;
+  logic [N-1:0]     event_pending;
+
+  // CHANNEL NUMBER VIEWS
+  // Inputs and words read by channel number are padded to 16 entries, so no read leaves its range.
+  logic [SLOTS-1:0] dump_valid_slot;
+  logic [SLOTS-1:0] discard_slot;
+  logic [SLOTS-1:0] rate_load_slot;
+  logic [59:0]      first_word [SLOTS];
+  logic [59:0]      second_word [SLOTS];
+  logic [13:0]      length_slot [SLOTS];
+
+  assign dump_valid_slot = SLOTS'(dump_valid);
+  assign discard_slot    = SLOTS'(discard);
+  assign rate_load_slot  = SLOTS'(rate_load);
+
+  for (genvar c = 0; c < SLOTS; c++) begin : gen_slots
+    if (c < N) begin : gen_channel
+      assign first_word[c]  = {dump_sequence[c], dump_data[108*c + 54 +: 54]};
+      assign second_word[c] = {dump_sequence[c], dump_data[108*c +: 54]};
+      assign length_slot[c] = length_held[c];
+    end else begin : gen_empty
+      assign first_word[c]  = '0;
+      assign second_word[c] = '0;
+      assign length_slot[c] = '0;
+    end
+  end
 
   // ARRIVALS AND REMOVALS
   logic [N-1:0] taken;
@@ -100,7 +126,7 @@ module dump_gather #(
   logic [3:0]   pick_channel;
   logic         pick_any;
 
-  assign write_abort = dm_req & (dump_valid[write_channel] | discard[write_channel]);
+  assign write_abort = dm_req & (dump_valid_slot[write_channel] | discard_slot[write_channel]);
   assign write_done  = dm_req & dm_gnt & write_second & ~write_abort;
   assign write_free  = ~dm_req | write_abort | (dm_gnt & write_second);
 
@@ -140,14 +166,6 @@ module dump_gather #(
 
   assign pick_any = |pick;
 
-  logic [53:0] word_in_phase [N];
-  logic [53:0] word_quadrature [N];
-
-  for (genvar c = 0; c < N; c++) begin : gen_words
-    assign word_in_phase[c]   = dump_data[108*c + 54 +: 54];
-    assign word_quadrature[c] = dump_data[108*c +: 54];
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_req        <= 1'b0;
@@ -158,7 +176,7 @@ module dump_gather #(
     end else if (write_free && pick_any) begin
       dm_req        <= 1'b1;
       dm_addr       <= {pick_channel, 4'd0};
-      dm_wdata      <= {dump_sequence[pick_channel], word_in_phase[pick_channel]};
+      dm_wdata      <= first_word[pick_channel];
       write_channel <= pick_channel;
       write_second  <= 1'b0;
     end else if (write_free) begin
@@ -166,7 +184,7 @@ module dump_gather #(
       write_second  <= 1'b0;
     end else if (dm_gnt) begin
       dm_addr       <= {write_channel, 4'd1};
-      dm_wdata      <= {dump_sequence[write_channel], word_quadrature[write_channel]};
+      dm_wdata      <= second_word[write_channel];
       write_second  <= 1'b1;
     end
   end
@@ -292,7 +310,7 @@ module dump_gather #(
     end else begin
       overrun_pulse <= |lost_pending;
       if (|lost_pending) begin
-        lost_length <= length_held[emit_channel];
+        lost_length <= length_slot[emit_channel];
       end
     end
   end
@@ -364,9 +382,9 @@ module dump_gather #(
           measure_channel <= first_arrival;
           measure_cycles  <= 8'd1;
         end
-      end else if (discard[measure_channel] || dump_valid[measure_channel]) begin
+      end else if (discard_slot[measure_channel] || dump_valid_slot[measure_channel]) begin
         measuring <= 1'b0;
-      end else if (rate_load[measure_channel]) begin
+      end else if (rate_load_slot[measure_channel]) begin
         measuring           <= 1'b0;
         dump_to_rate_valid  <= 1'b1;
         dump_to_rate_cycles <= measure_cycles;

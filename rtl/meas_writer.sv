@@ -2,27 +2,27 @@
 module meas_writer #(
   parameter int NUM_CHANNELS = 12
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      sample_valid,
-  input  logic                      epoch_flag,
-  input  logic [7:0]                meas_period,
-  output logic                      meas_snap_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        sample_valid,
+  input  logic                        epoch_flag,
+  input  logic [7:0]                  meas_period,
+  output logic                        meas_snap_en,
   input  logic [124*NUM_CHANNELS-1:0] snap_data,
-  output logic                      mw_req,
-  output logic                      mw_bank,
-  output logic [7:0]                mw_addr,
-  output logic [30:0]               mw_wdata,
-  input  logic                      mw_gnt,
-  output logic                      meas_done,
-  output logic                      newest_bank,
-  output logic [23:0]               meas_count,
-  output logic [31:0]               epoch_count
+  output logic                        mw_req,
+  output logic                        mw_bank,
+  output logic [7:0]                  mw_addr,
+  output logic [30:0]                 mw_wdata,
+  input  logic                        mw_gnt,
+  output logic                        meas_done,
+  output logic                        newest_bank,
+  output logic [23:0]                 meas_count,
+  output logic [31:0]                 epoch_count
 );
 
-  localparam int          WORDS     = 4 * NUM_CHANNELS;
-  localparam logic [7:0]  LAST_WORD = 8'(WORDS - 1);
-  localparam logic [7:0]  COUNT_WORD = 8'd255;
+  localparam int         WORDS      = 4 * NUM_CHANNELS;
+  localparam logic [7:0] LAST_WORD  = 8'(WORDS - 1);
+  localparam logic [7:0] COUNT_WORD = 8'd255;
 
   // EPOCH COUNT
   logic flagged;
@@ -83,10 +83,15 @@ module meas_writer #(
   end
 
   // SNAPSHOT WORDS
-  logic [30:0] snap_words [WORDS];
+  // Padded to 64 words, so the read index never leaves the array.
+  logic [30:0] snap_words [64];
 
-  for (genvar w = 0; w < WORDS; w++) begin : gen_words
-    assign snap_words[w] = snap_data[31*w +: 31];
+  for (genvar w = 0; w < 64; w++) begin : gen_words
+    if (w < WORDS) begin : gen_word
+      assign snap_words[w] = snap_data[31*w +: 31];
+    end else begin : gen_empty
+      assign snap_words[w] = '0;
+    end
   end
 
   // BANK WRITE
