@@ -1,7 +1,7 @@
 Paprika-TRK interface
 =====================
 
-Paprika-TRK tracks up to ``NUM_CHANNELS`` GPS L1 C/A signals (12 in this build) from four
+Paprika-TRK tracks up to ``NUM_CHANNELS`` GPS L1 C/A signals (8 in this build) from four
 2-bit front ends. The host starts a channel with a PRN, a front end, code generator states and
 centre rates, and the chip then closes the carrier and code loops by itself. The host reads
 measurements, events and counters over SPI. This note gives everything that can be seen at the

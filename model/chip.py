@@ -7,7 +7,8 @@ from channel import Channel, Snapshot
 from secded import parity
 from signals import EPOCH_SAMPLES, FRONT_ENDS, START_SAMPLE, values
 
-NUM_CHANNELS = 12
+NUM_CHANNELS = 8
+MIN_LENGTH = -(-24 * NUM_CHANNELS * 1000 // 8146)   # N_min
 CYCLES_PER_SAMPLE = 133.333e6 / 16.368e6
 SCRUBBED_MACROS = 5
 WRITE_BEFORE = 40        # no dump this many samples before a timed write

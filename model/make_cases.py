@@ -27,13 +27,13 @@ EPOCH_GAINS = loop.Gains(
     bound_carrier=576, bound_code=1040,
 )
 
-# At N = 36 the reference integrators run 1024 times the engine's, so the
+# At N_min the reference integrators run 1024 times the engine's, so the
 # check compares the discriminator outputs themselves with the bounds.
 WORKLOAD_GAINS = loop.Gains(
     k1_carrier=65536, k2_carrier=1, k1_code=65536, k2_code=1,
     shift_carrier=0, shift_code=0,
     s1_carrier=16, s2_carrier=10, s1_code=16, s2_code=10,
-    bound_carrier=48, bound_code=32,
+    bound_carrier=24, bound_code=24,
 )
 
 WRONG_GAINS = dataclasses.replace(EPOCH_GAINS, k2_carrier=4128, bound_carrier=0)
@@ -94,9 +94,9 @@ def clustered_satellites(rng, count, prns, first_index, spread):
 
 def track_case():
     rng = np.random.default_rng(20101)
-    extreme = (44300.0, -21000.0, 8000.0, -44750.0, 36000.0, -3000.0, 43900.0, -39000.0, 15000.0, -44100.0)
-    prns = (1, 7, 13, 2, 8, 19, 3, 14, 24, 5, 11, 28)
-    satellites = random_satellites(rng, range(4), 3, prns, (46.0, 49.0), extreme)
+    extreme = (44300.0, -21000.0, 8000.0, -44750.0, 36000.0, -3000.0, 43900.0, -39000.0)
+    prns = (1, 7, 2, 8, 3, 14, 5, 11)
+    satellites = random_satellites(rng, range(4), 2, prns, (46.0, 49.0), extreme)
     front_ends = [FrontEnd(1.0, 301 + number) for number in range(4)]
     length = 10 * EPOCH_SAMPLES + 1000
     case = Case("track", length, generate(length, front_ends, satellites), EPOCH_GAINS,
@@ -106,16 +106,16 @@ def track_case():
 
 def workload_case():
     rng = np.random.default_rng(20202)
-    prns = (4, 9, 17, 22, 6, 12, 20, 27, 10, 16, 25)
-    satellites = random_satellites(rng, (1, 2, 3), 4, prns + (30,), (55.0, 57.0))[:11]
+    prns = (4, 9, 17, 22, 6, 12, 20)
+    satellites = random_satellites(rng, (1, 1, 1, 2, 2, 3, 3), 1, prns, (55.0, 57.0))
     # Front end 0 runs at a high gain and carries no PRN 1, so channel 0 sees only noise
     # with about three times the discriminator products of the tracking channels.
     absent = [Satellite(31, 0, 48.0, 1200.0, 0.0, 400.0, 0.0, 5), Satellite(26, 0, 48.0, -7300.0, 0.0, 77.0, 0.0, 6)]
     front_ends = [FrontEnd(0.1, 401), FrontEnd(2.0, 402), FrontEnd(2.0, 403), FrontEnd(2.0, 404)]
     length = 4 * EPOCH_SAMPLES - 1000
-    noise = ChannelSetup(0, 0, 1, False, 36, carrier_rate(INTERMEDIATE + 2500.0), code_rate(2500.0),
+    noise = ChannelSetup(0, 0, 1, False, chip.MIN_LENGTH, carrier_rate(INTERMEDIATE + 2500.0), code_rate(2500.0),
                          code_init_for_index(515))
-    channels = [noise] + tracking_channels(satellites, code_epoch=False, length=36, rng=rng, first=1)
+    channels = [noise] + tracking_channels(satellites, code_epoch=False, length=chip.MIN_LENGTH, rng=rng, first=1)
     case = Case("workload", length, generate(length, front_ends, satellites + absent), WORKLOAD_GAINS, channels,
                 scrub=True, scrub_interval=1, other_writes=[(AGC_LEVEL, 0x60606060)])
     return case, [None] + satellites

@@ -1,6 +1,6 @@
 // Paprika-TRK chip top with its pad ring.
 module paprika_trk #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  wire       clk_core,
   input  wire       clk_samp,

@@ -1,6 +1,6 @@
 // Tracking core: channels, loop engine, state memories and host interface.
 module trk_core #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic       clk_core,
   input  logic       clk_samp,

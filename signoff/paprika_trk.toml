@@ -42,3 +42,41 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# MBIST keeps the sample and SPI clocks running, so their interfaces keep the functional budgets.
+[[timing.port]]
+name = ["fe_*", "epoch"]
+modes = ["mbist"]
+input_ns = [2.0, 27.0]
+output_ns = [0.0, 49.09]
+
+[[timing.port]]
+name = ["spi_*"]
+modes = ["mbist"]
+input_ns = [0.0, 40.0]
+output_ns = [0.0, 35.0]
+
+# The tester drives and strobes at 40% of the 40 ns shift period.
+[[timing.port]]
+name = ["fe_*", "epoch", "spi_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Every output drives a board trace.
+[[timing.port]]
+name = ["spi_miso", "irq", "fault", "scan_out*"]
+load_ff = 10000
+
+# The pads' Liberty capacitance limits (0.66 pF for 4 mA, 2.1 pF for 16 mA) lie below any board
+# load, while their delay tables reach 10 and 15 pF.
+[[timing.macro_pin]]
+name = ["u_pad_fe_agc_*/pad", "u_pad_epoch/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_fault/pad", "u_pad_scan_out_*/pad"]
+reason = "board load of 10 pF on every output, within the pad's delay tables but above its Liberty capacitance limit"

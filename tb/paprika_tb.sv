@@ -188,6 +188,16 @@ module paprika_tb;
     host.last_rise = $realtime;
   endtask
 
+  // The bench is built for NUM_CHANNELS, so a chip of another size stops the run here.
+  task automatic check_id(input string when);
+    logic [31:0] id;
+    read_reg(REG_ID, id);
+    check(id == ID_VALUE, $sformatf("ID 0x%08h %s, the bench expects 0x%08h (%0d channels)", id,
+                                    when, ID_VALUE, NUM_CHANNELS));
+    if (id != ID_VALUE)
+      finish_run();
+  endtask
+
   task automatic wait_fill(input string when);
     logic [31:0] status;
     int polls;
@@ -423,6 +433,7 @@ module paprika_tb;
     samples.load({folder, "samples.hex"}, case_length);
 
     chip_reset(300.0);
+    check_id("after rst_n");
     wait_fill("after rst_n");
 
     // setup writes, all before sample 16,368
@@ -761,8 +772,8 @@ module paprika_tb;
   endtask
 
   task automatic check_int_length();
-    int written [7] = '{0, 35, 36, 37, 1000, 16368, 16383};
-    int stored [7] = '{36, 36, 36, 37, 1000, 16368, 16368};
+    int written [7] = '{0, MIN_LENGTH - 1, MIN_LENGTH, MIN_LENGTH + 1, 1000, 16368, 16383};
+    int stored [7] = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH, MIN_LENGTH + 1, 1000, 16368, 16368};
     for (int i = 0; i < 7; i++) begin
       write_reg(channel_address(5, CH_INT_LENGTH), written[i]);
       expect_reg(channel_address(5, CH_INT_LENGTH), stored[i], 32'hFFFF_FFFF,
@@ -792,8 +803,9 @@ module paprika_tb;
 
   // Unused addresses read 0, and read-only registers and the window ignore writes.
   task automatic check_decode();
-    logic [14:0] unused [8] = '{15'h001A, 15'h001F, 15'h0027, 15'h00FF, 15'h0109, 15'h01C0,
-                                15'h0FFF, 15'h7FFF};
+    logic [14:0] unused [9] = '{15'h001A, 15'h001F, 15'h0027, 15'h00FF, 15'h0109,
+                                15'h0100 + 15'(16 * NUM_CHANNELS), 15'h01C0, 15'h0FFF,
+                                15'h7FFF};
     foreach (unused[i])
       expect_reg(unused[i], 0, 32'hFFFF_FFFF, $sformatf("unused address 0x%04h", unused[i]));
     write_reg(REG_ID, 32'h0);
@@ -1052,7 +1064,7 @@ module paprika_tb;
     write_reg(REG_IRQ_ENABLE, 1);
     write_reg(REG_CONTROL, SCRUB_EN);
     write_reg(REG_AGC_LEVEL, agc_levels[0]);
-    configure_channels(4, 36);
+    configure_channels(4, MIN_LENGTH);
     start_channels(4);
 
     // SAMPLE_RESET after one and after two AGC writes
@@ -1153,12 +1165,13 @@ module paprika_tb;
     watchdog_limit = 5.0e6;
 
     chip_reset(300.0);
+    check_id("after rst_n");
     wait_fill("after rst_n");
     write_reg(REG_MEAS_PERIOD, 1);
     write_reg(REG_SCRUB_INTERVAL, 1);
     write_reg(REG_IRQ_ENABLE, 32'h4);
     write_reg(REG_CONTROL, SCRUB_EN);
-    configure_channels(NUM_CHANNELS, 36);
+    configure_channels(NUM_CHANNELS, MIN_LENGTH);
     start_channels(NUM_CHANNELS);
     sample_reset_pulse(SCRUB_EN, -1.0);
     wait_time(20.0 * MICROSECOND);
@@ -1209,7 +1222,7 @@ module paprika_tb;
     wait_time(30.0 * MICROSECOND);
     check_snapshots(NUM_CHANNELS, EPOCH_SAMPLES, "one epoch after MBIST");
     read_reg(REG_UPDATE_COUNT, data);
-    check(data > 12 * 400, $sformatf("UPDATE_COUNT %0d one epoch after MBIST", data));
+    check(data > NUM_CHANNELS * 400, $sformatf("UPDATE_COUNT %0d one epoch after MBIST", data));
     expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after MBIST");
     expect_reg(REG_EVENT_COUNT, 0, 32'h0000_01FF, "EVENT_COUNT after MBIST");
   endtask
@@ -1274,34 +1287,46 @@ module paprika_tb;
   endtask
 
   task automatic run_restart();
-    realtime flag_capture;
-    realtime dump_capture;
-    int      channel;
-    int      pin_base;
+    realtime     flag_capture;
+    realtime     dump_capture;
+    logic [31:0] cadence;
+    realtime     slot;
+    int          channel;
+    int          aim;
+    int          pin_base;
     watchdog_limit = 5.0e6;
 
     chip_reset(300.0);
+    check_id("after rst_n");
     wait_fill("after rst_n");
     matched_gains();
-    configure_channels(NUM_CHANNELS, 36);
+    configure_channels(NUM_CHANNELS, MIN_LENGTH);
     start_channels(NUM_CHANNELS);
     sample_reset_pulse(0, -1.0);
     flag_capture = samples.last_epoch_time - SAMPLE_PERIOD / 2.0;
+    read_reg(REG_UPDATE_CYCLES, cadence);
+    check(cadence > 0 && cadence <= 24, $sformatf("UPDATE_CYCLES %0d with every channel at N_min",
+                                                  cadence));
 
-    // Every channel dumps on the same sample and the engine serves them in channel order, so
-    // the update of channel c runs about 24 c cycles after the dump. Each restart aims its last
-    // SPI edge into that slot, three dumps apart so that the frames do not overlap.
-    for (int i = 0; i < 4; i++) begin
-      channel = 1 + 3 * i;
-      dump_capture = flag_capture + (36 * (3 + 3 * i) - 1) * SAMPLE_PERIOD;
-      host.write_at(channel_address(channel, CH_START), 1,
-                    dump_capture + (16 + 24 * channel + 6 * (i - 1)) * core_period);
+    // Every channel dumps on the same sample and the engine serves them back to back in channel
+    // order, so the update of channel c starts about UPDATE_CYCLES c cycles after the dump.
+    // The delay from the last SPI edge to the start request is the design's own, so the aim
+    // steps by 8 cycles from one restart to the next and sweeps the slot from the waiting dump to
+    // the write-back. Channels restart from the top down, because a restarted channel stops
+    // dumping and the slots above it move.
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      channel = NUM_CHANNELS - 1 - i;
+      aim = -36 + 8 * (i % 8);
+      dump_capture = flag_capture + (MIN_LENGTH * (8 + 4 * i) - 1) * SAMPLE_PERIOD;
+      slot = dump_capture + real'(cadence) * channel * core_period;
+      host.write_at(channel_address(channel, CH_START), 1, slot + aim * core_period);
     end
-    for (int i = 0; i < 4; i++) begin
-      channel = 1 + 3 * i;
-      check_start_state(channel, "after a restart during its update");
-      expect_reg(channel_address(channel, CH_STATUS), 2, 32'h3, "CH_STATUS after a restart");
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      check_start_state(c, "after a restart during its update");
+      expect_reg(channel_address(c, CH_STATUS), 2, 32'h3, "CH_STATUS after a restart");
     end
+    check($realtime < flag_capture + EPOCH_SAMPLES * SAMPLE_PERIOD,
+          "restart checks ran past the next flag, where the channels start again");
 
     // channel 1 moves to another PRN, front end and Doppler, with a long integration
     configure_channel(1, 3, 27, 4000, 32'h3FF0_2468, 32'h1FFF_F000, 1500);

@@ -70,7 +70,13 @@ package paprika_tb_pkg;
   localparam int EVENT_UNCORRECTABLE = 3;
   localparam int EVENT_OVERRUN       = 4;
 
-  localparam int NUM_CHANNELS  = 12;
+  function automatic int minimum_length(int channels);
+    return (24 * channels * 1000 + 8146 - 1) / 8146;
+  endfunction
+
+  // The build's channel count. Every run checks it against ID before it relies on it.
+  localparam int NUM_CHANNELS = 8;
+  localparam int MIN_LENGTH = minimum_length(NUM_CHANNELS);   // N_min
   localparam logic [31:0] ID_VALUE = 32'h50A7_0000 + NUM_CHANNELS;
   localparam int EPOCH_SAMPLES = 16368;
 
@@ -80,10 +86,6 @@ package paprika_tb_pkg;
 
   function automatic logic [14:0] window_address(int macro, int word, int half);
     return 15'h1000 + 15'(512 * macro) + 15'(2 * word) + 15'(half);
-  endfunction
-
-  function automatic int minimum_length(int channels);
-    return (24 * channels * 1000 + 8146 - 1) / 8146;
   endfunction
 
   // CODES
