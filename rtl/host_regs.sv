@@ -327,6 +327,7 @@ module host_regs #(
 
   // COUNTERS
   logic        counter_clear;
+  logic        counter_clear_q;
   logic [31:0] update_count;
   logic [7:0]  update_cycles_max;
   logic [7:0]  dump_to_rate_max;
@@ -336,6 +337,40 @@ module host_regs #(
 
   assign counter_clear = ~rst_dp_n | (global_write & (req_addr == ADDR_COUNTER_CLEAR));
 
+  // Counter inputs are registered on arrival because they come from the far side of the core. The clear is delayed with them, so it still wins over a change in its own cycle.
+  logic        update_done_q;
+  logic        update_cycles_valid_q;
+  logic [7:0]  update_cycles_q;
+  logic        dump_to_rate_valid_q;
+  logic [7:0]  dump_to_rate_cycles_q;
+  logic        overrun_pulse_q;
+  logic [13:0] lost_length_q;
+  logic        reload_pulse_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_clear_q       <= 1'b1;
+      update_done_q         <= 1'b0;
+      update_cycles_valid_q <= 1'b0;
+      update_cycles_q       <= 8'd0;
+      dump_to_rate_valid_q  <= 1'b0;
+      dump_to_rate_cycles_q <= 8'd0;
+      overrun_pulse_q       <= 1'b0;
+      lost_length_q         <= 14'd0;
+      reload_pulse_q        <= 1'b0;
+    end else begin
+      counter_clear_q       <= counter_clear;
+      update_done_q         <= update_done;
+      update_cycles_valid_q <= update_cycles_valid;
+      update_cycles_q       <= update_cycles;
+      dump_to_rate_valid_q  <= dump_to_rate_valid;
+      dump_to_rate_cycles_q <= dump_to_rate_cycles;
+      overrun_pulse_q       <= overrun_pulse;
+      lost_length_q         <= lost_length;
+      reload_pulse_q        <= reload_pulse;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_count      <= 32'd0;
@@ -344,7 +379,7 @@ module host_regs #(
       lost_samples      <= 32'd0;
       overrun_count     <= 32'd0;
       reload_count      <= 32'd0;
-    end else if (counter_clear) begin
+    end else if (counter_clear_q) begin
       update_count      <= 32'd0;
       update_cycles_max <= 8'd0;
       dump_to_rate_max  <= 8'd0;
@@ -352,20 +387,20 @@ module host_regs #(
       overrun_count     <= 32'd0;
       reload_count      <= 32'd0;
     end else begin
-      if (update_done) begin
+      if (update_done_q) begin
         update_count <= update_count + 32'd1;
       end
-      if (update_cycles_valid && update_cycles > update_cycles_max) begin
-        update_cycles_max <= update_cycles;
+      if (update_cycles_valid_q && update_cycles_q > update_cycles_max) begin
+        update_cycles_max <= update_cycles_q;
       end
-      if (dump_to_rate_valid && dump_to_rate_cycles > dump_to_rate_max) begin
-        dump_to_rate_max <= dump_to_rate_cycles;
+      if (dump_to_rate_valid_q && dump_to_rate_cycles_q > dump_to_rate_max) begin
+        dump_to_rate_max <= dump_to_rate_cycles_q;
       end
-      if (overrun_pulse) begin
-        lost_samples  <= lost_samples + {18'd0, lost_length};
+      if (overrun_pulse_q) begin
+        lost_samples  <= lost_samples + {18'd0, lost_length_q};
         overrun_count <= overrun_count + 32'd1;
       end
-      if (reload_pulse) begin
+      if (reload_pulse_q) begin
         reload_count <= reload_count + 32'd1;
       end
     end
@@ -427,6 +462,38 @@ module host_regs #(
     end
   end
 
+  // READ ADDRESS STAGE
+  // A plain register read takes three cycles, so that the channel words are selected in groups that sit near their channels.
+  localparam int GROUPS = (N + 3) / 4;
+
+  logic        read_plain;
+  logic        read_address_valid;
+  logic        read_channel_space;
+  logic [3:0]  read_channel_index;
+  logic [3:0]  read_channel_offset;
+  logic        read_global_space;
+  logic [5:0]  read_global_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_valid  <= 1'b0;
+      read_channel_space  <= 1'b0;
+      read_channel_index  <= 4'd0;
+      read_channel_offset <= 4'd0;
+      read_global_space   <= 1'b0;
+      read_global_address <= 6'd0;
+    end else begin
+      read_address_valid <= read_plain;
+      if (read_plain) begin
+        read_channel_space  <= channel_space;
+        read_channel_index  <= channel_index;
+        read_channel_offset <= channel_offset;
+        read_global_space   <= (req_addr[14:6] == 9'd0);
+        read_global_address <= req_addr[5:0];
+      end
+    end
+  end
+
   // CHANNEL READ DATA
   logic [31:0] channel_read [16];
 
@@ -435,7 +502,7 @@ module host_regs #(
       channel_read[c] = 32'd0;
     end
     for (int c = 0; c < N; c++) begin
-      case (channel_offset)
+      case (read_channel_offset)
         OFFSET_CONTROL:        channel_read[c] = {23'd0, ch_code_epoch[c], ch_prn[5*c +: 5], ch_fe_sel[2*c +: 2], ch_enable[c]};
         OFFSET_INT_LENGTH:     channel_read[c] = {18'd0, ch_int_length[14*c +: 14]};
         OFFSET_CARRIER_CENTER: channel_read[c] = carrier_center[32*c +: 32];
@@ -453,40 +520,83 @@ module host_regs #(
   logic [31:0] global_read;
 
   always_comb begin
-    case (req_addr)
-      ADDR_ID:             global_read = CHIP_ID;
-      ADDR_CONTROL:        global_read = {29'd0, scrub_enable, sample_reset, core_reset};
-      ADDR_STATUS:         global_read = {28'd0, ~sample_running, ~rst_dp_n, mbist_busy, fill_done};
-      ADDR_IRQ_STATUS:     global_read = {28'd0, irq_status};
-      ADDR_IRQ_ENABLE:     global_read = {28'd0, irq_enable};
-      ADDR_FAULT_STATUS:   global_read = {29'd0, fault_status};
-      ADDR_MBIST_STATUS:   global_read = {mbist_busy, 6'd0, mbist_fail & mbist_done, 7'd0, mbist_done};
-      ADDR_GAIN_CARRIER_1: global_read = {14'd0, gain_carrier_1};
-      ADDR_GAIN_CARRIER_2: global_read = {14'd0, gain_carrier_2};
-      ADDR_GAIN_CODE_1:    global_read = {14'd0, gain_code_1};
-      ADDR_GAIN_CODE_2:    global_read = {14'd0, gain_code_2};
-      ADDR_DISC_SHIFT:     global_read = {19'd0, disc_shift_code, 3'd0, disc_shift_carrier};
-      ADDR_REF_SHIFT:      global_read = {3'd0, ref_shift_code_2, 3'd0, ref_shift_code_1, 3'd0, ref_shift_carrier_2, 3'd0, ref_shift_carrier_1};
-      ADDR_BOUND_CARRIER:  global_read = {1'b0, bound_carrier};
-      ADDR_BOUND_CODE:     global_read = {1'b0, bound_code};
-      ADDR_SCRUB_INTERVAL: global_read = {16'd0, scrub_interval};
-      ADDR_ERROR_INJECT:   global_read = {inject_armed, 3'd0, inject_addr, inject_macro, 1'b0, inject_double, inject_bit_b, 2'd0, inject_bit_a};
-      ADDR_MEAS_PERIOD:    global_read = {24'd0, meas_period};
-      ADDR_MEAS_STATUS:    global_read = {meas_count, 7'd0, newest_bank};
-      ADDR_AGC_LEVEL:      global_read = agc_level;
-      ADDR_MAG_COUNT_01:   global_read = mag_count[31:0];
-      ADDR_MAG_COUNT_23:   global_read = mag_count[63:32];
-      ADDR_EVENT_COUNT:    global_read = {event_dropped, 7'd0, event_count};
-      ADDR_EPOCH_COUNT:    global_read = epoch_count;
-      ADDR_UPDATE_COUNT:   global_read = update_count;
-      ADDR_UPDATE_CYCLES:  global_read = {24'd0, update_cycles_max};
-      ADDR_DUMP_TO_RATE:   global_read = {24'd0, dump_to_rate_max};
-      ADDR_LOST_SAMPLES:   global_read = lost_samples;
-      ADDR_OVERRUN_COUNT:  global_read = overrun_count;
-      ADDR_RELOAD_COUNT:   global_read = reload_count;
-      default:             global_read = 32'd0;
+    case (read_global_address)
+      ADDR_ID[5:0]:             global_read = CHIP_ID;
+      ADDR_CONTROL[5:0]:        global_read = {29'd0, scrub_enable, sample_reset, core_reset};
+      ADDR_STATUS[5:0]:         global_read = {28'd0, ~sample_running, ~rst_dp_n, mbist_busy, fill_done};
+      ADDR_IRQ_STATUS[5:0]:     global_read = {28'd0, irq_status};
+      ADDR_IRQ_ENABLE[5:0]:     global_read = {28'd0, irq_enable};
+      ADDR_FAULT_STATUS[5:0]:   global_read = {29'd0, fault_status};
+      ADDR_MBIST_STATUS[5:0]:   global_read = {mbist_busy, 6'd0, mbist_fail & mbist_done, 7'd0, mbist_done};
+      ADDR_GAIN_CARRIER_1[5:0]: global_read = {14'd0, gain_carrier_1};
+      ADDR_GAIN_CARRIER_2[5:0]: global_read = {14'd0, gain_carrier_2};
+      ADDR_GAIN_CODE_1[5:0]:    global_read = {14'd0, gain_code_1};
+      ADDR_GAIN_CODE_2[5:0]:    global_read = {14'd0, gain_code_2};
+      ADDR_DISC_SHIFT[5:0]:     global_read = {19'd0, disc_shift_code, 3'd0, disc_shift_carrier};
+      ADDR_REF_SHIFT[5:0]:      global_read = {3'd0, ref_shift_code_2, 3'd0, ref_shift_code_1, 3'd0, ref_shift_carrier_2, 3'd0, ref_shift_carrier_1};
+      ADDR_BOUND_CARRIER[5:0]:  global_read = {1'b0, bound_carrier};
+      ADDR_BOUND_CODE[5:0]:     global_read = {1'b0, bound_code};
+      ADDR_SCRUB_INTERVAL[5:0]: global_read = {16'd0, scrub_interval};
+      ADDR_ERROR_INJECT[5:0]:   global_read = {inject_armed, 3'd0, inject_addr, inject_macro, 1'b0, inject_double, inject_bit_b, 2'd0, inject_bit_a};
+      ADDR_MEAS_PERIOD[5:0]:    global_read = {24'd0, meas_period};
+      ADDR_MEAS_STATUS[5:0]:    global_read = {meas_count, 7'd0, newest_bank};
+      ADDR_AGC_LEVEL[5:0]:      global_read = agc_level;
+      ADDR_MAG_COUNT_01[5:0]:   global_read = mag_count[31:0];
+      ADDR_MAG_COUNT_23[5:0]:   global_read = mag_count[63:32];
+      ADDR_EVENT_COUNT[5:0]:    global_read = {event_dropped, 7'd0, event_count};
+      ADDR_EPOCH_COUNT[5:0]:    global_read = epoch_count;
+      ADDR_UPDATE_COUNT[5:0]:   global_read = update_count;
+      ADDR_UPDATE_CYCLES[5:0]:  global_read = {24'd0, update_cycles_max};
+      ADDR_DUMP_TO_RATE[5:0]:   global_read = {24'd0, dump_to_rate_max};
+      ADDR_LOST_SAMPLES[5:0]:   global_read = lost_samples;
+      ADDR_OVERRUN_COUNT[5:0]:  global_read = overrun_count;
+      ADDR_RELOAD_COUNT[5:0]:   global_read = reload_count;
+      default:                  global_read = 32'd0;
     endcase
   end
+
+  // READ GROUP STAGE
+  logic              read_group_valid;
+  logic [31:0]       group_word [GROUPS];
+  logic [31:0]       global_word;
+  logic              group_channel_space;
+  logic [1:0]        group_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_group_valid    <= 1'b0;
+      group_channel_space <= 1'b0;
+      group_select        <= 2'd0;
+      global_word         <= 32'd0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_word[g] <= 32'd0;
+      end
+    end else begin
+      read_group_valid <= read_address_valid;
+      if (read_address_valid) begin
+        group_channel_space <= read_channel_space;
+        group_select        <= read_channel_index[3:2];
+        global_word         <= read_global_space ? global_read : 32'd0;
+        for (int g = 0; g < GROUPS; g++) begin
+          group_word[g] <= channel_read[4*g + int'(read_channel_index[1:0])];
+        end
+      end
+    end
+  end
+
+  logic [31:0] group_word_all [4];
+  logic [31:0] read_data;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_word_all[g] = 32'd0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word_all[g] = group_word[g];
+    end
+  end
+
+  assign read_data = group_channel_space ? group_word_all[group_select] : global_word;
 
   // RESPONSE
   logic        window_read;
@@ -494,11 +604,10 @@ module host_regs #(
   logic        window_wait;
   logic        pop_wait;
   logic        wait_abort;
-  logic [31:0] read_data;
 
   assign window_read = read_request & window_space & ~window_blocked;
   assign pop_read    = read_request & (req_addr == ADDR_EVENT_POP) & rst_dp_n;
-  assign read_data   = channel_space ? channel_read[channel_index] : global_read;
+  assign read_plain  = read_request & ~window_read & ~pop_read;
 
   // A wait ends with 0 if the datapath drops into reset, because its answer can no longer come.
   assign wait_abort  = (window_wait | pop_wait) & ~rst_dp_n;
@@ -540,9 +649,12 @@ module host_regs #(
         pop_wait  <= 1'b0;
         rsp_valid <= 1'b1;
         rsp_rdata <= {15'd0, pop_data};
-      end else if (req_valid && !window_read && !pop_read) begin
+      end else if (write_request) begin
         rsp_valid <= 1'b1;
-        rsp_rdata <= req_write ? 32'd0 : read_data;
+        rsp_rdata <= 32'd0;
+      end else if (read_group_valid) begin
+        rsp_valid <= 1'b1;
+        rsp_rdata <= read_data;
       end
     end
   end

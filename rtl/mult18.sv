@@ -9,9 +9,8 @@ module mult18 (
 
   logic signed [17:0] a_q;
   logic        [17:0] b_q;
-  logic signed [23:0] partial_high;
-  logic signed [23:0] partial_middle;
-  logic signed [23:0] partial_low;
+  logic signed [20:0] partial [6];
+  logic        [35:0] partial_aligned [6];
 
   // OPERANDS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,25 +24,32 @@ module mult18 (
   end
 
   // PARTIAL PRODUCTS
-  // The multiplier b is split into a signed upper and two unsigned lower slices of six bits.
+  // The multiplier b is cut into six slices of three bits, the top one signed, so that each partial product is only three rows deep.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_high   <= '0;
-      partial_middle <= '0;
-      partial_low    <= '0;
+      for (int k = 0; k < 6; k++) begin
+        partial[k] <= '0;
+      end
     end else begin
-      partial_high   <= a_q * $signed(b_q[17:12]);
-      partial_middle <= a_q * $signed({1'b0, b_q[11:6]});
-      partial_low    <= a_q * $signed({1'b0, b_q[5:0]});
+      for (int k = 0; k < 5; k++) begin
+        partial[k] <= a_q * $signed({1'b0, b_q[3*k +: 3]});
+      end
+      partial[5] <= a_q * $signed(b_q[17:15]);
     end
   end
 
   // FINAL SUM
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      partial_aligned[k] = 36'($signed(partial[k])) << (3 * k);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= {partial_high, 12'd0} + {{6{partial_middle[23]}}, partial_middle, 6'd0} + {{12{partial_low[23]}}, partial_low};
+      product <= partial_aligned[0] + partial_aligned[1] + partial_aligned[2] + partial_aligned[3] + partial_aligned[4] + partial_aligned[5];
     end
   end
 

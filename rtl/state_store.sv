@@ -649,7 +649,15 @@ module state_store (
   logic [2:0]  last_double_slot;
   logic [7:0]  last_double_address;
 
-  assign interval  = (scrub_interval == 16'd0) ? 16'd1 : scrub_interval;
+  // The interval is registered here because it comes from the host registers across the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval <= 16'd1;
+    end else begin
+      interval <= (scrub_interval == 16'd0) ? 16'd1 : scrub_interval;
+    end
+  end
+
   assign scrub_due = scrub_elapsed >= interval;
 
   // A read is not issued while an error is handled; reads behind an error are dropped and repeated.
