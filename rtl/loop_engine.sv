@@ -761,4 +761,10 @@ module loop_engine #(
     end
   end
 
+  // START AND UPDATE EXCLUSION
+  // A start writes its state only while no update is in flight, so no update that read the old
+  // state can write it back over the start state.
+  start_during_update: assert property (@(posedge clk) disable iff (!rst_n)
+    !(start_active && update_active));
+
 endmodule

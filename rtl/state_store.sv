@@ -775,4 +775,10 @@ module state_store (
     end
   end
 
+  // SCRUB WRITE-BACK RULE
+  // A scrub write-back must never land once an update or start of its channel has begun since
+  // the scrub read, or it would restore the word that the update replaced.
+  scrub_write_after_update: assert property (@(posedge clk) disable iff (!rst_n)
+    (scrub_fix && (|scrub_sel)) |-> !fix_touched && !busy_hit(busy_valid, busy_channel, fix_address[7:4]));
+
 endmodule
