@@ -1,6 +1,7 @@
 // 256x64 single-port SRAM with output register and BIST compare slice.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -44,21 +45,27 @@ module sram_256x64 (
   );
 
   // OUTPUT REGISTER
-  // These flops have no reset because the wrapper has none; the read flag is
-  // defined after the first clock since men and bist_men are low in reset.
-  always_ff @(posedge clk) begin
-    read_issued <= bist_en ? (bist_men & bist_ren) : (men & ren);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= bist_en ? (bist_men & bist_ren) : (men & ren);
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout <= '0;
+    end else if (read_issued) begin
       dout <= macro_dout;
     end
   end
 
   // BIST COMPARE
-  always_ff @(posedge clk) begin
-    if (bist_clear) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
       bist_fail <= 1'b0;
     end else if (bist_check && bist_en && (dout != {64{bist_expect}})) begin
       bist_fail <= 1'b1;
