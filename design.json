@@ -69,10 +69,12 @@
       "+test=wronggain",
       "+test=upset",
       "+test=scrub",
+      "+test=overflow",
       "+test=resets",
       "+test=spi",
       "+test=mbist",
-      "+test=restart"
+      "+test=restart",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -676,6 +676,14 @@ bit 2 and, on a failure, ``FAULT_STATUS`` bit 1. ``CORE_RESET`` stays set until 
 it (a write that clears it while MBIST runs is ignored), and its release starts the zero fill of all nine macros, so no March pattern is ever read as
 state. A full run takes about 8,000 cycles (60 us).
 
+Test mode
+---------
+
+With ``test_mode`` high, ``clk_core`` clocks every register, those of the sample and SPI domains
+through their test clock muxes, and every asynchronous reset comes from ``rst_n`` alone. The
+``epoch`` pin then pulses once every 16,368 ``clk_core`` cycles, and ``scan_en`` turns the six
+chains from ``scan_in`` to ``scan_out`` into shift registers.
+
 Interrupt and fault
 -------------------
 

@@ -4,7 +4,7 @@ import numpy as np
 
 import loop
 from channel import Channel, Snapshot
-from secded import parity
+from secded import NARROW, encode, parity
 from signals import EPOCH_SAMPLES, FRONT_ENDS, START_SAMPLE, values
 
 NUM_CHANNELS = 8
@@ -22,6 +22,9 @@ UNCORRECTABLE = 3
 
 # Memory window numbers
 LOOP_STATE_A, LOOP_STATE_B, GOLDEN_A, GOLDEN_B, DUMP_MEM, REF_STATE = range(6)
+EVENT_LOG_WORDS = 256
+SEQUENCE_MASK = 0x3F     # dump sequence number, bits 59:54 of a dump word
+INTEGRATOR_MASK = (1 << 25) - 1
 READ_ORDER = ((LOOP_STATE_A, 0), (LOOP_STATE_A, 1), (LOOP_STATE_B, 0), (GOLDEN_A, 0), (GOLDEN_A, 1),
               (GOLDEN_B, 0), (REF_STATE, 0), (REF_STATE, 1))
 
@@ -64,6 +67,7 @@ class Case:
     scrub_interval: int = 0x100
     timed: list = field(default_factory=list)
     other_writes: list = field(default_factory=list)
+    ordered_events: bool = False
 
 
 @dataclass
@@ -73,6 +77,8 @@ class ChannelLog:
     updates: list
     rates: tuple
     upcoming: int            # last sample of the integration cut by the end of the case
+    memory: dict = None      # state, golden and reference after the last update
+    bad_words: dict = None   # injected errors still stored after the idle time
 
 
 @dataclass
@@ -206,8 +212,8 @@ def run(case):
 
         dumps, channel_snapshots, rates, upcoming = channel.run(START_SAMPLE, case.length, measured, on_dump)
         snapshots[setup.number] = channel_snapshots
-        logs.append(ChannelLog(setup, dumps, updates, rates, upcoming))
         scrub_words(scrubber, setup, bad_words, case.length + IDLE_SAMPLES, events, counters)
+        logs.append(ChannelLog(setup, dumps, updates, rates, upcoming, dict(memory), dict(bad_words)))
 
     check_timed_writes(case, logs, injections)
 
@@ -226,6 +232,7 @@ def run(case):
     registers = {
         0x0005: counters["fault"],
         0x0013: (len(records) & 1) | len(records) << 8,
+        0x0017: min(len(events), EVENT_LOG_WORDS) | max(len(events) - EVENT_LOG_WORDS, 0) << 16,
         0x0019: len(flagged),
         0x0020: counters["updates"],
         0x0023: 0,
@@ -240,6 +247,49 @@ def run(case):
         registers[base + 8] = 1
 
     return Result(records, events, registers, logs)
+
+
+def dump_word(sequence, accumulators):
+    payload = (sequence & SEQUENCE_MASK) << 54
+    for offset, value in enumerate(accumulators):
+        payload |= (value & 0x3FFFF) << (36 - 18 * offset)
+    return payload | parity(payload) << 63
+
+
+def memory_words(log):
+    if log.bad_words:
+        raise ValueError("channel %d ends with an uncorrected injected error" % log.setup.number)
+    state, golden, reference = log.memory["state"], log.memory["golden"], log.memory["reference"]
+    base = 16 * log.setup.number
+    words = {
+        (LOOP_STATE_A, base): encode(state.rate | state.fails << 32),
+        (LOOP_STATE_A, base + 1): encode(state.integrator & INTEGRATOR_MASK),
+        (LOOP_STATE_B, base): encode(state.code_rate | (state.code_integrator & INTEGRATOR_MASK) << 32),
+        (GOLDEN_A, base): encode(golden.rate),
+        (GOLDEN_A, base + 1): encode(golden.integrator & INTEGRATOR_MASK),
+        (GOLDEN_B, base): encode(golden.code_rate | (golden.code_integrator & INTEGRATOR_MASK) << 32),
+        (REF_STATE, base): encode(reference.integrator & INTEGRATOR_MASK, NARROW),
+        (REF_STATE, base + 1): encode(reference.code_integrator & INTEGRATOR_MASK, NARROW),
+        (DUMP_MEM, base): 0,
+        (DUMP_MEM, base + 1): 0,
+    }
+    # The sequence number counts every dump since the datapath left reset, and a start keeps it.
+    if log.dumps:
+        last = log.dumps[-1].accumulators
+        words[(DUMP_MEM, base)] = dump_word(len(log.dumps), last[:3])
+        words[(DUMP_MEM, base + 1)] = dump_word(len(log.dumps), last[3:])
+    return words
+
+
+def logged_order(result):
+    reloads = []
+    for log in result.logs:
+        for dump, update in zip(log.dumps, log.updates):
+            if update.reload:
+                reloads.append((dump.sample, log.setup.number))
+    if len(reloads) != len(result.events):
+        raise ValueError("the log order is modelled for reload events alone")
+    return [event(RELOAD, number) for _, number in sorted(reloads)]
 
 
 def quiet_after_end(case, result):

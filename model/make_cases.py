@@ -38,6 +38,10 @@ WORKLOAD_GAINS = loop.Gains(
 
 WRONG_GAINS = dataclasses.replace(EPOCH_GAINS, k2_carrier=4128, bound_carrier=0)
 
+# Both bounds at 0 and integrator gains far from the reference fail almost every update,
+# so every channel reloads about once in three updates.
+OVERFLOW_GAINS = dataclasses.replace(WORKLOAD_GAINS, bound_carrier=0, bound_code=0)
+
 # Registers
 CONTROL = 0x0001
 ERROR_INJECT = 0x0011
@@ -192,7 +196,30 @@ def scrub_case():
     single = 1 << 31 | (16 * single_channel) << 20 | chip.LOOP_STATE_A << 16 | 23
     double = 1 << 31 | (16 * double_channel) << 20 | chip.GOLDEN_B << 16 | 1 << 14 | 44 << 8 | 9
     timed = [TimedWrite(first, ERROR_INJECT, single), TimedWrite(second, ERROR_INJECT, double)]
+
+    # A single error in loop_state_b lands with the last update of channel 0, so only the
+    # scrubber's write-back during the idle time repairs it before the final window reads.
+    last_channel = 0
+    third = gap_before(dumps, logs[last_channel].dumps[-1].sample)
+    late = 1 << 31 | (16 * last_channel) << 20 | chip.LOOP_STATE_B << 16 | 37
+    timed.append(TimedWrite(third, ERROR_INJECT, late))
     return dataclasses.replace(base, timed=timed), satellites
+
+
+def overflow_case():
+    rng = np.random.default_rng(20606)
+    front_ends = [FrontEnd(1.0, 601 + number) for number in range(4)]
+    length = EPOCH_SAMPLES + 4800
+    channels = []
+    for number in range(chip.NUM_CHANNELS):
+        index = int(rng.integers(0, HALF_CHIPS))
+        doppler = float(rng.uniform(-5000.0, 5000.0))
+        channels.append(ChannelSetup(number, number % 4, 2 + number, False, chip.MIN_LENGTH,
+                                     carrier_rate(INTERMEDIATE + doppler), code_rate(doppler),
+                                     code_init_for_index(index)))
+    case = Case("overflow", length, generate(length, front_ends, []), OVERFLOW_GAINS, channels,
+                ordered_events=True)
+    return case, []
 
 
 # TRACKING FIGURES
@@ -269,8 +296,20 @@ def expect_lines(case, result):
     for number, words in enumerate(result.records, start=1):
         lines.extend("meas %d %d %08X" % (number, word, data) for word, data in sorted(words.items()))
     lines.extend("reg %04X %08X" % (address, data) for address, data in sorted(result.registers.items()))
-    if result.events:
-        lines.extend("event %04X" % value for value in sorted(result.events))
+    for log in result.logs:
+        words = chip.memory_words(log)
+        lines.extend("mem %d %d %016X" % (macro, address, data) for (macro, address), data in sorted(words.items()))
+
+    # A full log keeps the oldest events and drops the rest.
+    if case.ordered_events:
+        lines.append("ordered")
+        events = chip.logged_order(result)[:chip.EVENT_LOG_WORDS]
+    elif len(result.events) > chip.EVENT_LOG_WORDS:
+        raise ValueError("case %s overflows the event log without a known order" % case.name)
+    else:
+        events = sorted(result.events)
+    if events:
+        lines.extend("event %04X" % value for value in events)
     else:
         lines.append("noevents")
     return lines
@@ -294,6 +333,7 @@ CASES = {
     "wronggain": wronggain_case,
     "upset": upset_case,
     "scrub": scrub_case,
+    "overflow": overflow_case,
 }
 
 

@@ -138,6 +138,33 @@ def test_loop_tracks():
     assert np.abs(code).max() < 0.05
 
 
+def test_memory_words():
+    satellite = Satellite(5, 3, 48.0, 1500.0, 0.0, 300.2, 0.0, 7)
+    length = START_SAMPLE + 3 * EPOCH_SAMPLES // 2
+    words = generate(length, [FrontEnd(1.0, 70 + seed) for seed in range(4)], [satellite])
+    center, code_center, init = handover(satellite, 2.0)
+    setup = ChannelSetup(2, 3, 5, False, 1000, center, code_center, init)
+    log = chip.run(chip.Case("memory", length, words, GAINS, [setup])).logs[0]
+    stored = chip.memory_words(log)
+    state = log.memory["state"]
+
+    # state words decode to the final state
+    rate, status = secded.decode(stored[(chip.LOOP_STATE_A, 32)])
+    assert status == secded.CLEAN and rate == state.rate | state.fails << 32
+    code, _ = secded.decode(stored[(chip.LOOP_STATE_B, 32)])
+    assert code & 0xFFFF_FFFF == state.code_rate
+    assert loop.signed(code >> 32, 25) == state.code_integrator
+    reference, status = secded.decode(stored[(chip.REF_STATE, 33)], secded.NARROW)
+    assert status == secded.CLEAN and loop.signed(reference, 25) == log.memory["reference"].code_integrator
+
+    # dump words carry the count of dumps and even parity
+    assert len(log.dumps) == (length - START_SAMPLE) // 1000
+    for offset, accumulators in ((0, log.dumps[-1].accumulators[:3]), (1, log.dumps[-1].accumulators[3:])):
+        word = stored[(chip.DUMP_MEM, 32 + offset)]
+        assert secded.parity(word) == 0 and (word >> 54) & 0x3F == len(log.dumps) & 0x3F
+        assert [loop.signed(word >> shift, 18) for shift in (36, 18, 0)] == list(accumulators)
+
+
 if __name__ == "__main__":
     failures = 0
     for name, test in sorted(globals().items()):

@@ -37,6 +37,7 @@ module paprika_tb;
 
   // DEVICE UNDER TEST
   logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
   wire  [3:0] fe_i_sign;
   wire  [3:0] fe_i_mag;
   wire  [3:0] fe_q_sign;
@@ -67,7 +68,7 @@ module paprika_tb;
     .spi_miso  (spi_miso),
     .irq       (irq),
     .fault     (fault),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (6'b000000),
     .scan_out  (scan_out)
@@ -233,14 +234,22 @@ module paprika_tb;
     logic [31:0] data;
   } meas_word_t;
 
+  typedef struct {
+    int          macro;
+    int          address;
+    logic [63:0] data;
+  } mem_word_t;
+
   logic [14:0]  setup_address [$];
   logic [31:0]  setup_data [$];
   timed_write_t timed_writes [$];
   meas_word_t   meas_words [$];
   logic [14:0]  final_address [$];
   logic [31:0]  final_value [$];
+  mem_word_t    mem_words [$];
   logic [15:0]  expected_events [$];
   bit           expect_no_events;
+  bit           events_ordered;
   int           case_length;
 
   function automatic bit skipped(string line);
@@ -288,9 +297,12 @@ module paprika_tb;
     string       key;
     int          record;
     int          word;
+    int          macro;
     logic [31:0] address;
     logic [31:0] data;
+    logic [63:0] stored;
     meas_word_t  meas;
+    mem_word_t   mem;
     handle = $fopen(path, "r");
     found = handle != 0;
     if (!found)
@@ -308,6 +320,12 @@ module paprika_tb;
         meas.word = word;
         meas.data = data;
         meas_words.push_back(meas);
+      end else if (key == "mem") begin
+        check($sscanf(line, "mem %d %d %h", macro, word, stored) == 3, {"bad mem line: ", line});
+        mem.macro = macro;
+        mem.address = word;
+        mem.data = stored;
+        mem_words.push_back(mem);
       end else if (key == "reg") begin
         check($sscanf(line, "reg %h %h", address, data) == 2, {"bad reg line: ", line});
         final_address.push_back(address[14:0]);
@@ -317,6 +335,8 @@ module paprika_tb;
         expected_events.push_back(data[15:0]);
       end else if (key == "noevents") begin
         expect_no_events = 1'b1;
+      end else if (key == "ordered") begin
+        events_ordered = 1'b1;
       end else begin
         check(1'b0, {"unknown line in expect: ", line});
       end
@@ -354,6 +374,42 @@ module paprika_tb;
       check(1'b0, $sformatf("event 0x%04h expected but not logged", missing[i]));
     foreach (seen[i])
       check(1'b0, $sformatf("event 0x%04h logged but not expected", seen[i]));
+  endtask
+
+  // A log that only one source fills must give its events back in exactly the listed order.
+  task automatic compare_event_order(input logic [15:0] seen [$], input logic [15:0] wanted [$]);
+    int mismatches;
+    mismatches = 0;
+    check(seen.size() == wanted.size(), $sformatf("%0d events popped, expected %0d in order",
+                                                  seen.size(), wanted.size()));
+    for (int i = 0; i < seen.size() && i < wanted.size(); i++) begin
+      if (seen[i] != wanted[i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          check(1'b0, $sformatf("event %0d popped as 0x%04h, expected 0x%04h", i, seen[i],
+                                wanted[i]));
+      end
+    end
+    check(mismatches <= 4, $sformatf("%0d events out of order in all", mismatches));
+  endtask
+
+  // STORED WORDS
+  // The full stored word of every listed address, read through the window after the idle time.
+  task automatic compare_memories();
+    logic [63:0] word;
+    int mismatches;
+    mismatches = 0;
+    foreach (mem_words[i]) begin
+      read_window(mem_words[i].macro, mem_words[i].address, word);
+      if (word != mem_words[i].data) begin
+        mismatches++;
+        if (mismatches <= 8)
+          check(1'b0, $sformatf("macro %0d word %0d reads 0x%016h, expected 0x%016h",
+                                mem_words[i].macro, mem_words[i].address, word,
+                                mem_words[i].data));
+      end
+    end
+    check(mismatches <= 8, $sformatf("%0d stored words differ in all", mismatches));
   endtask
 
   // IRQ AND FAULT PINS
@@ -481,21 +537,31 @@ module paprika_tb;
       end
     end
 
-    // registers, then events
+    // registers, stored words, then events
     foreach (final_address[i])
       expect_reg(final_address[i], final_value[i], 32'hFFFF_FFFF, "final register");
+    compare_memories();
     if (expected_events.size() > 0 || expect_no_events) begin
       read_reg(REG_EVENT_COUNT, data);
       check(int'(data[8:0]) == expected_events.size(),
             $sformatf("EVENT_COUNT shows %0d waiting, expected %0d", data[8:0],
                       expected_events.size()));
       pop_events(events);
-      compare_events(events, expected_events);
+      if (events_ordered)
+        compare_event_order(events, expected_events);
+      else
+        compare_events(events, expected_events);
+      expect_reg(REG_EVENT_COUNT, 0, 32'h0000_01FF, "EVENT_COUNT after popping every event");
     end
 
     if (name == "workload")
       report_workload();
     check_irq_fault("after the case");
+
+    // no dump or update follows in the idle time, so every cleared counter stays 0
+    write_reg(REG_COUNTER_CLEAR, 32'h1);
+    for (int a = int'(REG_UPDATE_COUNT); a <= int'(REG_RELOAD_COUNT); a++)
+      expect_reg(15'(a), 0, 32'hFFFF_FFFF, "counter after COUNTER_CLEAR in the idle time");
   endtask
 
   task automatic report_workload();
@@ -816,13 +882,16 @@ module paprika_tb;
     expect_reg(REG_MBIST_STATUS, 0, 32'hFFFF_FFFF, "MBIST_STATUS after a write");
   endtask
 
-  // Injected errors give one corrected and one uncorrectable event, which exercise EVENT_POP,
-  // the W1C bits and the fault pin. The double error sits in golden_b of channel 1.
+  // Injected errors give three corrected and one uncorrectable event, which exercise EVENT_POP,
+  // the W1C bits and the fault pin. The double error sits in golden_b of channel 1, and two
+  // single errors in ref_state words 33 and 49 test that the scrubber stays in ref_state after
+  // a correction there.
   task automatic check_events_and_w1c();
     loop_state_t start;
     logic [63:0] word;
     logic [31:0] data;
     logic [15:0] events [$];
+    realtime     enabled;
 
     configure_channel(0, 0, 3, 0, 32'h4000_1234, 32'h2000_0010, 0);
     configure_channel(1, 1, 4, 0, 32'h3FFF_0000, 32'h1FFF_FF00, 0);
@@ -835,6 +904,13 @@ module paprika_tb;
     write_reg(REG_ERROR_INJECT, {1'b1, 3'b000, 8'd16, 4'(MACRO_GOLDEN_B), 1'b0, 1'b1, 6'd40,
                                  2'b00, 6'd7});
     write_reg(channel_address(1, CH_START), 1);
+    configure_channel(3, 3, 6, 0, 32'h4000_0400, 32'h2000_0020, 0);
+    write_reg(channel_address(2, CH_CONTROL), control_word[2] & ~32'h1);
+    write_reg(channel_address(3, CH_CONTROL), control_word[3] & ~32'h1);
+    write_reg(REG_ERROR_INJECT, {1'b1, 3'b000, 8'd33, 4'(MACRO_REF_STATE), 8'd0, 2'b00, 6'd9});
+    write_reg(channel_address(2, CH_START), 1);
+    write_reg(REG_ERROR_INJECT, {1'b1, 3'b000, 8'd49, 4'(MACRO_REF_STATE), 8'd0, 2'b00, 6'd20});
+    write_reg(channel_address(3, CH_START), 1);
 
     start = '{rate: 32'h4000_1234, code_rate: 32'h2000_0010, default: '0};
     read_window(MACRO_LOOP_STATE_A, 0, word);
@@ -844,28 +920,46 @@ module paprika_tb;
     read_window(MACRO_GOLDEN_B, 16, word);
     check(word == (code_word(start) ^ 64'h0000_0100_0000_0080),
           $sformatf("golden_b word 16 reads 0x%016h after a double injection", word));
+    read_window(MACRO_REF_STATE, 49, word);
+    check(word == 64'(ref_word(0) ^ 32'h0010_0000),
+          $sformatf("ref_state word 49 reads 0x%016h after a single injection", word));
     expect_reg(REG_EVENT_COUNT, 0, 32'h0000_01FF, "EVENT_COUNT before scrubbing");
 
-    // scrub every word, then once more to see the double error logged only once
+    // One pass at interval 1 takes 1,280 cycles and reaches ref_state words 33 and 49 about
+    // 1,060 cycles after the enable. The scrubber is stopped 11.5 us (1,530 cycles) after it,
+    // which is before a scrubber that left ref_state after the first fix could come back.
     write_reg(REG_IRQ_ENABLE, 32'h2);
     write_reg(REG_SCRUB_INTERVAL, 1);
+    enabled = $realtime + host.last_edge_offset(48) + 200.0;
+    host.write_at(REG_CONTROL, SCRUB_EN, enabled);
+    host.write_at(REG_CONTROL, 0, enabled + 11.5 * MICROSECOND);
+    expect_reg(REG_EVENT_COUNT, 4, 32'h0000_01FF, "EVENT_COUNT after one scrub pass");
+    for (int a = 33; a <= 49; a += 16) begin
+      read_window(MACRO_REF_STATE, a, word);
+      check(word == 64'(ref_word(0)), $sformatf("ref_state word %0d reads 0x%016h after one scrub pass",
+                                                a, word));
+    end
+
+    // two more passes, in which the double error must not be logged again
     write_reg(REG_CONTROL, SCRUB_EN);
-    wait_time(30.0 * MICROSECOND);
+    wait_time(20.0 * MICROSECOND);
     write_reg(REG_CONTROL, 0);
     start = '{rate: 32'h4000_1234, code_rate: 32'h2000_0010, default: '0};
     read_window(MACRO_LOOP_STATE_A, 0, word);
     check(word == carrier_word0(start),
           $sformatf("loop_state_a word 0 reads 0x%016h after scrubbing", word));
-    expect_reg(REG_EVENT_COUNT, 2, 32'h0000_01FF, "EVENT_COUNT after scrubbing");
+    expect_reg(REG_EVENT_COUNT, 4, 32'h0000_01FF, "EVENT_COUNT after scrubbing");
     expect_reg(REG_FAULT_STATUS, 1, 32'hFFFF_FFFF, "FAULT_STATUS after a double error");
     expect_reg(REG_IRQ_STATUS, 2, 32'h0000_0007, "IRQ_STATUS after events");
     check(fault === 1'b1, "fault low with FAULT_STATUS bit 0 set");
     check(irq === 1'b1, "irq low with event logged and enabled");
 
-    // two pops, then the empty log read twice
+    // every pop, then the empty log read twice
     pop_events(events);
     compare_events(events, '{event_word(EVENT_CORRECTED, MACRO_LOOP_STATE_A, 0),
-                             event_word(EVENT_UNCORRECTABLE, MACRO_GOLDEN_B, 16)});
+                             event_word(EVENT_UNCORRECTABLE, MACRO_GOLDEN_B, 16),
+                             event_word(EVENT_CORRECTED, MACRO_REF_STATE, 33),
+                             event_word(EVENT_CORRECTED, MACRO_REF_STATE, 49)});
     expect_reg(REG_EVENT_POP, 0, 32'hFFFF_FFFF, "EVENT_POP on an empty log");
     expect_reg(REG_EVENT_POP, 0, 32'hFFFF_FFFF, "EVENT_POP read twice on an empty log");
     expect_reg(REG_EVENT_COUNT, 0, 32'hFFFF_FFFF, "EVENT_COUNT after popping");
@@ -1154,6 +1248,55 @@ module paprika_tb;
     wait_fill("after rst_n in traffic");
     check_agc(0, "after rst_n in traffic");
     host.jitter = 0.0;
+    check_meas_period();
+  endtask
+
+  // MEASUREMENT PERIOD
+  // Each SAMPLE_RESET pulse gives one flagged sample, so EPOCH_COUNT can be stepped far faster
+  // than once per millisecond. Records follow at multiples of 17, and after a change to 18 at
+  // count 35 the next one is at 36.
+  task automatic step_epochs(input int target, inout int count);
+    while (count < target) begin
+      sample_reset_pulse(0, -1.0);
+      count++;
+    end
+  endtask
+
+  task automatic expect_record(input int epochs, input int records, input string when);
+    logic [31:0] status;
+    logic [31:0] data;
+    expect_reg(REG_EPOCH_COUNT, epochs, 32'hFFFF_FFFF, {"EPOCH_COUNT ", when});
+    read_reg(REG_MEAS_STATUS, status);
+    check(status == {24'(records), 7'd0, 1'(records % 2)},
+          $sformatf("MEAS_STATUS 0x%08h %s, expected %0d records", status, when, records));
+    if (records > 0) begin
+      read_reg(window_address(MACRO_MEAS_BANK0 + records % 2, 255, 0), data);
+      check(data == with_parity31(31'(records)),
+            $sformatf("record word 255 reads 0x%08h %s, expected epoch number %0d", data, when,
+                      records));
+    end
+  endtask
+
+  task automatic check_meas_period();
+    logic [31:0] data;
+    int count;
+    read_reg(REG_EPOCH_COUNT, data);
+    count = int'(data);
+    check(count < 16, $sformatf("EPOCH_COUNT %0d before the period check", count));
+    write_reg(REG_MEAS_PERIOD, 17);
+    step_epochs(16, count);
+    expect_record(16, 0, "one epoch before the first record");
+    step_epochs(17, count);
+    expect_record(17, 1, "at the first multiple of 17");
+    step_epochs(33, count);
+    expect_record(33, 1, "one epoch before the second record");
+    step_epochs(34, count);
+    expect_record(34, 2, "at the second multiple of 17");
+    step_epochs(35, count);
+    write_reg(REG_MEAS_PERIOD, 18);
+    step_epochs(36, count);
+    expect_record(36, 3, "at 36 after the period changed to 18 at 35");
+    write_reg(REG_MEAS_PERIOD, 0);
   endtask
 
   // RUN MBIST
@@ -1225,6 +1368,20 @@ module paprika_tb;
     check(data > NUM_CHANNELS * 400, $sformatf("UPDATE_COUNT %0d one epoch after MBIST", data));
     expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after MBIST");
     expect_reg(REG_EVENT_COUNT, 0, 32'h0000_01FF, "EVENT_COUNT after MBIST");
+
+    // a second run starts with every done bit clear
+    write_reg(REG_MBIST_CONTROL, 1);
+    read_reg(REG_MBIST_STATUS, data);
+    check(data[31] && data[8:0] == '0 && data[24:16] == '0,
+          $sformatf("MBIST_STATUS 0x%08h at the start of a second run", data));
+    polls = 0;
+    do begin
+      read_reg(REG_MBIST_STATUS, data);
+      polls++;
+    end while (data[31] && polls < 60);
+    check(data == 32'h0000_01FF, $sformatf("MBIST_STATUS 0x%08h after a second run", data));
+    write_reg(REG_CONTROL, 0);
+    wait_fill("after a second MBIST");
   endtask
 
   // RUN RESTART
@@ -1348,12 +1505,47 @@ module paprika_tb;
       expect_reg(channel_address(c, CH_STATUS), 1, 32'h3, $sformatf("channel %0d running", c));
   endtask
 
+  // TEST MODE
+  // With test_mode high clk_core clocks the sample domain through its test clock mux, so the epoch
+  // pin pulses once every 16,368 core cycles while clk_samp is stopped.
+  task automatic run_testmode();
+    int cycles;
+    int pulses;
+    int first;
+    watchdog_limit = 2.0e6;
+    samp_stop = 1'b1;
+    test_mode = 1'b1;
+    chip_reset(300.0);
+    cycles = 0;
+    pulses = 0;
+    first = -1;
+    while (pulses < 3 && cycles < 3 * EPOCH_SAMPLES + 100) begin
+      @(posedge clk_core);
+      #(0.5);
+      cycles++;
+      if (epoch) begin
+        pulses++;
+        if (first < 0)
+          first = cycles;
+        else
+          check(cycles - first == (pulses - 1) * EPOCH_SAMPLES,
+                $sformatf("epoch pulse %0d at core cycle %0d, expected %0d", pulses, cycles,
+                          first + (pulses - 1) * EPOCH_SAMPLES));
+      end
+    end
+    check(pulses == 3, $sformatf("%0d epoch pulses in test mode over %0d core cycles", pulses, cycles));
+    check(fe_agc == 4'b0000, "fe_agc high in test mode with the reset levels");
+    test_mode = 1'b0;
+    chip_reset(300.0);
+    samp_stop = 1'b0;
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "track";
     case (test)
-      "track", "workload", "wronggain", "upset", "scrub":
+      "track", "workload", "wronggain", "upset", "scrub", "overflow":
         replay_case(test);
       "resets":
         run_resets();
@@ -1363,6 +1555,8 @@ module paprika_tb;
         run_mbist();
       "restart":
         run_restart();
+      "testmode":
+        run_testmode();
       default:
         check(1'b0, {"unknown test ", test});
     endcase
