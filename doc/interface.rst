@@ -512,7 +512,8 @@ is used from the dump after.
 Measurements
 ~~~~~~~~~~~~
 
-With ``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's
+A new ``MEAS_PERIOD`` takes effect within 40 ``clk_core`` cycles of its write, and a flagged sample
+in that time makes no measurement. With ``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's
 release, the P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of the
 state with which it correlates that sample (a channel that starts at that sample shows its start
 state), and the chip writes the snapshots to the bank that does
