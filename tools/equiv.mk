@@ -1,0 +1,69 @@
+# EQUIVALENCE
+EQUIV_EXE := $(shell command -v eqcheck)
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_INPUTS = $(EQUIV_DIR)/inputs
+EQUIV_DB = $(RESULTS)/3_3_place_gp.odb
+EQUIV_CLOCKS = clk_core clk_samp clk_spi
+EQUIV_SCAN_OUTPUTS = scan_out
+EQUIV_WALL_S ?= 900
+
+EQUIV_PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+EQUIV_CELL_LIB = $(EQUIV_PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_PAD_LIB = $(EQUIV_PLATFORM_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+EQUIV_SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+equiv_comma := ,
+equiv_list = [$(subst $(eval) ,$(equiv_comma) ,$(foreach item,$(1),'$(item)'))]
+
+.PHONY: equiv
+
+equiv:
+	@test -n "$(EQUIV_EXE)" || { echo "equiv: eqcheck not found"; exit 1; }
+	@test -f $(EQUIV_DB) || { echo "equiv: $(EQUIV_DB) missing, run make place first"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_INPUTS)
+
+# Placed netlist and a copy without scan outputs
+	PLACED_DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/3_3_place_gp.v CANDIDATE=$(EQUIV_INPUTS)/netlist.v \
+	REMOVED_PORTS="$(EQUIV_SCAN_OUTPUTS)" \
+	  $(LAYOUT_RUN) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+
+# Reference without scan outputs
+	$(SYNTHESIS_EXE) ref --top paprika_trk \
+	  $(foreach lib,$(EQUIV_CELL_LIB) $(EQUIV_PAD_LIB) $(EQUIV_SRAM_LIBS),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_INPUTS)/reference.v $(abspath $(RTL_FILES)) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+
+# Pads as buffers
+# eqcheck takes a cell marked as a pad for a box with free outputs, and the held scan_en and
+# test_mode and the clocks would never reach the core. The pads are read as the buffers that
+# their functions describe.
+	grep -vE '^\s*(pad_cell|is_pad)\s*:' $(EQUIV_PAD_LIB) > $(EQUIV_INPUTS)/pads_as_buffers.lib
+
+# Job
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'paprika_trk'"; \
+	  echo "verilog_design2_top: 'paprika_trk'"; \
+	  echo "liberty_files: $(call equiv_list,$(realpath $(EQUIV_CELL_LIB)) inputs/pads_as_buffers.lib $(realpath $(EQUIV_SRAM_LIBS)))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call equiv_list,$(EQUIV_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	} > $(EQUIV_DIR)/job.yaml
+
+# Proof
+# eqcheck refuses a path through a symbolic link, and build/ may be one, so it runs in the
+# resolved folder. Only exit 0 is a proof, since a real fault can also end as 2 (no answer).
+	@cd -P $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	  echo "equiv: eqcheck exit $$status"; exit $$status
