@@ -13,11 +13,14 @@ mkdir -p "$scratch/constraints"
 
 # BAD CONSTRAINTS
 # The SDC files find each other by their own folder, so all of them are copied.
+# A misspelt port is added, and irq and fault lose their only constraint.
 cp constraints/*.sdc "$scratch/constraints/"
 echo 'set_input_delay 2.0 -clock clk_spi [get_ports spi_clk]' >> "$scratch/constraints/interfaces.sdc"
+sed -i '/-to \[get_ports {irq fault}\]/d' "$scratch/constraints/interfaces.sdc"
 
 # BAD DATABASE
-# One standard cell loses its power pin and one SRAM is turned to R180.
+# One standard cell loses its power pin, one SRAM is turned to R180, and a loose VDD strap is
+# drawn on Metal4 in the reserved square, which holds no other metal below TopMetal1.
 cat > "$scratch/break.tcl" <<TCL
 read_db $placed
 set block [ord::get_db_block]
@@ -33,7 +36,12 @@ foreach inst [\$block getInsts] {
 \$macro setPlacementStatus PLACED
 \$macro setOrient R180
 \$macro setPlacementStatus FIRM
-puts "broken: [\$cell getName]/VDD, [\$macro getName] R180"
+set core [\$block getCoreArea]
+set x [expr {[\$core xMax] - 100 * [\$block getDbUnitsPerMicron]}]
+set y [expr {[\$core yMax] - 100 * [\$block getDbUnitsPerMicron]}]
+set strap [lindex [[\$block findNet VDD] getSWires] 0]
+odb::dbSBox_create \$strap [[[ord::get_db] getTech] findLayer Metal4] \$x \$y [expr {\$x + 2000}] [expr {\$y + 20000}] STRIPE
+puts "broken: [\$cell getName]/VDD, [\$macro getName] R180, VDD strap at \$x \$y"
 write_db $scratch/bad.odb
 TCL
 $LAYOUT_RUN "$scratch/break.tcl" > "$scratch/break.log" 2>&1 || { tail -20 "$scratch/break.log"; exit 1; }
@@ -45,7 +53,7 @@ ${MAKE:-make} -s check_place CHECK_PLACE_DB="$scratch/bad.odb" \
   CHECK_PLACE_SDC="$scratch/constraints/flow.sdc" REPORTS="$scratch" > "$scratch/check.log" 2>&1 || status=$?
 grep -E '^\S+ +(ok|FAIL) ' "$scratch/check.log"
 missed=0
-for name in unmatched_objects macros supply_pins; do
+for name in unmatched_objects unconstrained macros supply_pins grid_VDD; do
   if ! grep -qE "^$name +FAIL" "$scratch/check.log"; then
     echo "check_place missed the fault for $name"
     missed=1
