@@ -33,8 +33,9 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - N_min = ceil(24 ``NUM_CHANNELS`` / 8.146), which is 24, 36 and 48 at 8, 12 and 16
        channels, is enforced by ``INT_LENGTH``. The workload runs at N_min, the engine has
        priority on every port it uses and waiting dumps are served oldest first.
-     - bench run test=workload (``bench_update_cycles`` at most 24, ``bench_lost_samples`` 0, no
-       overrun), bench run test=spi (``INT_LENGTH`` below N_min reads back N_min)
+     - bench run test=workload (``bench_update_cycles`` 17 against at most 24,
+       ``bench_lost_samples`` 0, no overrun), bench run test=spi (``INT_LENGTH`` below N_min reads
+       back N_min)
    * - R3
      - The SPI request toggle sat in the shifter that ``spi_cs_n`` resets. After a write frame the
        toggle is 1, the rise of ``spi_cs_n`` clears it, and the core sees a second request with
@@ -51,11 +52,10 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - serious
      - Loop state and golden copy keep the carrier loop in two words. ``ref_state`` keeps only
        the two reference integrators, because the reference rates are recomputed from the centre
-       rates. Every update reads and writes all eight words, and dump to rate load stays at 21
-       cycles.
+       rates. Every update reads and writes all eight words, and dump to rate load is 20 cycles.
      - bench run test=track (bit-exact rates over a Doppler ramp to 45 kHz), bench run
-       test=workload (``bench_dump_to_rate_cycles`` at most 32), bench run test=wronggain
-       (reloads)
+       test=workload (``bench_dump_to_rate_cycles`` 20 against at most 32), bench run
+       test=wronggain (reloads)
    * - R5
      - The epoch flag and the sample word crossed on separate synchronizers. They change on one
        ``clk_samp`` edge but reach their first stages 0.3 ns apart, so about one epoch in 25 the
@@ -72,7 +72,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - serious
      - The scrubber skips the channel whose update is in flight, from its first read to its last
        write-back (refined in R25). An error that the engine corrected is logged once.
-     - bench run test=scrub, bench run test=workload (fastest scrub)
+     - bench run test=scrub, bench run test=workload (fastest scrub), assertion
+       ``scrub_write_after_update``
    * - R7
      - The macros start undefined. In simulation the first scrub read drives X onto ``fault``.
        In silicon about 120 of the unused words of each 256x64 macro read as uncorrectable,
@@ -81,8 +82,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - After ``rst_n`` and at every release of ``CORE_RESET`` all nine macros are filled with
        zero words in 256 cycles before any port accepts a request. A start writes all three
        state copies.
-     - sign-off gate-level bench from random starts, bench run test=resets, four-state reset
-       simulation (planned)
+     - bench run test=resets, four-state reset check (``make reset_x``) on the RTL and the
+       synthesized and placed netlists
    * - R8
      - ``SAMPLE_RESET`` cleared the receiving side of the AGC toggle. After an even number of
        writes the toggle is back at 0, no change is seen, and ``fe_agc`` keeps the reset level
@@ -100,9 +101,9 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
        the demand.
      - serious
      - Corridors are 140 um wide (column about 1,150 um tall), no TopMetal1 via stack stands in the
-       last 20 um of a corridor, and demand stays under 75% of the remaining tracks (73% at the
-       low end).
-     - global route of the flow with no overflow, floorplan check (per-corridor demand, planned)
+       last 20 um of a corridor, and demand is held to 75% of the tracks across the mouth.
+     - floorplan check (``make check_floorplan``, corridor demand), which fails at placement
+       with 89% to 96% of the tracks, and the global route (in progress)
    * - R10
      - The macro allows no access one cycle before and after ``A_BIST_EN`` changes, but the
        scrubber reads nearly all the time. During MBIST the engine would read March patterns as
@@ -119,7 +120,7 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - moderate
      - MBIST runs three groups of three macros. Our drop and current-density scripts also take
        the MBIST run at 1.25 times its power.
-     - drop and current-density scripts on the MBIST run (planned)
+     - drop and current-density scripts on the MBIST activity, not yet run on a routed database
    * - R12
      - ``rst_n`` released between rising edges 3 and 4 of a frame makes the bit counter reach 8
        at edge 11, and bits 4 to 11 are taken as an address.
@@ -141,7 +142,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - moderate
      - With ``test_mode`` high every asynchronous reset comes from ``rst_n``, the chip-select reset
        included.
-     - scan shift simulation through every chain with ``spi_cs_n`` high (planned)
+     - scan shift simulation (``make scan_shift``) through every chain with ``spi_cs_n`` high,
+       four-state reset check in test mode, bench run test=testmode
    * - R15
      - sg13g2_IOPadOut16mA allows 2.1 pF and 1.2 ns in its Liberty, but at the 10 pF board load
        its tables give 3.6 to 3.8 ns transitions.
@@ -160,20 +162,22 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
        and scrubber, so the flop estimate was low.
      - minor
      - 7,000 flops, a cell area of 0.70 mm2 and a core of about 1,630 um.
-     - first synthesis count
+     - first synthesis: 13,695 registers at twelve channels, so ``NUM_CHANNELS`` is 8 (10,223
+       registers) and the core about 1,900 um
    * - R18
      - Read as per square micron, the technology LEF's cut figures give 14.4 uA per Via1 cut,
        where the process specification gives 0.4 mA per via.
      - minor
      - The current-density script takes the SG13G2 Process Specification table, per via and per
        um of width, at 60%.
-     - current-density script, which prints its table (planned)
+     - current-density script, which writes the per-cut limits it applies, not yet run on a
+       routed database
    * - R19
      - The sign-off figure divides by the whole core and the plan's by the core less the reserved
        square, so one floorplan reads as two utilizations.
      - minor
      - The floorplan check reports both and compares ours with 52%.
-     - floorplan check in CI (planned)
+     - floorplan check (``make check_floorplan``), in CI
    * - R20
      - 18-bit accumulators hold 16,368 x 6 only with a ±1 carrier replica. A ±2 replica, or N
        above 21,845, overflows.
@@ -206,11 +210,12 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - serious
      - A start drops the channel's waiting dump, waits for the write-back of an update in flight,
        and then writes the start state.
-     - bench run test=restart
+     - bench run test=restart, assertion ``start_during_update``
    * - R25
      - A scrub read just before an update of the same channel, written back after it, puts the
        old word back.
      - serious
      - Scrub read and write-back are one operation. If an update or start of that channel begins
        in between, the write-back is cancelled and the word is read again later.
-     - bench run test=scrub
+     - assertion ``scrub_write_after_update`` and bench run test=scrub. No bench run places a
+       scrub read in that window, so the assertion is not exercised on this case

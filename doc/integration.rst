@@ -1,10 +1,11 @@
 Paprika-TRK integration notes
 =============================
 
-Paprika-TRK sits between four 2-bit GPS front ends and a host processor. The front ends and the
-chip share the sample clock, the chip sends each front end a gain control stream and a 1 ms epoch
-pulse, and the host runs the chip over SPI. These notes are for the board and software designers.
-The registers and the behaviour at the pins are specified in the Paprika-TRK interface note.
+Paprika-TRK sits between four 2-bit GPS front ends and a host processor and tracks up to eight
+signals in this build (``NUM_CHANNELS`` = 8). The front ends and the chip share the sample clock,
+the chip sends each front end a gain control stream and a 1 ms epoch pulse, and the host runs the
+chip over SPI. These notes are for the board and software designers. The registers and the
+behaviour at the pins are specified in the Paprika-TRK interface note.
 
 Supplies
 --------
@@ -239,8 +240,8 @@ The core pair is in the west half, away from the reserved area.
      - 18
      - ``scan_out[5]``
 
-In use, ``test_mode`` and ``scan_en`` must be tied low. ``scan_in`` may be tied low, and
-``scan_out`` stays low.
+In use, ``test_mode`` and ``scan_en`` must be tied low. ``scan_in`` may be tied low.
+``scan_out`` follows the last flop of its chain in use as well and should be left open.
 
 Clocks
 ------
@@ -266,8 +267,9 @@ Clocks
      - no lower limit. Idle low between frames, as in SPI mode 0
 
 The constraints assume a 50% duty cycle on every clock. The three clocks need no phase relation.
-A slower core clock can be used with a longer integration: the engine keeps up while ``INT_LENGTH``
-is at least 24 ``NUM_CHANNELS`` times the ratio of ``clk_samp`` to ``clk_core``.
+A slower core clock can be used with a longer integration. The engine keeps up while
+``INT_LENGTH`` is at least 192 (24 cycles for each of the eight channels) divided by the ratio of
+``clk_core`` to ``clk_samp``.
 
 Interface timing
 ----------------
@@ -305,23 +307,31 @@ or through an interrupt input that does, and clears them by writing 1 to the sta
 Reset and start-up
 ------------------
 
-1. Apply the supplies and start ``clk_core`` and ``clk_samp``. Hold ``rst_n`` low for at least
-   250 ns, with both clocks running when it is released. ``spi_cs_n`` stays high.
+1. Apply the supplies and start ``clk_core`` and ``clk_samp``, with ``test_mode`` and ``scan_en``
+   low. Hold ``rst_n`` low for at least 250 ns, with both clocks running when it is released.
+   ``spi_cs_n`` stays high.
 2. Release ``rst_n`` and wait at least 100 ns before the first frame. A frame that is under way
    at the release is ignored, and the first frame that starts after it is accepted.
 3. Wait for the memory fill: ``STATUS`` bit 0 is set about 2 us after the release, and
-   ``IRQ_STATUS`` bit 3 records it. ``ID`` gives ``NUM_CHANNELS`` in its low bits.
+   ``IRQ_STATUS`` bit 3 records it. ``ID`` reads 0x50A7_0008, the eight channels of this build.
 4. Write the global settings: loop gains, discriminator and reference shifts, divergence bounds,
    ``AGC_LEVEL``, ``MEAS_PERIOD``, ``SCRUB_INTERVAL``, ``SCRUB_EN`` in ``CONTROL`` and
    ``IRQ_ENABLE``.
 5. For each channel write ``CH_CONTROL`` (enable, front end, PRN, integration mode),
-   ``INT_LENGTH``, ``CARRIER_CENTER``, ``CODE_CENTER`` and ``CODE_INIT``, then ``CH_START``
-   with bit 0 set. ``CH_STATUS`` shows the start pending, then the channel running.
+   ``INT_LENGTH`` (24 samples or more, smaller values read back as 24), ``CARRIER_CENTER``,
+   ``CODE_CENTER`` and ``CODE_INIT``, then ``CH_START`` with bit 0 set. ``CH_STATUS`` shows the
+   start pending, then the channel running.
 
 A started channel begins at the next flagged sample, and that sample is the first one it
 correlates, so ``CODE_INIT`` must hold the code state for that sample. The start is written
 within a few microseconds of the ``CH_START`` frame, so a frame that ends at least 10 us before an
 ``epoch`` pulse starts the channel at that epoch.
+
+Measurement epochs are every ``MEAS_PERIOD``-th epoch counted from the release of the core
+datapath (``rst_n`` or ``CORE_RESET``), not from the write. A new ``MEAS_PERIOD`` takes effect
+within 40 ``clk_core`` cycles (0.3 us) of the end of its frame, and an epoch in that time is not
+measured. A period written during step 4 is
+therefore in effect long before the first channel runs.
 
 In operation the host reads each measurement record through the memory window after
 ``IRQ_STATUS`` bit 0, from the bank that ``MEAS_STATUS`` names, before the record after next
@@ -341,8 +351,9 @@ takes about 60 us. When ``IRQ_STATUS`` bit 2 is set, ``MBIST_STATUS`` gives done
 macro and ``FAULT_STATUS`` bit 1 shows a failure. ``CORE_RESET`` stays set. The host then clears
 it, waits for ``STATUS`` bit 0 and starts its channels again.
 
-After a scan test the chip holds no valid state and its memories are undefined. Apply ``rst_n``
-before use.
+In test mode ``CORE_RESET`` and ``SAMPLE_RESET`` have no effect, because their ``CONTROL`` bits
+are scan flops. After a scan test the chip holds no valid state and its memories are undefined.
+Apply ``rst_n`` with ``test_mode`` low before use.
 
 What the host must not do
 -------------------------
@@ -352,6 +363,7 @@ What the host must not do
   such a write may use either value. Stop the channel by clearing enable, or write the new
   settings and start it again.
 - Start a frame within 100 ns of the previous one or of the release of ``rst_n``.
+- Expect a measurement at an epoch that comes within 0.3 us of a ``MEAS_PERIOD`` write.
 - Drive ``test_mode`` or ``scan_en`` high in use.
 - Rely on the order of events from different sources in the event log.
 - Count on the memory window during the fill or MBIST. It reads 0 then.

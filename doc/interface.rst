@@ -450,7 +450,7 @@ the older dump is lost, an overrun event is logged, ``OVERRUN_COUNT`` adds 1 and
 Loop update
 ~~~~~~~~~~~
 
-The engine takes one waiting dump every 24 cycles at most. From the dump (``IE``, ``IP``,
+An update occupies the engine for at most 24 cycles. From the dump (``IE``, ``IP``,
 ``IL``, ``QE``, ``QP``, ``QL``), the loop state (rate ``R``, integrator ``F``, code rate
 ``Rc``, code integrator ``Fc``, divergence count ``n``), the golden copy (``Rg``, ``Fg``,
 ``Rcg``, ``Fcg``) and the reference integrators ``Fr`` and ``Frc`` it computes:
@@ -592,6 +592,8 @@ The address of a state word is 16 c + w for channel c and word w.
    * - ``dump_mem``
      - 0, 1
      - [53:36] IE, [35:18] IP, [17:0] IL (word 1: QE, QP, QL), [59:54] dump sequence number
+       (dumps of the channel since the datapath left reset, mod 64, the first being 1; a start
+       does not reset it)
 
 The 64-bit state words use a SEC-DED (64,57) code and ``ref_state`` a (32,26) code. Bit 0 of
 the stored word is the even parity of the whole word. Bits 1 to 63 (or 31) are the Hamming

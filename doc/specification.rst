@@ -3,7 +3,7 @@ Paprika-TRK specification
 
 Paprika-TRK is a GPS L1 C/A tracking baseband in IHP SG13G2. Four external front ends deliver
 2-bit sign and magnitude I/Q samples at 16.368 Msps. Each of ``NUM_CHANNELS`` tracking channels
-(12 in this build, 8 to 16 by parameter) mixes the samples of one front end with its own carrier
+(8 in this build, 8 to 16 by parameter) mixes the samples of one front end with its own carrier
 and code replicas and accumulates early, prompt and late correlations. At the end of each
 integration a shared loop engine turns the channel's dump into new carrier and code NCO rates. A
 shift-only reference loop predicts the same rates from the same state, and a channel whose engine
@@ -11,12 +11,14 @@ result strays from that prediction for three updates in a row is reloaded from a
 The host configures the chip and reads measurements over SPI.
 
 The chip top ``paprika_trk`` holds the core ``trk_core`` inside a ring of 72 pads. The core is
-flat, about 31,000 cells and nine single-port SRAM macros, and runs at 133 MHz from
-``clk_core``. Everything that can be seen at the pins and registers is specified in the
-Paprika-TRK interface note, and this note gives the design behind that behaviour.
+flat, with about 62,000 cells (10,223 of them registers) and nine single-port SRAM macros, and
+runs at 133 MHz from ``clk_core``. Everything that can be seen at the pins and registers is
+specified in the Paprika-TRK interface note, and this note gives the design behind that
+behaviour.
 
-Figures that need a synthesis, layout or simulation run are the plan's estimates and are marked
-as such. No run has been made at the time of writing.
+The RTL and its testbench are complete, and the layout flow runs through placement and the clock
+tree. Timing closure, routing and the supply checks are in progress. Figures that come only from
+the plan are marked as the plan's estimates.
 
 Data flow
 ---------
@@ -25,8 +27,10 @@ Data flow
   word with the epoch flag as bit 16, and hands the word to ``clk_core`` through a toggle
   synchronizer. The core sees one ``sample_valid`` pulse per sample period, 7 to 10 cycles apart
   (8.146 on average).
-- Every channel takes each sample word, selects its front end, correlates, and at the end of an
-  integration copies its six accumulators into its dump register.
+- Every channel takes each sample word through four one-cycle stages: strobe, settle and
+  snapshot, correlate, and dump. At the end of an integration the six accumulators go to the dump
+  register in the fourth stage, 3 cycles after the strobe of the last sample, and ``dump_valid``
+  follows.
 - ``dump_gather`` writes each dump as two words into ``dump_mem`` and queues the channel for an
   update, oldest first.
 - ``loop_engine`` takes one waiting channel at a time. It reads the dump, the loop state, the
@@ -39,9 +43,9 @@ Data flow
 - ``event_logger`` keeps a ring of events in ``event_log``. ``host_regs`` and ``spi_target``
   give the host the registers, the memory window and the two status outputs.
 
-The rate registers (12 x 64 bits) sit inside the channels' NCOs. The engine drives one shared
-rate bus with a one-hot ``rate_load`` and ``start_arm`` per channel, so 88 wires leave the
-engine rather than 768.
+The rate registers (8 x 64 bits) sit inside the channels' NCOs. The engine drives one shared
+rate bus with a one-hot ``rate_load`` and ``start_arm`` per channel, so 80 wires leave the
+engine rather than 512.
 
 Units
 -----
@@ -58,13 +62,13 @@ Units
    * - ``channel`` (x ``NUM_CHANNELS``)
      - front-end select, 32-bit carrier NCO with a ±1 replica, 32-bit code NCO, C/A generator
        (G1 and G2, PRN 1 to 32), half-chip early, prompt and late taps, six 18-bit
-       accumulators, dump register, measurement snapshot, own clock gate
+       accumulators, dump register, measurement snapshot, clock gate
    * - ``dump_gather``
      - catches dumps, writes them to ``dump_mem``, keeps the update queue, detects overruns and
        measures dump-to-rate latency
    * - ``loop_engine``
      - sequencer, two three-stage signed 18x18 multipliers (``mult18``), discriminators, carrier
-       and code filters, divergence check, golden select, channel starts, own clock gate
+       and code filters, divergence check, golden select, channel starts, clock gate
    * - ``ref_loop``
      - shift-only carrier and code filters, two cycles from input to prediction
    * - ``state_store``
@@ -102,6 +106,15 @@ points of the design were settled with the interface and replace the first plan:
   exactly.
 - The zero fill after MBIST runs when the host releases ``CORE_RESET``, not at the end of the
   march.
+- The measurement snapshot is taken in the second stage of the flagged sample, after a start at
+  that sample has loaded the start state, so a channel that starts there reports its start state.
+- A new ``MEAS_PERIOD`` restarts a serial division of the epoch count in ``meas_writer``, which
+  keeps the measurement epochs on multiples of the period counted from the datapath's release.
+  The division ends within 40 cycles of the write, and a flagged sample before that makes no
+  measurement.
+- The dump sequence number (bits 59:54 of a ``dump_mem`` word) counts every dump of the channel
+  since the datapath left reset, modulo 64. The first dump carries 1, and a start does not reset
+  the count.
 
 Memories
 --------
@@ -151,8 +164,8 @@ the engine, corrected, in cycle t + 3.
 
 The macro clock pins are clocked about 0.3 ns ahead of the register tree. That gives the read
 stage 0.3 ns more and eases the input hold, which is 0.67 to 1.15 ns at the slow corner, at the
-cost of input setup, which has about 5 ns to spare. The remaining hold is met with about 1,400
-delay cells (24,000 um2, an estimate) on the macro inputs, placed in the corridors. ``A_DLY`` is
+cost of input setup, which has about 5 ns to spare. The plan's estimate for the remaining hold is
+about 1,400 delay cells (24,000 um2) on the macro inputs, placed in the corridors. ``A_DLY`` is
 tied high, and ``A_BM`` is tied high because every write is a whole word.
 
 No macro content is trusted after power-up, after ``CORE_RESET`` or after MBIST. When the core
@@ -173,133 +186,103 @@ The scrubber reads one word every ``SCRUB_INTERVAL`` cycles and skips the channe
 start is in flight, from its first read to its last write-back. Its read and write-back of one
 word form a single operation. If an update or start of that channel begins between them, the
 write-back is cancelled and the word is read again on a later pass, so a scrub can never put back
-a word older than an update.
+a word older than an update. The assertion ``scrub_write_after_update`` in ``state_store`` holds
+this rule.
+
+The scrubber remembers the last double error it logged and does not log the same word again, so
+a double error is logged once however often the scrubber passes it. An update that reads the word
+logs it once more and rewrites it with its own result.
 
 Loop update schedule
 --------------------
 
 The requirement allows at most 32 cycles from a dump to the new rates without contention,
 golden reload included, and one update per 24 cycles. Golden and reference state are read with
-the loop state at every update, so a reload changes only a select and costs no cycle. Cycle 0 is
-the cycle in which the channel's dump register loads.
+the loop state at every update, so a reload changes only a select and costs no cycle.
+
+A dump reaches the engine four cycles after ``dump_valid``. The gather picks the channel in the
+next cycle (a channel that dumps in a cycle is left for the next one), writes the I and Q words to
+``dump_mem`` in the two cycles after, and the engine sees the request in cycle 4. In the table k
+counts the cycles after the engine first sees the request with the engine free.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 90
 
-   * - cycle
+   * - k
      - step
-   * - 0
-     - channel loads its dump register and pulses ``dump_valid``
    * - 1
-     - gather registers the dump and requests ``dump_mem``
+     - take. Word 0 of all six macros read (``loop_state_a``, ``loop_state_b``, ``golden_a``,
+       ``golden_b``, ``ref_state``, ``dump_mem``)
    * - 2
-     - I word written to ``dump_mem``
-   * - 3
-     - Q word written, channel joins the update queue
+     - word 1 of ``loop_state_a``, ``golden_a``, ``ref_state`` and ``dump_mem`` read
    * - 4
-     - engine takes the oldest request and registers its read requests
+     - first words arrive corrected. Multiplier A takes ``((IE - IL) >>> 1) IP``
    * - 5
-     - first reads: ``dump_mem`` word 0, ``loop_state_a`` word 0, ``loop_state_b``,
-       ``golden_a`` word 0, ``golden_b``, ``ref_state`` word 0
+     - second words arrive. Multiplier A takes ``IP QP`` and multiplier B
+       ``((QE - QL) >>> 1) QP``. The error flags of all ten words are registered
    * - 6
-     - second reads: word 1 of ``dump_mem``, ``loop_state_a``, ``golden_a`` and ``ref_state``.
-       First words captured beside the macros
-   * - 7
-     - first words decoded and corrected in ``state_store``. Second words captured
+     - ``uncorrectable`` pulses if a word had a double error
    * - 8
-     - first words in the engine. Multiplier 1 takes ``((IE - IL) >>> 1) IP``
+     - ``ec`` formed. The multipliers take ``K2C ec`` and ``K1C ec``
    * - 9
-     - second words in the engine. Multiplier 1 takes ``IP QP``, multiplier 2 takes
-       ``((QE - QL) >>> 1) QP``
+     - ``ed`` formed. The multipliers take ``K2D ed`` and ``K1D ed``
    * - 10
-     - multipliers in their middle stage
-   * - 11
-     - first code product out
-   * - 12
-     - carrier product and second code product out. ``ec`` and ``ed`` are shifted, summed,
-       saturated and registered
-   * - 13
-     - multipliers take ``K2C ec`` and ``K1C ec``. ``ref_loop`` takes ``ec``, ``ed``, ``Fr`` and
-       ``Frc``
-   * - 14
-     - multipliers take ``K2D ed`` and ``K1D ed``
+     - ``ref_loop`` takes ``ec``, ``ed``, ``Fr`` and ``Frc``
+   * - 11 to 14
+     - ``F'``, ``Fc'``, ``R'`` and ``Rc'`` formed. The predictions arrive at 12, and the carrier
+       and code differences are compared with their bounds
    * - 15
-     - ``ref_loop`` gives ``Rr``, ``Rrc``, ``Fr'`` and ``Frc'``
+     - outcome decided (pass, fail or reload). Rate bus and first write data registered
    * - 16
-     - carrier gain products out, ``F'`` formed
+     - ``rate_load`` and the reload pulse. Word 0 of the five state macros written
    * - 17
-     - code gain products out, ``R'`` and ``Fc'`` formed
-   * - 18
-     - ``Rc'`` formed, carrier difference compared with ``BOUND_CARRIER``
-   * - 19
-     - code difference compared, pass or fail and the new divergence count decided
-   * - 20
-     - engine state or golden copy selected, rate bus and write data registered
-   * - 21
-     - ``rate_load``: the channel takes the rates into its pending register
-   * - 20 to 23
-     - eight state words written back (loop state, golden copy, reference state)
-   * - 24 to 27
-     - spare. The next take is in cycle 28 at the earliest
+     - word 1 of ``loop_state_a``, ``golden_a`` and ``ref_state`` written, ``update_done``. The
+       next request can be taken in this cycle
 
-Dump to rate load is 21 cycles with or without a reload, 11 below the limit of 32. The gather
-measures it from ``dump_valid`` to ``rate_load`` whenever a dump finds the engine idle and the
-queue empty, and ``DUMP_TO_RATE`` keeps the longest.
+``mult18`` has three register stages. The middle one forms six partial products from 3-bit
+slices of the second operand, the top slice signed, and the last stage adds them.
+
+Dump to rate load is therefore 20 cycles (4 + 16) with or without a reload, 12 below the limit of
+32. The gather measures it from ``dump_valid`` to ``rate_load`` whenever a dump finds the engine
+idle and the queue empty, and ``DUMP_TO_RATE`` keeps the longest.
 
 The engine works on one update at a time and never overlaps two, so at most one channel is busy.
-The scrubber exclusion and the start rule rely on that. Its slot is 24 cycles from take to the
-next take, the requirement's figure. The accesses end in cycle 23, and the four spare cycles are
-margin for a further pipeline stage in the decode or the multipliers, should timing closure need
-one, without changing ``N_min`` or ``UPDATE_CYCLES``.
+The scrubber exclusion and the start rule rely on that. An update occupies the engine for 17
+cycles, and ``UPDATE_CYCLES`` reads 17. A take also waits until the events of the previous update
+have gone to the event logger, because the next update loads its error flags over them. The seven
+cycles per update below the 24 that N_min is derived from are margin for a further pipeline stage,
+should timing closure need one, without changing N_min.
 
-A start uses an engine slot of its own and is served before waiting updates. It drops the
-channel's waiting dump, waits for a write-back of that channel that is in flight, writes the start
-state to all eight words, and then pulses ``rate_load`` and ``start_arm`` with the centre rates on
-the rate bus.
+A start has priority over waiting updates and waits only for an update in flight to write back.
+It takes the engine for 4 cycles. If the engine starts it in cycle S, ``discard`` is high for the
+channel from S + 1 for four cycles, which drops its waiting dump and any dump it makes before it
+stops. The start state is written at S + 1 (word 0) and S + 2 (word 1), and ``rate_load`` and
+``start_arm`` pulse at S + 2 with the centre rates on the rate bus. The assertion
+``start_during_update`` in ``loop_engine`` holds that a start and an update are never active
+together.
 
 Occupancy and N_min
 ~~~~~~~~~~~~~~~~~~~
 
 A channel dumps every N samples, which is 8.146 N core cycles on average (133.33 MHz over
-16.368 MHz). The engine keeps up with all channels when 24 ``NUM_CHANNELS`` is at most 8.146 N,
-so
+16.368 MHz). With the requirement's 24 cycles per update, the engine keeps up with all channels
+when 24 ``NUM_CHANNELS`` is at most 8.146 N, so
 
-   N_min = ceil(24 NUM_CHANNELS / 8.146).
+   N_min = ceil(24 NUM_CHANNELS / 8.146) = ceil(23.57) = 24 at eight channels.
 
-``host_regs`` clamps ``INT_LENGTH`` to N_min. The sustained workload runs every channel at N_min,
-all dumping in the same cycle, which is the engine's worst queue. The last channel in the queue
-is taken 24 (``NUM_CHANNELS`` - 1) cycles after the first and must have its rates before its next
-dump, which comes one dump period later, less one cycle of synchronizer jitter.
+``host_regs`` clamps ``INT_LENGTH`` to N_min. At N_min a channel dumps every 195 or 196 cycles,
+and the eight channels keep the engine busy for 8 x 17 = 136 of every 195 cycles (70%).
 
-.. list-table::
-   :header-rows: 1
+The sustained workload runs every channel at N_min, all dumping in the same cycle, which is the
+engine's worst queue. The first channel gets its rates 20 cycles after the dumps. The last one is
+taken 7 x 17 = 119 cycles after the first and gets its rates at cycle 139, 55 cycles before its
+next dump at cycle 194 or later (one cycle of synchronizer jitter). An overrun therefore cannot
+happen with legal settings (see the Paprika-TRK testbench, section Limits).
 
-   * - channels
-     - N_min
-     - dump period (cycles)
-     - engine load
-     - last rate load (cycle)
-   * - 8
-     - 24
-     - 195.5
-     - 192 (98.2%)
-     - 189
-   * - 12
-     - 36
-     - 293.3
-     - 288 (98.2%)
-     - 285
-   * - 16
-     - 48
-     - 391.0
-     - 384 (98.2%)
-     - 381
-
-The engine therefore runs nearly back to back in the workload and every rate arrives before the
-next dump. The ratio of the two clocks must stay at or above 8.0 (1.8% below nominal) for this
-to hold. A rate that still misses its dump sets ``FAULT_STATUS`` bit 2 and is used from the dump
-after.
+The ratio of the two clocks may fall to 8.0 (1.8% below nominal), the figure that the integration
+notes give. The last rate then still loads 52 cycles before the next dump. A rate that misses its
+dump sets ``FAULT_STATUS`` bit 2 and is used from the dump after.
 
 Clocks and crossings
 --------------------
@@ -399,9 +382,9 @@ The SPI response has a fixed budget. A read request is made at the 16th rising e
 ``clk_spi``, and the acknowledge must reach the first synchronizer stage before the 22nd edge so
 that it is seen at the 24th. At 10 MHz that leaves 600 ns, or 80 core cycles, less about four for
 the request synchronizer. The longest wait is a window read of a measurement bank while
-``meas_writer`` writes a record, 4 ``NUM_CHANNELS`` + 1 cycles (49 at 12 channels, 65 at 16), plus
-about eight cycles of read latency and handshake. That fits at 16 channels with a few cycles to
-spare, so the measurement writer must never hold a bank for longer than one record.
+``meas_writer`` writes a record, 4 ``NUM_CHANNELS`` + 1 = 33 cycles, plus the three registered
+steps of the register read and the handshake. That fits with ample margin at eight channels, as
+long as the measurement writer never holds a bank for longer than one record.
 
 Resets
 ------
@@ -433,16 +416,19 @@ Resets
      - 100 ns between frames
      - ``spi_miso`` low
 
-The core has four reset nets. ``rst_core_n`` (``rst_n`` only) resets ``host_regs``,
-``mbist_ctrl`` and the core side of the crossings. ``rst_dp_n`` (``rst_n`` or ``CORE_RESET``)
-resets the datapath. ``rst_samp_hard_n`` (``rst_n`` only) resets the sample side of the
-toggles, and ``rst_samp_n`` (``rst_n`` or ``SAMPLE_RESET``) the rest of the sample domain. All are
-asserted asynchronously and released through ``reset_sync`` on their own clock.
+The core has four reset nets. ``rst_core_n`` (``rst_n`` only) resets ``host_regs``, ``mbist_ctrl``,
+the flops of the SRAM wrappers and the core side of the crossings. ``rst_dp_n`` (``rst_n`` or
+``CORE_RESET``) resets the datapath. ``rst_samp_hard_n`` (``rst_n`` only) resets the sample side of
+the toggles, and ``rst_samp_n`` (``rst_n`` or ``SAMPLE_RESET``) the rest of the sample domain. All
+are asserted asynchronously and released through ``reset_sync`` on their own clock. In test mode
+every synchronizer passes ``rst_n`` straight through, and ``CORE_RESET`` and ``SAMPLE_RESET`` are
+masked from the synchronizer inputs. Their ``CONTROL`` bits are scan flops, and shifting through
+them must not reset the datapath.
 
 Every reset clears its flops asynchronously and needs no clock edge while it is asserted. The
 minimum lengths follow from the release and from the reach of the reset net:
 
-- ``rst_n`` passes the input pad and a buffer tree to about 7,000 flops, and each flop must see it
+- ``rst_n`` passes the input pad and a buffer tree to about 10,200 flops, and each flop must see it
   for longer than its minimum reset pulse width. We specify 250 ns, far above that, so that every
   free-running clock also has at least four rising edges inside any valid reset. A reset then
   behaves the same whatever the phase of the clocks, which is what the reset tests at minimum
@@ -493,8 +479,8 @@ instead of the functional inputs.
 MBIST is started by a write to ``MBIST_CONTROL``. It sets ``CORE_RESET`` first, so no functional
 client touches a macro. It keeps every functional memory enable low for two cycles before and after
 each change of ``A_BIST_EN``, as the macro datasheet requires, and marches three groups of three
-macros in turn. All nine at once would draw about 52 mW in the SRAMs alone (an estimate). It
-reports done and fail per macro and leaves ``CORE_RESET`` set. The host's release of
+macros in turn. All nine at once would draw about 52 mW in the SRAMs alone (the plan's estimate).
+It reports done and fail per macro and leaves ``CORE_RESET`` set. The host's release of
 ``CORE_RESET`` starts the zero fill, so no March pattern is ever read as state.
 
 Scan
@@ -507,15 +493,15 @@ as its test enable.
 
 - After the floorplan every flop is swapped for its scan equivalent. After global placement the
   flops are stitched into six chains by location, each chain taking a region of the core. The
-  chains are balanced to one flop, about 1,170 flops each on the 7,000-flop estimate, so a load
-  takes about 47 us at 25 MHz.
+  chains are balanced to one flop, 1,802 flops each at eight channels, so a load takes about
+  72 us at 25 MHz.
 - ``scan_in[5:0]`` and ``scan_out[5:0]`` sit on the north edge, so every chain starts and ends at
   the north side of its region.
 - No chain ends on the first stage of a synchronizer. The last flop of a chain drives the long
   route to its ``scan_out`` pad, and a first stage must drive only its second stage to keep its
   resolution time.
-- ``scan_out[k]`` is the last flop of chain k gated with ``test_mode``, so the ports stay low in
-  use as the interface note states. Until the chains are stitched the RTL ties them low.
+- The RTL ties ``scan_out`` low, and the stitching connects each ``scan_out`` pad straight to the
+  last flop of its chain. In use the pin therefore follows that flop and carries no meaning.
 - The macros are not in the chains and are not held during shift, so their contents are lost in a
   scan test. A ``rst_n`` after the test restores them through the zero fill.
 
@@ -547,8 +533,14 @@ which keeps their RC and coupling down over the long distances.
    * - total
      - 3.10
 
-The budget leaves 0.4 ns against the 3.5 ns limit from the pad. Skew is held to 0.6 ns. The
-macro clock pins are balanced to arrive about 0.3 ns ahead of the registers, at about 2.8 ns.
+This is the plan's budget, which leaves 0.4 ns against the 3.5 ns limit from the pad, and skew
+is held to 0.6 ns. Each macro clock pin gets its own buffer, tapped from the tree net whose
+arrival puts the pin about 0.3 ns ahead of the registers' mean.
+
+In the first tree, on placement parasitics at the slow corner, the ``clk_core`` registers lie
+2.36 to 3.01 ns from the pad (mean 2.86 ns) and the SRAM clock pins 2.48 to 2.80 ns, with the
+advance at the SRAMs between 0.17 and 0.42 ns. The register spread of 0.65 ns is above the
+0.6 ns limit and is part of the timing work in progress.
 
 ``clk_samp`` and ``clk_spi`` have small trees of their own behind the test clock muxes, in
 ``sample_frontend`` and ``spi_target``. In ``shift`` they hang off ``clk_core`` through the muxes
@@ -558,9 +550,10 @@ together.
 Floorplan
 ---------
 
-The core is square and its size follows from the area at 52% utilization. We define utilization as
-cell and macro area over the core less the reserved square, on the scan netlist at the floorplan.
-The sign-off tool's figure divides by the whole core, and the floorplan check reports both.
+The core is square and its size follows from the synthesized area at 52% utilization. We define
+utilization as cell and macro area over the core less the reserved square, on the scan netlist at
+the floorplan. The sign-off tool's figure divides by the whole core, and the floorplan check
+reports both.
 
 .. list-table::
    :header-rows: 1
@@ -568,10 +561,8 @@ The sign-off tool's figure divides by the whole core, and the floorplan check re
 
    * - item
      - area
-   * - flops, 7,000 at 63.5 um2 (estimate)
-     - 0.445 mm2
-   * - other cells, 24,000 at 10.5 um2 (estimate)
-     - 0.252 mm2
+   * - standard cells of the scan netlist at eight channels
+     - 1.199 mm2
    * - five 256x64 macros at 784.48 x 118.78 um
      - 0.466 mm2
    * - three 256x32 macros at 416.64 x 118.78 um
@@ -579,22 +570,25 @@ The sign-off tool's figure divides by the whole core, and the floorplan check re
    * - one 256x16 macro at 236.8 x 118.78 um
      - 0.028 mm2
    * - total
-     - 1.339 mm2
+     - 1.841 mm2
 
-At 52% the core less the reserved square is 2.575 mm2, and with the 0.09 mm2 square the core is
-2.665 mm2, or 1,632 um square. The sign-off figure at that size is about 50.3%. Each side of the
-die adds 180 um of pad cell and 180 um for the core ring and the pad connections, so the die is
-about 2,350 um square. The die is set by the core and not by the pads, since 18 pads of 80 um and
-two 180 um corners need only 1,800 um. The pads stand at about 110 um pitch. The synthesized cell
-count sets the final figures.
+At 52% the core less the reserved square is 3.54 mm2, and with the 0.09 mm2 square the core is
+3.63 mm2, or about 1,905 um square. The floorplan script rounds it to the site and row grid
+(1,902.24 x 1,905.12 um) and reports 52.25%, and 50.95% by the sign-off figure. Placement repair
+raises ours to 54.7%. Each side of the die adds 180 um of pad cell and 180 um for the core ring
+and the pad connections, so the die is about 2,630 um square. The die is set by the core and not
+by the pads, since 18 pads of 80 um and two 180 um corners need only 1,800 um.
+
+The cells come to about twice the plan's 0.70 mm2, because the registers that the interface needs
+cost about 645 per channel (Channel count after the first synthesis).
 
 ::
 
    north   [meas_bank0][meas_bank1]                              +----------+
            meas_writer   host_regs  spi_target  mbist_ctrl       | reserved |
                                                                  | 300x300  |
-   west    channels in a                loop_engine    +---------+----------+
-   pads    3 x 4 array                  ref_loop       | P3 dump_mem | ref_state, event_log |  east
+   west    channels in                  loop_engine    +---------+----------+
+   pads    four rows of two             ref_loop       | P3 dump_mem | ref_state, event_log |  east
            sample_frontend              state_store    | P2 golden_a | golden_b             |  pads
                                         dump_gather    | P1 loop_state_a | loop_state_b     |
    south pads
@@ -609,14 +603,17 @@ SRAM column
 - Three pairs form one column against the east core edge, from the south edge up: P1
   ``loop_state_a`` and ``loop_state_b``, P2 ``golden_a`` and ``golden_b``, P3 ``dump_mem`` facing
   ``ref_state`` and ``event_log`` side by side. The column is 784 um wide and 3 x (2 x 118.78 +
-  140) = 1,133 um tall, about 1,150 um with the gaps between pairs. That leaves about 180 um
+  140) = 1,133 um tall, about 1,150 um with the gaps between pairs. That leaves about 450 um
   between the column and the reserved square.
-- About 290 nets leave each corridor, and only through its west end, on the horizontal layers
-  Metal3 and Metal5. At 0.42 um pitch a 140 um end offers 2 x 333 = 666 tracks. Via stacks and the
-  global router's layer adjustments leave 60% to 84% of them (this range was worked out for the
-  first plan's 80 um corridor, 227 to 319 of 381 tracks). At the low end 397 tracks remain, and
-  290 nets use 73% of them, under our limit of 75%. No TopMetal1 via stack stands in the last 20 um
-  of a corridor, so the exit keeps its tracks.
+- The corridor nets leave only through the west end, on the horizontal layers Metal3 and Metal5.
+  The flow puts every signal layer on the cells' 0.42 um grid, which gives 676 tracks across a
+  142 um mouth, and no TopMetal1 via stack stands in the last 20 um of a corridor, so the exit
+  keeps its tracks. We hold the nets that have a pin inside a corridor and one outside it to 75%
+  of those tracks.
+- The plan counted about 290 nets per corridor. The first placement at twelve channels had 414
+  to 435, and after placement repair at eight channels the floorplan check counts 604 to 647 (89%
+  to 96%) and fails. Most of the excess are nets that repair split or took out of the corridors,
+  and the global route will judge them.
 - The measurement banks stand along the north core edge, west of the reserved square, in R0 with
   their pins facing south toward ``meas_writer`` and the host logic.
 
@@ -628,14 +625,16 @@ Placement
   rate bus and the dump gather cross none.
 - Metal5 is horizontal in this kit, so only east-west signals can cross a macro. The SPI,
   ``irq`` and ``fault`` wires from the east pads are the only ones that do.
-- The region boundaries are placement guides derived from this data flow.
+- The region boundaries are placement guides derived from this data flow. The channel array
+  takes four rows and as many columns as the channel count needs, two columns of 294 by 350 um
+  slots at eight channels.
 - The reserved 300 um square at the northeast core corner gets a hard placement blockage and
   routing blockages on Metal1 to Metal5. Standard-cell rows are cut there, and only TopMetal1 and
   TopMetal2 straps cross it.
 - Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
-- The flow checks utilization by both definitions, the reserved square, pin sides, macro
-  orientation, corridor widths and demand, routing layers and the scan chains on every placed
-  database.
+- The floorplan check (``make check_floorplan``) holds every placed database to utilization by
+  both definitions, the reserved square, pin sides, macro orientation, corridor widths and demand,
+  routing layers and the scan chains.
 
 Pads sit with the samples on the west edge, clocks, reset, AGC and epoch on the south, SPI,
 ``irq`` and ``fault`` on the east, and test on the north. Each edge has at least one core supply
@@ -650,8 +649,8 @@ stacks. Over each SRAM, Metal5 straps cross every Metal4 supply stripe of the ma
 ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on ``VDD``) and are tied up to TopMetal1. The straps
 keep running over the reserved square, so that no current has to turn through the ring beside it.
 
-The limit is 24 mV (2%) per rail at 1.25 times the sustained-workload power. We assume 80 mW at
-the typical corner (an estimate), which at 1.25 times is 83 mA per rail, or 13.9 mA per pad if the
+The limit is 24 mV (2%) per rail at 1.25 times the sustained-workload power. The plan's estimate is
+80 mW at the typical corner, which at 1.25 times is 83 mA per rail, or 13.9 mA per pad if the
 six pads share equally. The core is flat, so the whole budget belongs to one level.
 
 .. list-table::
@@ -691,7 +690,7 @@ dominates. We apply that finding to our grid, over the SRAM strips first:
 
 The drop and current-density scripts also report the MBIST run at 1.25 times its power, because
 one group of three macros draws far more than the SRAMs do in the workload. At about 5.8 mW per
-macro (52 mW over nine, an estimate) a macro takes 6.0 mA per rail at 1.25 times.
+macro (52 mW over nine, the plan's estimate) a macro takes 6.0 mA per rail at 1.25 times.
 
 Current-density limits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -726,6 +725,8 @@ lines. Our script takes that table and prints it with its result.
      - 1
 
 The pad figures assume equal sharing. The script uses each pad's current from the drop solution.
+It takes the switching activity of the workload and of the MBIST run from the testbench on the
+netlist of the checked database.
 
 Verification
 ------------
@@ -733,7 +734,8 @@ Verification
 A bit-exact Python model (``model/``) generates sample streams and the expected measurement
 records, registers and events for each case into ``tests/cases/``. The self-checking SystemVerilog
 testbench drives the chip through its pins and checks it against those files. Both follow the
-interface note. The sign-off command runs the bench on the RTL and on the netlists.
+interface note. The sign-off command runs the bench on the RTL and on the netlists. Every run
+below passes on the RTL at the nominal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +744,7 @@ interface note. The sign-off command runs the bench on the RTL and on the netlis
    * - bench run
      - what it shows
    * - ``track``
-     - 12 channels on four front ends over a Doppler ramp, code-epoch integration. Every
+     - eight channels, two per front end, over a Doppler ramp with code-epoch integration. Every
        measurement record is bit-exact, no reload, no overrun, no event
    * - ``workload``
      - the sustained workload at N_min with the fastest scrub. Prints ``FIGURE update_cycles``,
@@ -754,6 +756,8 @@ interface note. The sign-off command runs the bench on the RTL and on the netlis
        good state
    * - ``scrub``
      - injected single and double errors are corrected or reported and logged once
+   * - ``overflow``
+     - 485 reloads fill the event log, which keeps the first 256 in order and counts 229 dropped
    * - ``resets``
      - each reset alone and together, at minimum length, in mid-traffic and from a random start,
        and an access in the first cycle after each
@@ -763,18 +767,42 @@ interface note. The sign-off command runs the bench on the RTL and on the netlis
      - MBIST started in mid-traffic with the scrubber on, all nine macros pass, tracking restarts
        after release
    * - ``restart``
-     - a channel restarted while it tracks and while its update is in flight
+     - a channel restarted while its dump waits, as its update begins and during the write-back
+   * - ``testmode``
+     - with ``test_mode`` high and ``clk_samp`` stopped, ``epoch`` pulses every 16,368
+       ``clk_core`` cycles and ``fe_agc`` stays low
 
-The sign-off goals are ``bench_update_cycles`` at most 24, ``bench_dump_to_rate_cycles`` at most
-32 and ``bench_lost_samples`` 0. Timing is signed off in every mode at the slow and fast corners
-with extracted parasitics, and the crossings check holds every crossing to the schemes above.
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - limit
+     - RTL
+   * - ``bench_update_cycles``
+     - at most 24
+     - 17
+   * - ``bench_dump_to_rate_cycles``
+     - at most 32
+     - 20
+   * - ``bench_lost_samples``
+     - 0
+     - 0
+
+Two assertions guard the rules that the design's ordering rests on. ``start_during_update`` in
+``loop_engine`` holds that a start and an update are never active together, and
+``scrub_write_after_update`` in ``state_store`` holds that no scrub write-back lands after an
+update or start of its channel has begun.
 
 Our own scripts cover what the sign-off command does not measure:
 
-- a scan shift simulation through every chain with ``spi_cs_n`` high (planned)
-- a four-state simulation in which no control output is unknown after reset (planned)
-- the drop and current-density scripts at 1.25 times, for the workload and the MBIST run
-  (planned)
-- the floorplan check in CI (planned)
+- ``make reset_x``, a four-state simulation of the RTL, the synthesized netlist and the placed
+  netlist, each in use and in test mode, in which no control output is unknown after reset
+- ``make scan_shift``, a shift simulation of the placed netlist through every chain with
+  ``spi_cs_n`` high
+- ``make check_floorplan``, the floorplan check, which also runs in CI
+- the drop and current-density scripts at 1.25 times, for the workload and the MBIST run, which
+  have not yet run on a routed database
 
-The core is flat, so no timing script across a hierarchy is needed.
+Each of the first two was seen to fail on a bad input. The sign-off command checks timing in every
+mode at the slow and fast corners with extracted parasitics, and its crossings check holds every
+crossing to the schemes above. The core is flat, so no timing script across a hierarchy is needed.

@@ -1,7 +1,7 @@
 // Tracking channel with carrier and code NCOs, early, prompt and late correlators and a dump register.
 module channel #(
   parameter int CHANNEL      = 0,
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Dump collection into dump_mem and the oldest-first queue of update requests.
 module dump_gather #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

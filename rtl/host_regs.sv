@@ -1,6 +1,6 @@
 // Host register file with counters, interrupt and fault outputs.
 module host_regs #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

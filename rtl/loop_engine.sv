@@ -1,6 +1,6 @@
 // Shared loop engine that turns one channel dump at a time into new NCO rates.
 module loop_engine #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Measurement epoch selection and the write of every channel snapshot into a measurement bank.
 module meas_writer #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
