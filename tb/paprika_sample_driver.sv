@@ -16,20 +16,20 @@ module paprika_sample_driver
   localparam realtime LAUNCH = 3.0;   // after the rising edge, beyond the 2 ns hold
 
   logic [15:0] words [0:CAPACITY-1];
-  bit          replay;               // else random samples
+  bit          replay = 1'b0;        // else random samples
   int          length;               // replay length in samples
   int          driven;               // replay index on the pins
   bit          started;              // replay has seen the flag of sample 0
   bit          finished;             // sample length - 1 captured
 
-  logic [15:0] pins;
+  logic [15:0] pins = '0;
   logic [15:0] captured;
   longint      captures;
   int          epochs;
   realtime     last_epoch_time;
   int          since_flag;
   bit          seen_flag;
-  bit          excuse;               // a reset is under way, so the next interval is not checked
+  bit          excuse = 1'b1;        // a reset is under way, so the next interval is not checked
   int          epoch_errors;
   string       epoch_message;
 
@@ -42,10 +42,9 @@ module paprika_sample_driver
 
   assign {fe_q_mag, fe_q_sign, fe_i_mag, fe_i_sign} = pins;
 
+  // Declaration values are set before any process starts, so a replay loaded at time zero is
+  // never overwritten here.
   initial begin
-    pins = '0;
-    replay = 1'b0;
-    excuse = 1'b1;
     for (int k = 0; k < 4; k++)
       agc_history[k] = '0;
   end
