@@ -1,0 +1,51 @@
+# POWER INTEGRITY
+# The newest legal database is checked. Placement-stage figures are estimates, and the final
+# routed database gives the figures that are handed over.
+POWER ?= build/power
+ifeq ($(origin POWER_DB),undefined)
+POWER_DB := $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/5_1_grt.odb \
+  $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+endif
+POWER_LOADS ?= workload mbist_group0 mbist_group1 mbist_group2
+POWER_SCALE ?= 1.25
+
+.PHONY: ir_em power_activity
+
+# The database is copied first, so that a layout run that rewrites the results folder meanwhile
+# cannot give the netlist and the grid different databases.
+POWER_COPY = $(POWER)/database/$(notdir $(POWER_DB))
+
+$(POWER_COPY): $(POWER_DB)
+	@test -n "$(POWER_DB)" || { echo "ir_em FAIL: no placed database in $(RESULTS)"; exit 1; }
+	rm -rf $(POWER)/database
+	mkdir -p $(POWER)/database
+	cp $(POWER_DB) $@
+
+$(POWER)/netlist.v: $(POWER_COPY) flow/power_netlist.tcl
+	IR_DB=$< IR_NETLIST=$@ $(LAYOUT_RUN) flow/power_netlist.tcl > $(POWER)/netlist.log 2>&1 \
+	  || { tail -5 $(POWER)/netlist.log; exit 1; }
+
+# Both bench runs are simulated on the netlist of the checked database.
+$(POWER)/activity/workload.saif: $(POWER)/netlist.v tests/power_window.sv tools/activity.sh
+	SRAM_MACROS="$(SRAM_MACROS)" tools/activity.sh workload $< $(POWER)/activity
+
+$(POWER)/activity/mbist_group0.saif: $(POWER)/netlist.v tests/power_window.sv tools/activity.sh
+	SRAM_MACROS="$(SRAM_MACROS)" tools/activity.sh mbist $< $(POWER)/activity
+
+power_activity: $(POWER)/activity/workload.saif $(POWER)/activity/mbist_group0.saif
+
+# Every load is checked, and the target fails afterwards if any of them missed.
+ir_em: power_activity $(POWER_COPY)
+	@failed=0; \
+	for load in $(POWER_LOADS); do \
+	  rm -rf $(POWER)/$$load; \
+	  case $$load in workload) sdc=constraints/func.sdc ;; *) sdc=constraints/mbist.sdc ;; esac; \
+	  IR_DB=$(POWER_COPY) IR_LOAD=$$load IR_ACTIVITY=$(POWER)/activity/$$load.saif IR_SCOPE=paprika_tb/dut \
+	    IR_SDC=$$sdc IR_SCALE=$(POWER_SCALE) IR_OUT=$(POWER)/$$load \
+	    $(LAYOUT_RUN) flow/ir_em.tcl > $(POWER)/$$load.log 2>&1 \
+	    || { echo "ir_em $$load FAIL: the grid analysis did not run, see $(POWER)/$$load.log"; failed=1; continue; }; \
+	  python3 flow/ir_em_report.py $(POWER)/$$load || failed=1; \
+	done; \
+	{ head -1 $(POWER)/workload/summary.csv; for load in $(POWER_LOADS); do tail -n +2 $(POWER)/$$load/summary.csv; done; } \
+	  > $(POWER)/summary.csv 2> /dev/null; \
+	exit $$failed
