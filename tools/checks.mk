@@ -2,7 +2,7 @@
 # Both targets run the simulator through sim_checks.sh, which prints the PASS or FAIL line.
 CHECKS ?= build/checks
 CHECK_RTL ?= rtl
-PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 # A netlist given here is shifted in place of the one written from PLACED_ODB.
 SCAN_NETLIST ?=

@@ -2,7 +2,7 @@
 EQUIV_EXE := $(shell command -v eqcheck)
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_INPUTS = $(EQUIV_DIR)/inputs
-EQUIV_DB = $(RESULTS)/3_3_place_gp.odb
+EQUIV_DB = $(RESULTS)/3_place.odb
 EQUIV_CLOCKS = clk_core clk_samp clk_spi
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_WALL_S ?= 900
@@ -24,7 +24,7 @@ equiv:
 	mkdir -p $(EQUIV_INPUTS)
 
 # Placed netlist and a copy without scan outputs
-	PLACED_DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/3_3_place_gp.v CANDIDATE=$(EQUIV_INPUTS)/netlist.v \
+	PLACED_DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/3_place.v CANDIDATE=$(EQUIV_INPUTS)/netlist.v \
 	REMOVED_PORTS="$(EQUIV_SCAN_OUTPUTS)" \
 	  $(LAYOUT_RUN) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }

@@ -8,8 +8,9 @@ ifeq ($(LAYOUT_EXE),)
 $(error layout tool laypnr not found)
 endif
 
-# The flow's own steps run on laypnr, which takes OpenROAD's scripts.
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+# The flow's own steps run on laypnr, which takes OpenROAD's scripts. The layout hooks source
+# LAYOUT_TOOL_TCL for the settings that only this tool has.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_TOOL_TCL=$(abspath tools/layout_settings.tcl)
 
 # Layout scripts outside the flow
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash
