@@ -54,13 +54,13 @@ ci-check_floorplan: check_floorplan
 
 ci-early:
 	@mkdir -p $(CI_DIR)
-	@$(call signoff_run,--early $(RESULTS)/3_3_place_gp.def --out $(CI_DIR)/early,$(CI_DIR)/early.txt)
+	@$(call signoff_run,--early $(RESULTS)/3_place.def --out $(CI_DIR)/early,$(CI_DIR)/early.txt)
 
 ci-equiv: equiv
 
 # PLACEMENT CHECK
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-CHECK_PLACE_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_PLACE_DB ?= $(RESULTS)/3_place.odb
 CHECK_PLACE_SDC ?= constraints/flow.sdc
 CHECK_PLACE_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)

@@ -8,3 +8,26 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is left free, so that the shift paths get placed and repaired with the functional ones.
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# SRAM CLOCK SCHEDULE
+# The macros' clock pins join the tree 0.3 ns ahead of the registers. Until the tree exists that
+# advance is given as ideal latency, so that placement repairs the read stage that it will have.
+set sram_clock_pins [get_pins {*.u_sram/A_CLK}]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -0.3 $sram_clock_pins
+} else {
+  unset_clock_latency $sram_clock_pins
+}
+
+# SCAN PORTS
+# Shift runs at 40 ns with 16 ns outside the chip, while this file times clk_core at its
+# functional period. The scan ports therefore keep the shift budgets, so that the scan_en tree and
+# the chain ends are not repaired to a period that they never see.
+set shift_period 40.0
+set shift_budget [expr {0.4 * $shift_period}]
+set_input_delay {*}$core -max $shift_budget [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max $shift_budget [get_ports {scan_out[*]}]
+# Scan ports are timed against the shift period.
+set_max_delay $shift_period -from [get_ports {scan_en scan_in[*]}]
+# Scan outputs are strobed at the shift period.
+set_max_delay $shift_period -to [get_ports {scan_out[*]}]

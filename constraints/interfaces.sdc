@@ -2,7 +2,7 @@ source /opt/signoff/sdc.tcl
 
 # BOARD
 set_input_transition 0.5 [all_inputs]
-set_load 10.0 [get_ports {fe_agc[*] epoch}]
+set_load 10.0 [all_outputs]
 
 set sample_inputs [get_ports {fe_i_sign[*] fe_i_mag[*] fe_q_sign[*] fe_q_mag[*]}]
 set sample_outputs [get_ports {fe_agc[*] epoch}]
@@ -41,19 +41,31 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_input_delay {*}$core -max $test_budget $test_inputs
-set_output_delay {*}$core -min 0.0 $test_outputs
-set_output_delay {*}$core -max $test_budget $test_outputs
+if {$mode eq "shift"} {
+  set_output_delay {*}$core -min 0.0 $test_outputs
+  set_output_delay {*}$core -max $test_budget $test_outputs
+} else {
+  # Outside shift, scan_out carries the last flop of a chain and has no meaning, so it gets the
+  # shift period as a plain bound in place of a budget against the functional clock.
+  set_max_delay 40.0 -to $test_outputs
+}
+
+# RESET
+# rst_n asserts asynchronously, and its release reaches the flops only through the reset
+# synchronizers, whose outputs are timed by recovery and removal on their own clocks. The
+# assertion only has to reach every clear pin well inside the specification's 250 ns minimum
+# reset length, so the pad's paths get 25 ns.
+set reset_bound 25.0
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
+# Reset release at the pad is asynchronous to every clock, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
 
 # ASYNCHRONOUS PORTS
 set async_bound 7.5
-# rst_n asserts asynchronously and is released through the reset synchronizers, so its paths to
-# the clear pins get a bound of one core period and no hold check.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports rst_n]
-# Reset release is timed by the synchronizers' own clocks, never by the pad.
-set_false_path -hold -from [get_ports rst_n]
-# irq and fault are level outputs that the host synchronizes, so they get a bound of one core
-# period from their registers in place of an output delay.
-set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_ports {irq fault}]
+# irq and fault are level outputs that the host synchronizes, so they carry no output budget, only
+# a bound on the time from their registers to the pins. Two core periods (15 ns) stay far inside
+# the 100 ns period of the fastest SPI clock that the host runs.
+set_max_delay -ignore_clock_latency [expr {2 * $async_bound}] -from [get_clocks clk_core] -to [get_ports {irq fault}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing is a held word with a toggle through two flops, taken at least one core cycle

@@ -21,15 +21,8 @@ read_lef $platform/lef/bondpad_70x70.lef
 foreach macro [setting SRAM_MACROS] {
   read_lef $sram/lef/$macro.lef
 }
-read_def $::env(DEF_FILE)
 
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set die [$block getDieArea]
 set failures 0
-
 proc um {value} {
   expr {double($value) / $::dbu}
 }
@@ -43,24 +36,39 @@ proc overlaps {box lx ly ux uy} {
   expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}
 }
 
+# Cell and macro area of the current block, fillers and pads left out.
+proc placed_area {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] && ![$master isBlock] || [$master isFiller]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  list $cells $macros
+}
+
+# UTILIZATION
+# The target holds for the scan netlist at the floorplan, before placement adds its buffers, so
+# it is measured on the floorplan's own DEF. The placed figure is only reported.
+read_def $::env(FLOORPLAN_DEF_FILE)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [placed_area] cell_area macro_area
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
 set reserved [expr {round([setting RESERVED_SQUARE] * $dbu)}]
 set square [list [expr {[$core xMax] - $reserved}] [expr {[$core yMax] - $reserved}] [$core xMax] [$core yMax]]
 
-# UTILIZATION
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore] && ![$master isBlock] || [$master isFiller]} continue
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set free_area [expr {$core_area - [um $reserved] * [um $reserved]}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -69,6 +77,15 @@ set target [expr {100.0 * [setting UTILIZATION_TARGET]}]
 result utilization [expr {abs($usable - $target) <= 0.5}] \
   [format "%.2f%% of the core less the reserved square (target %.0f%%), %.2f%% of the whole core, cells %.0f um2, macros %.0f um2" \
     $usable $target $whole $cell_area $macro_area]
+lassign [placed_area] placed_cells
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+puts [format "%-14s %-4s %.2f%% of the core less the reserved square once placed, cells %.0f um2" placed info \
+  [expr {100.0 * ($placed_cells + $macro_area) / $free_area}] $placed_cells]
 
 # RESERVED SQUARE
 set intruders {}
@@ -346,21 +363,55 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   }
 }
+# Placement repair may put buffers or inverters on a chain, so the walk follows cells with one
+# input and one output, a few deep, to the next scan input or to the scan output pad.
+proc chain_next {net out depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop [$iterm getInst] 0]
+    }
+  }
+  if {$net eq $out} {
+    return [list out $net 0]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isPad] || ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+    foreach other [[$iterm getInst] getITerms] {
+      if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+      set found [chain_next [$other getNet] $out [expr {$depth - 1}]]
+      if {[llength $found]} {
+        lset found 2 [expr {[lindex $found 2] + [string match sg13g2_inv* [$master getName]]}]
+        return $found
+      }
+    }
+  }
+  return {}
+}
 set lengths {}
 set chain_faults {}
+set inversions {}
 for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
   set pad [$block findInst u_pad_scan_in_$chain]
   set net [[$pad findITerm p2c] getNet]
   set length 0
+  set inverted 0
   set last ""
+  set out [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]
+  set reached 0
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
+    set step [chain_next $net $out 6]
+    if {![llength $step]} break
+    lassign $step kind next flips
+    incr inverted $flips
+    if {$kind eq "out"} {
+      set reached [expr {$last ne ""}]
+      break
     }
-    if {$next eq ""} break
     if {[dict get $scan_flops [$next getName]]} {
       lappend chain_faults "chain $chain loops at [$next getName]"
       break
@@ -370,18 +421,18 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
     set last $next
     set net [[$next findITerm Q] getNet]
   }
-  set out [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]
-  if {$last eq "" || $out eq "NULL" || [[$last findITerm Q] getNet] ne $out} {
+  if {!$reached} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
   } elseif {[sync_first_stage $last]} {
     lappend chain_faults "chain $chain ends on a synchronizer's first stage [$last getName]"
   }
   lappend lengths $length
+  lappend inversions $inverted
 }
 set unchained [llength [lmap {name used} $scan_flops { if {$used} continue; set name }]]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result scan_chains [expr {![llength $chain_faults] && $unchained == 0 && $spread <= 1}] \
-  "lengths {$lengths}, $unchained scan flops outside the chains, [llength $chain_faults] faults {$chain_faults}"
+  "lengths {$lengths}, inverters {$inversions}, $unchained scan flops outside the chains, [llength $chain_faults] faults {$chain_faults}"
 
 puts "$failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -8,6 +8,7 @@ export REPO_DIR := $(abspath $(FLOW_DIR)/..)
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(REPO_DIR)/constraints/flow.sdc
 
 # MACROS
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -46,15 +47,45 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_def.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+# The platform matches footprints in every repair, which leaves it few sizes to choose from.
+override export MATCH_CELL_FOOTPRINT = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS = 6
+export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE
+# The tree is built without its own rule, and the trunk gets the double rule afterwards. Liberty's
+# fanout limit of 8 also binds the clock buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 4% -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SRAM_CLOCK_ADVANCE = 0.3
+export SRAM_CLOCK_REACH = 300
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.1
+# Repair on global-route parasitics added 5,096 buffers for slew margin and took the routes from
+# 1.45 to 1.72 million gcell tracks, which overflowed around the corridors. Timing is closed after
+# the clock tree, so that repair is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Global routing ends with two gcell edges short of tracks beside the top pair. The detailed router
+# is let to judge them, and its count of violations decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule M1.b, so only plain fillers are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

@@ -1,3 +1,9 @@
+# TOOL SETTINGS
+# Settings that only the installed router has come from the make include, if it names any.
+if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -92,6 +92,25 @@ foreach pair $pairs {
   set y [snap_y [expr {$upper_y + $height + $pair_gap + $row_height - 1}]]
 }
 
+# PAIR GAPS
+# The space between two pairs opens only to the west, because the macros block Metal1 to Metal4
+# above and below it. Placement repair filled it with buffers whose wires crowded its west end and
+# the strip east of the core, so it takes no cells.
+set column {}
+foreach pair $pairs {
+  foreach name [concat [lindex $pair 0] [lindex $pair 1]] {
+    lappend column [[find_sram $name] getBBox]
+  }
+}
+set column_lx [tcl::mathfunc::min {*}[lmap box $column { $box xMin }]]
+for {set index 0} {$index < [llength $pairs] - 1} {incr index} {
+  set top [tcl::mathfunc::max {*}[lmap name [lindex $pairs $index 1] { [[find_sram $name] getBBox] yMax }]]
+  set bottom [[[find_sram [lindex $pairs [expr {$index + 1}] 0]] getBBox] yMin]
+  if {$bottom > $top} {
+    odb::dbBlockage_create $block $column_lx $top $core_ux $bottom
+  }
+}
+
 # MEASUREMENT BANKS
 # Along the north edge west of the reserved square, pins facing south.
 set x [expr {$core_ux - $reserved - [um 40]}]

@@ -166,9 +166,15 @@ label [named {u_engine u_ref u_store u_gather}] engine
 label [named {u_regs u_spi u_mbist u_meas u_events}] host
 label [list [dict get $srams u_meas_bank0] [dict get $srams u_meas_bank1]] host
 label [named u_frontend] frontend
-set columns 3
+set channels 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.gen_channel\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> index]} {
+    set channels [expr {max($channels, $index + 1)}]
+  }
+}
 set rows 4
-for {set channel 0} {$channel < $columns * $rows} {incr channel} {
+set columns [expr {($channels + $rows - 1) / $rows}]
+for {set channel 0} {$channel < $channels} {incr channel} {
   label [named [list "gen_channel\\\[$channel\\\]"]] channel_$channel
 }
 grow_corridors 8
@@ -216,14 +222,15 @@ set frontend_ly [expr {$core_ly + $frontend_height}]
 make_guide frontend [list $core_lx $frontend_ly [expr {$core_lx + $frontend_width}] [expr {$frontend_ly + $frontend_height}]] $frontend
 
 # CHANNELS
-# Three columns by four rows between the front end and the engine, channel 0 in the south-west.
+# Four rows between the front end and the engine, channel 0 in the south-west, as many columns as
+# the channel count needs.
 set field_lx [expr {$core_lx + $frontend_width + [um 10]}]
 set field_ux [expr {$engine_lx - [um 10]}]
 set field_uy [expr {$host_lx < $field_ux ? $host_ly - [um 10] : $core_uy}]
 set slot_width [expr {($field_ux - $field_lx) / $columns}]
 set slot_height [expr {($field_uy - $core_ly) / $rows}]
 set gap [um 5]
-for {set channel 0} {$channel < $columns * $rows} {incr channel} {
+for {set channel 0} {$channel < $channels} {incr channel} {
   set insts [members channel_$channel]
   if {![llength $insts]} continue
   set lx [expr {$field_lx + ($channel % $columns) * $slot_width + $gap}]

@@ -5,3 +5,24 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-22-first-chip-placement,repair_design (3_4),-8.95,-3754.0,,,,,12316 buffers added; run by hand after make place
 2026-12-22-constraints-early,early sign-off on the placed DEF,,,,,,,constrained and exceptions pass in all modes; sdc fails on port entries missing from the limits
 2026-12-22-channel-count,synthesis,,,,,,1629602,12 channels 81349 cells 13695 registers; 8 channels 62452 cells 10223 registers; NUM_CHANNELS set to 8
+2026-12-22-placement-timing,placement,-0.830,-35.4,,,,,8 channels; repair at placement on a wire-length placement
+2026-12-22-placement-timing,placement,-0.360,-1.1,,,,,timing-driven global placement; only SRAM read stages fail
+2026-12-22-placement-timing,placement,0.206,0.0,,,,,footprints free; SRAM clock advance as ideal latency before the tree
+2026-12-22-placement-timing,placement,0.374,0.0,,,,,reset and scan_en buffer trees
+2026-12-22-placement-timing,placement,0.237,0.0,,,,1928449,trees only as deep as needed; cells 1285954 um2 and macros 642495 um2
+2026-12-22-clock-tree,clock tree,-0.889,-21.9,0.03,,,,SRAMs clocked last by the tree builder
+2026-12-22-clock-tree,clock tree,-0.787,-43.9,0.06,,,,SRAM taps; pre-tree latency left on A_CLK
+2026-12-22-clock-tree,clock tree,0.385,0.0,0.10,,,,latency removed once the tree is built
+2026-12-22-clock-tree,clock tree,0.04,0.0,0.10,,,,with the final buffer trees; 89 hold buffers
+2026-12-22-global-route,global route,,,,88335,,,Metal2 adjustment 0.65; repair added 13195 noise buffers; GRT-0232
+2026-12-22-global-route,global route,,,,24837,,,adjustments 0.3 and 0.15; GRT-0232 after repair_design
+2026-12-22-global-route,global route,,,,85451,,,pair gaps blocked and mouths at full capacity; repair_design added 5096 buffers; GRT-0232
+2026-12-22-global-route,global route,-5.158,-367.6,-0.42,10184,,,same without repair; no gcell edge short of tracks
+2026-12-22-global-route,global route,,,,20274,,,corridors 200 um; one gcell edge short; GRT-0116
+2026-12-22-global-route,global route,-5.790,-448.0,-1.79,14282,,,corridors 170 um and host band to the west edge; placement -1.47
+2026-12-22-global-route,global placement,,,,,,,gates without guides: GPL-0301 at 149% outside the guides
+2026-12-22-supply-drop-current,clock tree (4_cts),,,,,,,static drop at 1.25x: workload VDD 4.97 mV VSS 2.62 mV; MBIST groups at most VDD 5.17 mV VSS 2.96 mV; worst current 0.10 of 60% DC limit; estimates before routing
+2026-12-22-first-route,placement,-0.150,-0.2,,,,1920272,new RTL (64127 cells; 10812 registers); corridors back at 140 um; cells 1277777 um2 and macros 642495 um2
+2026-12-22-first-route,global route,-6.539,-27.0,-0.70,10781,,,adjustments 0.2 and 0.1; setup repair on global routes; two gcell edges short; -allow_congestion
+2026-12-22-first-route,finish,-2.37,-18.08,-0.34,,0,,routed and filled with seal ring; 52 setup and 19 hold violators; A_BIST_CLK left on the register tree
+2026-12-22-first-route,finish,-1.75,-42.28,0.04,11159,0,,BIST clocks on the taps; 95 setup and 0 hold violators; 0 antenna violations; views written

@@ -80,3 +80,11 @@ load_ff = 10000
 [[timing.macro_pin]]
 name = ["u_pad_fe_agc_*/pad", "u_pad_epoch/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_fault/pad", "u_pad_scan_out_*/pad"]
 reason = "board load of 10 pF on every output, within the pad's delay tables but above its Liberty capacitance limit"
+
+# SCAN
+# Scan chains are stitched after placement; the RTL's scan ports are tied until then.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"

@@ -1,0 +1,148 @@
+source $::env(FLOW_DIR)/path_report.tcl
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the registers' mean clock arrival, which only exists once the tree does.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Each macro gets its own buffer, fed from a tree net whose arrival puts the clock pin about
+# SRAM_CLOCK_ADVANCE ahead of the registers' mean at the slow corner. The buffer stands beside the
+# tree buffer that it taps, so the tree net only sees one more input, and drives the wire to the
+# macro itself. The choice is made again twice with the arrival measured at the pin.
+set block [ord::get_db_block]
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set register_sum 0.0
+set registers 0
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+  incr registers
+}
+set register_mean [expr {$register_sum / $registers}]
+set target [expr {$register_mean - $advance}]
+
+set ::taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival >= $half_period} continue
+    lappend ::taps [list $inst [$iterm getNet] $arrival]
+  }
+}
+
+# The nearest tree net whose arrival lies within 80 ps of the wanted one, else the closest in time.
+proc choose_tap {sram wanted} {
+  lassign [$sram getLocation] x y
+  set best {}
+  set best_key {}
+  foreach tap $::taps {
+    lassign $tap inst net arrival
+    lassign [$inst getLocation] tap_x tap_y
+    set miss [expr {abs($arrival - $wanted)}]
+    set key [list [expr {$miss > 0.08}] [expr {$miss > 0.08 ? $miss : abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {![llength $best] || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $tap
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set wanted {}
+foreach entry $::sram_clock_pins {
+  set index [llength $wanted]
+  set sram [$block findInst [lindex $entry 0]]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK A_BIST_CLK} {
+    if {[$sram findITerm $pin] ne "NULL"} {
+      [$sram findITerm $pin] connect $net
+    }
+  }
+  lappend wanted [expr {$target - 0.35}]
+}
+global_connect
+for {set round 0} {$round < 3} {incr round} {
+  set index 0
+  foreach entry $::sram_clock_pins {
+    set buffer [$block findInst sram_clock_buffer_$index]
+    lassign [choose_tap [$block findInst [lindex $entry 0]] [lindex $wanted $index]] tap_inst tap_net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap_net
+    $buffer setLocation {*}[$tap_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set index 0
+  foreach entry $::sram_clock_pins {
+    set miss [expr {[get_property [get_pins [lindex $entry 0]/A_CLK] arrival_max_rise] - $target}]
+    lset wanted $index [expr {[lindex $wanted $index] - $miss}]
+    incr index
+  }
+}
+set index 0
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set_dont_touch [get_cells sram_clock_buffer_$index]
+  utl::info FLW 961 [format "%s clock at %.3f ns, registers' mean %.3f ns" $name \
+    [get_property [get_pins $name/A_CLK] arrival_max_rise] $register_mean]
+  incr index
+}
+
+# CLOCK TRUNK RULE
+# The net from each clock pad and the nets of the first two buffer levels below it are routed at
+# double width and double spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set block [ord::get_db_block]
+set trunk_levels 3
+foreach port {clk_core clk_samp clk_spi} {
+  set nets [list [[[$block findInst u_pad_$port] findITerm p2c] getNet]]
+  for {set level 0} {$level < $trunk_levels} {incr level} {
+    set next {}
+    foreach net $nets {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^sg13g2_(buf|inv)} [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_latency
+report_clock_skew
+report_worst_paths $::env(REPORTS_DIR)/4_cts_paths.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_def $::env(RESULTS_DIR)/4_cts.def
