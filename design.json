@@ -74,7 +74,8 @@
       "+test=spi",
       "+test=mbist",
       "+test=restart",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=scrubrace"
     ]
   },
   "spec": "doc/specification.rst",

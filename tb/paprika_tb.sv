@@ -1505,6 +1505,146 @@ module paprika_tb;
       expect_reg(channel_address(c, CH_STATUS), 1, 32'h3, $sformatf("channel %0d running", c));
   endtask
 
+  // RUN SCRUBRACE
+  // With matched gains and both bounds 0 an update passes only from a consistent state, so a
+  // stale word put back by the scrubber shows as a failed update, a reload or a wrong word.
+  typedef struct {
+    int macro;
+    int word;
+    int width;
+  } state_word_t;
+
+  state_word_t state_words [8] = '{
+    '{MACRO_LOOP_STATE_A, 0, 64}, '{MACRO_LOOP_STATE_A, 1, 64}, '{MACRO_LOOP_STATE_B, 0, 64},
+    '{MACRO_GOLDEN_A, 0, 64}, '{MACRO_GOLDEN_A, 1, 64}, '{MACRO_GOLDEN_B, 0, 64},
+    '{MACRO_REF_STATE, 0, 32}, '{MACRO_REF_STATE, 1, 32}};
+
+  function automatic logic [56:0] secded64_data(logic [63:0] word);
+    logic [56:0] data;
+    int next;
+    data = '0;
+    next = 0;
+    for (int position = 3; position < 64; position++)
+      if ((position & (position - 1)) != 0) begin
+        data[next] = word[position];
+        next++;
+      end
+    return data;
+  endfunction
+
+  // After the idle time every channel must hold one clean, passed state: the golden copy equal
+  // to the loop state, the reference integrators equal to the loop's, and the rates in the
+  // registers.
+  task automatic check_passed_state(input int channel);
+    logic [63:0] word [8];
+    logic [56:0] carrier;
+    logic [56:0] integrator;
+    logic [56:0] code;
+    logic [31:0] data;
+    for (int i = 0; i < 8; i++)
+      read_window(state_words[i].macro, 16 * channel + state_words[i].word, word[i]);
+    carrier = secded64_data(word[0]);
+    integrator = secded64_data(word[1]);
+    code = secded64_data(word[2]);
+    check(word[0] == secded64(carrier) && word[1] == secded64(integrator)
+          && word[2] == secded64(code),
+          $sformatf("channel %0d loop state still holds an error after the idle time", channel));
+    check(carrier[33:32] == 2'b00, $sformatf("channel %0d ends with divergence count %0d",
+                                             channel, carrier[33:32]));
+    check(word[3] == word[0] && word[4] == word[1] && word[5] == word[2],
+          $sformatf("channel %0d golden copy differs from its loop state", channel));
+    check(word[6] == 64'(ref_word(integrator[24:0])) && word[7] == 64'(ref_word(code[56:32])),
+          $sformatf("channel %0d reference words 0x%08h 0x%08h, loop integrators 0x%07h 0x%07h",
+                    channel, word[6][31:0], word[7][31:0], integrator[24:0], code[56:32]));
+    read_reg(channel_address(channel, CH_CARRIER_RATE), data);
+    check(data == carrier[31:0], $sformatf("channel %0d CARRIER_RATE 0x%08h, stored rate 0x%08h",
+                                           channel, data, carrier[31:0]));
+    read_reg(channel_address(channel, CH_CODE_RATE), data);
+    check(data == code[31:0], $sformatf("channel %0d CODE_RATE 0x%08h, stored rate 0x%08h",
+                                        channel, data, code[31:0]));
+  endtask
+
+  // At SCRUB_INTERVAL 1 the scrubber settles into a phase with the update bursts in which it
+  // never reads a word in the last cycles before that channel's update. At 3 it catches up with
+  // the burst and reads the single words of the upper channels just before their updates, so
+  // most errors go there.
+  task automatic run_scrubrace();
+    int          injections;
+    int          target;
+    int          channel;
+    int          position;
+    int          polls;
+    int          start_epochs;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [15:0] expected [$];
+    logic [15:0] seen [$];
+    logic [15:0] popped [$];
+    longint      taken;
+    watchdog_limit = 8.0e6;
+    injections = 250;
+
+    chip_reset(300.0);
+    check_id("after rst_n");
+    wait_fill("after rst_n");
+    matched_gains();
+    configure_channels(NUM_CHANNELS, MIN_LENGTH);
+    write_reg(REG_SCRUB_INTERVAL, 3);
+    start_channels(NUM_CHANNELS);
+    sample_reset_pulse(SCRUB_EN, -1.0);
+    start_epochs = samples.epochs;
+
+    // single errors one at a time
+    for (int i = 0; i < injections; i++) begin
+      if (i % 8 == 7) begin
+        target = $urandom_range(0, 7);
+        channel = $urandom_range(0, NUM_CHANNELS - 1);
+      end else begin
+        target = $urandom_range(0, 1) ? 2 : 5;
+        channel = $urandom_range(NUM_CHANNELS / 2, NUM_CHANNELS - 1);
+      end
+      position = $urandom_range(0, state_words[target].width - 1);
+      address = 8'(16 * channel + state_words[target].word);
+      write_reg(REG_ERROR_INJECT, {1'b1, 3'b000, address, 4'(state_words[target].macro), 8'd0,
+                                   2'b00, 6'(position)});
+      expected.push_back(event_word(EVENT_CORRECTED, state_words[target].macro, address));
+      polls = 0;
+      do begin
+        read_reg(REG_ERROR_INJECT, data);
+        polls++;
+      end while (data[31] && polls < 4);
+      check(!data[31], $sformatf("injection %0d into macro %0d word %0d never applied", i,
+                                 state_words[target].macro, address));
+
+      // the log holds 256 events
+      if (expected.size() - seen.size() > 200) begin
+        for (int k = 0; k < 100; k++) begin
+          read_reg(REG_EVENT_POP, data);
+          check(data[16], "EVENT_POP empty while errors wait to be logged");
+          check(^data[15:0] == 1'b0, $sformatf("event 0x%04h has odd parity", data[15:0]));
+          seen.push_back(data[15:0]);
+        end
+      end
+    end
+
+    // stop the samples and let the last updates and the scrubber finish
+    samp_stop = 1'b1;
+    wait_time(20.0 * MICROSECOND);
+    taken = longint'(samples.epochs - start_epochs) * EPOCH_SAMPLES + samples.since_flag;
+    expect_reg(REG_UPDATE_COUNT, 32'((taken / MIN_LENGTH) * NUM_CHANNELS), 32'hFFFF_FFFF,
+               "UPDATE_COUNT after the injections");
+    expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after the injections");
+    expect_reg(REG_FAULT_STATUS, 0, 32'hFFFF_FFFF, "FAULT_STATUS after the injections");
+    expect_reg(REG_EVENT_COUNT, 32'(expected.size() - seen.size()), 32'hFFFF_01FF,
+               "EVENT_COUNT after the injections");
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      check_passed_state(c);
+
+    // every error logged exactly once
+    pop_events(popped);
+    compare_events({seen, popped}, expected);
+  endtask
+
   // TEST MODE
   // With test_mode high clk_core clocks the sample domain through its test clock mux, so the epoch
   // pin pulses once every 16,368 core cycles while clk_samp is stopped.
@@ -1555,6 +1695,8 @@ module paprika_tb;
         run_mbist();
       "restart":
         run_restart();
+      "scrubrace":
+        run_scrubrace();
       "testmode":
         run_testmode();
       default:
