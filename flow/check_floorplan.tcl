@@ -26,7 +26,28 @@ set failures 0
 proc um {value} {
   expr {double($value) / $::dbu}
 }
+# OPEN ITEMS
+# A miss that stands in signoff/pending as floorplan.RULE is printed as open and does not fail the
+# check, and a row under which nothing fails is itself a failure, as for the sign-off's own rows.
+set ::pending [dict create]
+set ::open_items 0
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan\.(\S+)\s} $line -> rule]} {
+      dict set ::pending $rule 0
+    }
+  }
+  close $handle
+}
+
 proc result {name ok text} {
+  if {!$ok && [dict exists $::pending $name]} {
+    puts [format "%-14s %-4s %s" $name "OPEN" $text]
+    dict set ::pending $name 1
+    incr ::open_items
+    return
+  }
   puts [format "%-14s %-4s %s" $name [expr {$ok ? "ok" : "FAIL"}] $text]
   if {!$ok} {
     incr ::failures
@@ -434,5 +455,12 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 result scan_chains [expr {![llength $chain_faults] && $unchained == 0 && $spread <= 1}] \
   "lengths {$lengths}, inverters {$inversions}, $unchained scan flops outside the chains, [llength $chain_faults] faults {$chain_faults}"
 
-puts "$failures failed"
+dict for {rule seen} $::pending {
+  if {!$seen} {
+    puts [format "%-14s %-4s %s" $rule "FAIL" "nothing fails under the pending row floorplan.$rule: remove the row"]
+    incr failures
+  }
+}
+
+puts "$failures failed, $::open_items open"
 exit [expr {$failures ? 1 : 0}]

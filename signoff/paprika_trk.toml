@@ -88,3 +88,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# PAD RING
+# The pad cells, corners, fillers and bond pads are placed by the layout flow; their LEFs come from
+# the platform, which holds all pad cells in one file.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# The bond pad is a metal stack over each pad cell; its views in signoff/views hold its one pin.
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "signoff/views/bondpad_70x70_slow_1p08V_125C.lib", typical = "signoff/views/bondpad_70x70_typ_1p20V_25C.lib", fast = "signoff/views/bondpad_70x70_fast_1p32V_m40C.lib" }
+model = ["signoff/views/bondpad_70x70.v"]
