@@ -24,6 +24,29 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
 set register_mean [expr {$register_sum / $registers}]
 set target [expr {$register_mean - $advance}]
 
+# UNGATED TREE
+# Only nets reached from the clk_core pad through buffers and inverters may feed a macro clock.
+# The tree builder also buffers the nets behind the channel and engine clock gates, and a tap there
+# would stop the macro's clock whenever that gate is closed.
+set ungated [dict create]
+set queue [list [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [dict exists $ungated [$net getName]]} continue
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+    foreach output [$driver getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
 set ::taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -33,6 +56,7 @@ foreach inst [$block getInsts] {
     if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival >= $half_period} continue
+    if {![dict exists $ungated [[$iterm getNet] getName]]} continue
     lappend ::taps [list $inst [$iterm getNet] $arrival]
   }
 }
@@ -55,6 +79,11 @@ proc choose_tap {sram wanted} {
   }
   return $best
 }
+
+if {![llength $::taps]} {
+  utl::error FLW 962 "no ungated clk_core tree net to tap for the SRAM clocks"
+}
+utl::info FLW 963 "[llength $::taps] ungated tree nets can feed the SRAM clocks"
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set wanted {}

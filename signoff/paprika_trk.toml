@@ -102,3 +102,63 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 name = "bondpad_70x70"
 lib = { slow = "signoff/views/bondpad_70x70_slow_1p08V_125C.lib", typical = "signoff/views/bondpad_70x70_typ_1p20V_25C.lib", fast = "signoff/views/bondpad_70x70_fast_1p32V_m40C.lib" }
 model = ["signoff/views/bondpad_70x70.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the chip reset, asserted asynchronously and released through a two-flop synchronizer of each free-running clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.sample_reset", "u_core.u_samp_reset_sync.stage_second"]
+modes = ["func", "mbist"]
+reason = "SAMPLE_RESET is a clk_core register bit that asserts the sample domain reset at once and releases it through that domain's reset synchronizer, whose output the core samples through a synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every reset straight from rst_n, which the tester holds high through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_chip_select_sync.stage_first"]
+reason = "the level of spi_cs_n into clk_core, which arms the SPI shifter once it is seen high after rst_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frontend.sample_toggle", "u_core.u_frontend.agc_request", "u_core.u_frontend.agc_request_seen", "u_core.u_spi.request_toggle", "u_core.u_spi.ack_toggle"]
+reason = "request and acknowledge toggles of the held-word handshakes between the clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_frontend.held_word"]
+to = ["u_core.u_frontend.sample_word"]
+reason = "sample word held for a sample period and taken one cycle after the synchronized sample toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_frontend.agc_held"]
+to = ["u_core.u_frontend.agc_receive"]
+reason = "AGC levels held until the synchronized request toggle loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_addr", "u_core.u_spi.held_wdata", "u_core.u_spi.held_write"]
+to = ["u_core.u_spi.req_addr", "u_core.u_spi.req_wdata", "u_core.u_spi.req_write"]
+reason = "SPI request fields held in the clk_spi domain until the core has taken them on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.response_word"]
+to = ["u_core.u_spi.shift_data"]
+reason = "read word held in the core and loaded at the 24th clk_spi edge only after the synchronized acknowledge has changed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.armed"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.sending", "u_core.u_spi.shift_data", "u_core.u_spi.spi_miso"]
+reason = "armed only gates the shifter's asynchronous reset and changes only while spi_cs_n holds that reset, so its change never meets a clk_spi edge"
