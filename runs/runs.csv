@@ -26,3 +26,5 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-22-first-route,global route,-6.539,-27.0,-0.70,10781,,,adjustments 0.2 and 0.1; setup repair on global routes; two gcell edges short; -allow_congestion
 2026-12-22-first-route,finish,-2.37,-18.08,-0.34,,0,,routed and filled with seal ring; 52 setup and 19 hold violators; A_BIST_CLK left on the register tree
 2026-12-22-first-route,finish,-1.75,-42.28,0.04,11159,0,,BIST clocks on the taps; 95 setup and 0 hold violators; 0 antenna violations; views written
+2026-12-23-first-signoff,sign-off of the first routed layout,-2.619,-127.9,-0.117,,429,1331600,setup and recovery (func/mbist slow) and shift hold miss; SRAM clocks of golden_b and dump_mem behind a clock gate; LVS clean
+2026-12-23-ungated-taps,detailed route,,,,,15,,SRAM clock taps on the ungated tree; 15 router violations at one corridor mouth; no GDS
