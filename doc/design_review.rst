@@ -142,9 +142,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - moderate
      - With ``test_mode`` high every asynchronous reset comes from ``rst_n``, the chip-select reset
        included.
-     - scan shift simulation (``make scan_shift``) through every chain with ``spi_cs_n`` high
-       (chains 0 to 4 pass; chain 5 fails on a falling-edge flop that the stitching puts
-       mid-chain, an open item), four-state reset check in test mode, bench run test=testmode
+     - scan shift simulation (``make scan_shift``) through every chain with ``spi_cs_n`` high,
+       four-state reset check in test mode, bench run test=testmode
    * - R15
      - sg13g2_IOPadOut16mA allows 2.1 pF and 1.2 ns in its Liberty, but at the 10 pF board load
        its tables give 3.6 to 3.8 ns transitions.

@@ -798,8 +798,8 @@ Our own scripts cover what the sign-off command does not measure:
 - ``make reset_x``, a four-state simulation of the RTL, the synthesized netlist and the placed
   netlist, each in use and in test mode, in which no control output is unknown after reset
 - ``make scan_shift``, a shift simulation of the placed netlist through every chain with
-  ``spi_cs_n`` high, which fails chain 5 until the stitching puts falling-edge flops at a chain's
-  head
+  ``spi_cs_n`` high; the stitching puts the one falling-edge flop (``spi_miso``) at the head of
+  its chain, where it takes the scan input pad half a cycle after the tester drives it
 - ``make check_floorplan``, the floorplan check, which also runs in CI
 - the drop and current-density scripts at 1.25 times, for the workload and the MBIST run, which
   have not yet run on a routed database

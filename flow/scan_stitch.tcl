@@ -83,6 +83,20 @@ proc is_sync_first_stage {inst} {
   return 0
 }
 
+# A flop clocked through an inverter takes its scan input half a cycle after the rising-edge flop
+# before it, so the chain would lose a stage there. Such flops go to the head of their chain, where
+# the scan input pad feeds them.
+proc falls_on_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ORDER BY LOCATION
 # The units are cut into vertical bands of equal flop count, one band a chain. Each chain runs south
 # in the west half of its band and north in the east half, so that it starts and ends at the north
@@ -114,7 +128,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lset path $index [lindex $path $end]
     lset path $end $swap
   }
-  lappend order $path
+  set falling {}
+  set rising {}
+  foreach inst $path {
+    if {[falls_on_clock $inst]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  if {[llength $falling]} {
+    utl::info FLW 922 "chain $chain starts with [llength $falling] falling-edge flops"
+  }
+  lappend order [concat $falling $rising]
 }
 
 # STITCH
