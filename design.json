@@ -19,9 +19,7 @@
     "rtl/secded_decode.sv",
     "rtl/secded_encode.sv",
     "rtl/spi_target.sv",
-    "rtl/sram_256x16.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/sram_256x64.sv",
+    "rtl/sram_wrapper.sv",
     "rtl/state_store.sv",
     "rtl/sync_2ff.sv",
     "rtl/trk_core.sv"

@@ -684,8 +684,8 @@ Test mode
 
 With ``test_mode`` high, ``clk_core`` clocks every register, those of the sample and SPI domains
 through their test clock muxes, and every asynchronous reset comes from ``rst_n`` alone. The
-``epoch`` pin then pulses once every 16,368 ``clk_core`` cycles, and ``scan_en`` turns the six
-chains from ``scan_in`` to ``scan_out`` into shift registers.
+``epoch`` pin then pulses once every 16,368 ``clk_core`` cycles, ``spi_miso`` stays low, and
+``scan_en`` turns the six chains from ``scan_in`` to ``scan_out`` into shift registers.
 
 Interrupt and fault
 -------------------

@@ -84,9 +84,10 @@ Units
    * - ``mbist_ctrl``
      - March C- through the BIST ports, three macros at a time
    * - wrappers
-     - ``sram_256x64``, ``sram_256x32``, ``sram_256x16`` (one macro each, DOUT register and BIST
-       comparator slice), ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2),
-       ``sync_2ff``, ``reset_sync``, and the pad cells in ``paprika_trk``
+     - ``sram_wrapper`` (one macro each, of 64, 32 or 16 bits by ``WIDTH``, with the DOUT
+       register, a register for the BIST command and a two-stage BIST comparator),
+       ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2), ``sync_2ff``,
+       ``reset_sync``, and the pad cells in ``paprika_trk``
 
 The loop arithmetic is bit-exact as given in the interface note (section Loop update). These
 points of the design were settled with the interface and replace the first plan:
@@ -420,8 +421,10 @@ The core has four reset nets. ``rst_core_n`` (``rst_n`` only) resets ``host_regs
 the flops of the SRAM wrappers and the core side of the crossings. ``rst_dp_n`` (``rst_n`` or
 ``CORE_RESET``) resets the datapath. ``rst_samp_hard_n`` (``rst_n`` only) resets the sample side of
 the toggles, and ``rst_samp_n`` (``rst_n`` or ``SAMPLE_RESET``) the rest of the sample domain. All
-are asserted asynchronously and released through ``reset_sync`` on their own clock. In test mode
-every synchronizer passes ``rst_n`` straight through, and ``CORE_RESET`` and ``SAMPLE_RESET`` are
+are asserted asynchronously and released through ``reset_sync`` on their own clock. Each SRAM
+wrapper releases its flops one cycle after ``rst_core_n``, from a single reset flop beside the
+macro, the only flop in the wrapper that ``rst_core_n`` reaches. In test mode every synchronizer
+and SRAM wrapper passes ``rst_n`` straight through, and ``CORE_RESET`` and ``SAMPLE_RESET`` are
 masked from the synchronizer inputs. Their ``CONTROL`` bits are scan flops, and shifting through
 them must not reset the datapath.
 

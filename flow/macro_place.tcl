@@ -27,13 +27,13 @@ proc snap_y {y} {
 set ::macro_grid [dict create lx $core_lx ly $core_ly site $site_width row $row_height]
 
 # FIND THE SRAMS
-# Each wrapper holds one macro named u_sram.
+# Each wrapper holds one macro, named gen_macro.u_sram below it.
 proc find_sram {wrapper} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || ![string match RM_IHPSG13_1P_* [$master getName]]} continue
-    if {[string match "*.$wrapper.u_sram" [$inst getName]]} {
+    if {[string match "*.$wrapper.gen_macro.u_sram" [$inst getName]]} {
       lappend found $inst
     }
   }

@@ -131,7 +131,7 @@ proc make_guide {name box insts} {
 # MACROS
 set srams [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_core\.(\w+)\.u_sram$} [$inst getName] -> wrapper]} {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_core\.(\w+)\.gen_macro\.u_sram$} [$inst getName] -> wrapper]} {
     dict set srams $wrapper $inst
   }
 }

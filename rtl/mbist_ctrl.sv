@@ -180,11 +180,13 @@ module mbist_ctrl (
         DRAIN: begin
           if (count == 3'd0) begin
             phase   <= LEAVE;
-            count   <= 3'd1;
+            count   <= 3'd3;
             bist_en <= '0;
           end
         end
 
+        // The last compare lands in bist_fail two cycles after bist_en falls, behind the
+        // wrappers' command register and two-stage compare, and is read two cycles later.
         LEAVE: begin
           if (count == 3'd0) begin
             done <= done | group_mask;
@@ -210,7 +212,8 @@ module mbist_ctrl (
   end
 
   // READ COMPARE TIMING
-  // The wrapper output register holds read data two cycles after the read.
+  // Check and expect leave two cycles after the read and pass the wrappers' command register
+  // with it, so they meet the read data in the wrapper's output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay   <= 1'b0;

@@ -92,13 +92,19 @@ module spi_target (
     end
   end
 
+  logic miso_bit;
+
   always_ff @(negedge clk_spi or negedge shifter_rst_n) begin
     if (!shifter_rst_n) begin
-      spi_miso <= 1'b0;
+      miso_bit <= 1'b0;
     end else begin
-      spi_miso <= sending & shift_data[31];
+      miso_bit <= sending & shift_data[31];
     end
   end
+
+  // In test mode miso_bit heads a scan chain and changes on the falling shift edge, which the
+  // tester's strobe cannot meet, so the pin is held low there.
+  assign spi_miso = miso_bit & ~test_mode;
 
   // HELD REQUEST
   // These flops see rst_n alone, because a reset from spi_cs_n would flip the toggle at every

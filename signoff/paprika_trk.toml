@@ -160,5 +160,5 @@ reason = "read word held in the core and loaded at the 24th clk_spi edge only af
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.armed"]
-to = ["u_core.u_spi.bit_count", "u_core.u_spi.sending", "u_core.u_spi.shift_data", "u_core.u_spi.spi_miso"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.sending", "u_core.u_spi.shift_data", "u_core.u_spi.miso_bit"]
 reason = "armed only gates the shifter's asynchronous reset and changes only while spi_cs_n holds that reset, so its change never meets a clk_spi edge"

@@ -1,0 +1,189 @@
+// Single-port SRAM macro with its DOUT register, BIST command register and compare slices.
+module sram_wrapper #(
+  parameter int WIDTH = 64  // 64, 32 or 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             men,
+  input  logic             wen,
+  input  logic             ren,
+  input  logic [7:0]       addr,
+  input  logic [WIDTH-1:0] din,
+  output logic [WIDTH-1:0] dout,
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [7:0]       bist_addr,
+  input  logic             bist_data,
+  input  logic             bist_check,
+  input  logic             bist_expect,
+  input  logic             bist_clear,
+  output logic             bist_fail
+);
+
+  localparam int SLICES = WIDTH / 16;
+
+  // LOCAL RESET
+  logic reset_release;
+  logic local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_release <= 1'b0;
+    end else begin
+      reset_release <= 1'b1;
+    end
+  end
+
+  // Test mode takes rst_n straight through because the scan chain shifts through reset_release.
+  assign local_rst_n = test_mode ? rst_n : reset_release;
+
+  // BIST COMMAND REGISTER
+  // The command is registered beside the macro because its broadcast from mbist_ctrl spans the
+  // whole macro column. The controller allows for the extra cycle.
+  logic       local_en;
+  logic       local_men;
+  logic       local_wen;
+  logic       local_ren;
+  logic [7:0] local_addr;
+  logic       local_data;
+  logic       local_check;
+  logic       local_expect;
+  logic       local_clear;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      local_en     <= 1'b0;
+      local_men    <= 1'b0;
+      local_wen    <= 1'b0;
+      local_ren    <= 1'b0;
+      local_addr   <= 8'd0;
+      local_data   <= 1'b0;
+      local_check  <= 1'b0;
+      local_expect <= 1'b0;
+      local_clear  <= 1'b0;
+    end else begin
+      local_en     <= bist_en;
+      local_men    <= bist_men;
+      local_wen    <= bist_wen;
+      local_ren    <= bist_ren;
+      local_addr   <= bist_addr;
+      local_data   <= bist_data;
+      local_check  <= bist_check;
+      local_expect <= bist_expect;
+      local_clear  <= bist_clear;
+    end
+  end
+
+  // MACRO
+  logic [WIDTH-1:0] macro_dout;
+
+  if (WIDTH == 64) begin : gen_macro
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
+      .A_CLK       (clk),
+      .A_MEN       (men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (local_en),
+      .A_BIST_MEN  (local_men),
+      .A_BIST_WEN  (local_wen),
+      .A_BIST_REN  (local_ren),
+      .A_BIST_ADDR (local_addr),
+      .A_BIST_DIN  ({WIDTH{local_data}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else if (WIDTH == 32) begin : gen_macro
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
+      .A_CLK       (clk),
+      .A_MEN       (men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (local_en),
+      .A_BIST_MEN  (local_men),
+      .A_BIST_WEN  (local_wen),
+      .A_BIST_REN  (local_ren),
+      .A_BIST_ADDR (local_addr),
+      .A_BIST_DIN  ({WIDTH{local_data}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else begin : gen_macro
+    RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+      .A_CLK       (clk),
+      .A_MEN       (men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (local_en),
+      .A_BIST_MEN  (local_men),
+      .A_BIST_WEN  (local_wen),
+      .A_BIST_REN  (local_ren),
+      .A_BIST_ADDR (local_addr),
+      .A_BIST_DIN  ({WIDTH{local_data}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end
+
+  // OUTPUT REGISTER
+  logic read_issued;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= local_en ? (local_men & local_ren) : (men & ren);
+    end
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      dout <= '0;
+    end else if (read_issued) begin
+      dout <= macro_dout;
+    end
+  end
+
+  // BIST COMPARE
+  // The compare takes two cycles, a mismatch flag per 16 bits and then their OR, because the
+  // whole word against the expected value and its enable did not fit one cycle.
+  logic [SLICES-1:0] mismatch;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      mismatch <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        mismatch[s] <= local_check && local_en && (dout[s*16 +: 16] != {16{local_expect}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (local_clear) begin
+      bist_fail <= 1'b0;
+    end else if (|mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
