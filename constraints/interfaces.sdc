@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # BOARD
 set_input_transition 0.5 [all_inputs]
 set_load 10.0 [all_outputs]
@@ -12,8 +10,10 @@ set test_inputs [get_ports {scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # SAMPLE INTERFACE
+# Every port below is a pad, so its budget counts from the clock's edge at the clk_* pin, and the
+# tree's insertion delay stands inside the chip's share.
 if {[llength [get_clocks -quiet clk_samp]]} {
-  set samp [at_mean_arrival clk_samp]
+  set samp [list -clock clk_samp]
   set_input_delay {*}$samp -min 2.0 $sample_inputs
   set_input_delay {*}$samp -max 27.0 $sample_inputs
   set_output_delay {*}$samp -min 0.0 $sample_outputs
@@ -24,7 +24,7 @@ if {[llength [get_clocks -quiet clk_samp]]} {
 # spi_miso leaves a falling-edge register and the host samples it on the next rising edge, so the
 # 35 ns output budget leaves it 15 ns after the falling edge.
 if {[llength [get_clocks -quiet clk_spi]]} {
-  set spi [at_mean_arrival clk_spi]
+  set spi [list -clock clk_spi]
   set_input_delay {*}$spi -min 0.0 $host_inputs
   set_input_delay {*}$spi -max 40.0 $host_inputs
   set_output_delay {*}$spi -min 0.0 $host_outputs
@@ -33,7 +33,7 @@ if {[llength [get_clocks -quiet clk_spi]]} {
 
 # TEST
 # The tester drives and strobes at 40% of the core period, which gives 16 ns in shift.
-set core [at_mean_arrival clk_core]
+set core [list -clock clk_core]
 set test_budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
 if {$mode eq "shift"} {
   set test_inputs [concat $test_inputs $sample_inputs $host_inputs]
