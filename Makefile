@@ -91,14 +91,54 @@ views: finish
 	cp constraints/*.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
+# CLOCK INSERTION AND SKEW
+# Each corner is read alone with its own parasitics from the hand-off views, in the functional
+# and the shift mode. Skew is the spread of the registers' clock arrivals.
+CLOCK_CORNERS = slow typ fast
+CLOCK_MODES = func shift
+CLOCK_INSERTION_LIMIT ?= 3.5
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_DIR = build/checks/clock
+
+.PHONY: clock_report
+clock_report:
+	@mkdir -p $(CLOCK_DIR); failed=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/paprika_trk_$$corner.spef \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) FLOW_CONFIG=flow/config.mk \
+	    $(LAYOUT_RUN) flow/clock_report.tcl > $(CLOCK_DIR)/$$mode.$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(mode|func|shift|CLOCK|register)" $(CLOCK_DIR)/$$mode.$$corner.log; \
+	  grep -q "^CLOCK PASS" $(CLOCK_DIR)/$$mode.$$corner.log && [ $$status = 0 ] || failed=1; \
+	done; done; \
+	[ $$failed = 0 ] && echo "clock_report PASS" || { echo "clock_report FAIL"; exit 1; }
+
 # SIGN-OFF
-# A full rebuild from an empty build folder, then the sign-off command on its own output folder.
+# A full rebuild from an empty build folder, then the sign-off command on its own output folder,
+# then the project's own checks on the routed chip. Every step runs, and the target fails at the
+# end if any of them failed.
 SIGNOFF_OUT = build/signoff_full
+OWN_CHECKS = scan_shift reset_x final_utilization clock_report ir_em
+
+.PHONY: final_utilization
+final_utilization:
+	DEF_FILE=$(RESULTS)/6_final.def FLOORPLAN_DEF_FILE=$(RESULTS)/2_floorplan.def FLOW_CONFIG=flow/config.mk \
+	  $(LAYOUT_RUN) flow/check_floorplan.tcl | tee $(REPORTS)/final_floorplan.txt; exit $${PIPESTATUS[0]}
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS)
+	rm -rf $(BUILD) $(VIEWS) build/checks build/power $(SIGNOFF_OUT)
 	$(MAKE) views
-	signoff run signoff/paprika_trk.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	@mkdir -p build/checks; failed=0; \
+	signoff run signoff/paprika_trk.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > build/checks/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(abspath $(RESULTS))/6_final.odb POWER_DB=$(RESULTS)/6_final.odb \
+	    > build/checks/$$check.log 2>&1 && result=passed || { result=FAILED; failed=1; }; \
+	  echo "== $$check: $$result (build/checks/$$check.log)"; tail -n 12 build/checks/$$check.log | sed 's/^/   /'; \
+	done; \
+	wait $$signoff_pid; \
+	echo "== signoff run (build/checks/signoff.log)"; tail -n 80 build/checks/signoff.log; \
+	tail -n 1 build/checks/signoff.log | grep -q "^SIGNOFF PASS" || failed=1; \
+	exit $$failed
 
 # Any single step of the flow by its own name, such as flow-do-4_1_cts, reruns it alone.
 flow-%:

@@ -5,7 +5,7 @@ CI_STEPS = model function place check_place check_floorplan early equiv
 CI_AFTER_PLACE = check_place check_floorplan early equiv
 SIGNOFF_CONFIG = signoff/paprika_trk.toml
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci check_place check_place_bad $(addprefix ci-,$(CI_STEPS))
 

@@ -81,6 +81,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_cleanup.tcl
 # Global routing ends with two gcell edges short of tracks beside the top pair. The detailed router
 # is let to judge them, and its count of violations decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
