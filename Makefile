@@ -121,7 +121,7 @@ OWN_CHECKS = scan_shift reset_x final_utilization clock_report ir_em
 
 .PHONY: final_utilization
 final_utilization:
-	DEF_FILE=$(RESULTS)/6_final.def FLOORPLAN_DEF_FILE=$(RESULTS)/2_floorplan.def FLOW_CONFIG=flow/config.mk \
+	FINAL_LAYOUT=1 DEF_FILE=$(RESULTS)/6_final.def FLOORPLAN_DEF_FILE=$(RESULTS)/2_floorplan.def FLOW_CONFIG=flow/config.mk \
 	  $(LAYOUT_RUN) flow/check_floorplan.tcl | tee $(REPORTS)/final_floorplan.txt; exit $${PIPESTATUS[0]}
 
 signoff:

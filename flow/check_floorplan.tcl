@@ -134,11 +134,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$shape_iterator next $shape]} {
       if {[$shape isVia]} continue
-      set box [odb::Rect]
-      $shape getBox $box
-      if {[[$shape getTechLayer] getName] in $lower_layers && [overlaps $box {*}$square]} {
+      if {[[$shape getTechLayer] getName] in $lower_layers && [overlaps $shape {*}$square]} {
         incr shapes
       }
     }
@@ -161,7 +162,13 @@ foreach blockage [$block getBlockages] {
     set placement_guard 1
   }
 }
-result reserved_guard [expr {$placement_guard && ![llength $missing]}] "hard placement blockage $placement_guard, routing blockages missing on {$missing}"
+# The flow drops routing blockages from the final DEF, where reserved_metal counts the square's
+# wires instead.
+if {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT)} {
+  puts [format "%-14s %-4s %s" reserved_guard info "final DEF without routing blockages, placement blockage $placement_guard"]
+} else {
+  result reserved_guard [expr {$placement_guard && ![llength $missing]}] "hard placement blockage $placement_guard, routing blockages missing on {$missing}"
+}
 
 # PAD SIDES
 set sides {
@@ -332,19 +339,29 @@ result corridors [expr {[llength $corridors] == 3}] "[llength $corridors] corrid
 # ROUTING LAYERS
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set layer_ok [expr {[setting MIN_ROUTING_LAYER] in $signal_layers && [setting MAX_ROUTING_LAYER] in $signal_layers}]
+# A net between a pad cell and its bond pad belongs to the pad ring and is drawn on TopMetal2.
 set high 0
+set pad_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
+  set core_pins [llength [lmap iterm [$net getITerms] { if {[[[$iterm getInst] getMaster] isCore]} { set iterm } else continue }]]
+  if {$core_pins == 0 && [llength [$net getBTerms]] == 0} {
+    incr pad_nets
+    continue
+  }
+  set shape_iterator [odb::dbWireShapeItr]
+  $shape_iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$shape_iterator next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
       incr high
     }
   }
 }
 result routing_layers [expr {$layer_ok && $high == 0}] \
-  "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], $high signal shapes above Metal5"
+  "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], $high signal shapes above Metal5, $pad_nets pad to bond pad nets left out"
 
 # SUPPLY PINS
 set floating {}
@@ -385,7 +402,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Placement repair may put buffers or inverters on a chain, so the walk follows cells with one
-# input and one output, a few deep, to the next scan input or to the scan output pad.
+# input and one output, up to 64 deep (hold repair strings delay cells on the scan inputs), to the
+# next scan input or to the scan output pad.
 proc chain_next {net out depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -425,7 +443,7 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
   set out [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]
   set reached 0
   while {$net ne "NULL"} {
-    set step [chain_next $net $out 6]
+    set step [chain_next $net $out 64]
     if {![llength $step]} break
     lassign $step kind next flips
     incr inverted $flips
