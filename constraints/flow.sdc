@@ -9,6 +9,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
+# SHIFT-MODE HOLD ON THE SAMPLE AND SPI INPUTS
+# In test mode clk_core reaches the sample and SPI registers through the test clock muxes, up to
+# 1.1 ns later than their own clocks do in func, and the tester's hold budget there is 0 ns. The
+# flow times the functional clocks alone, so these inputs get a lower hold budget that covers shift.
+set_input_delay -clock clk_samp -min -1.6 $sample_inputs
+set_input_delay -clock clk_spi -min -1.6 $host_inputs
+
 # SRAM CLOCK SCHEDULE
 # The macros' clock pins join the tree 0.3 ns ahead of the registers. Until the tree exists that
 # advance is given as ideal latency, so that placement repairs the read stage that it will have.

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/path_report.tcl
 
 # CONSTRAINTS BEHIND THE TREE
-# Port budgets count from the registers' mean clock arrival, which only exists once the tree does.
+# The SDC drops the SRAM clock pins' ideal advance once the tree exists.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -62,12 +62,23 @@ foreach inst [$block getInsts] {
 }
 
 # The nearest tree net whose arrival lies within 80 ps of the wanted one, else the closest in time.
+# A net keeps to the Liberty fanout limit of 8 with its taps counted in.
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+      incr loads
+    }
+  }
+  expr {$loads + ([dict exists $::assigned [$net getName]] ? [dict get $::assigned [$net getName]] : 0)}
+}
 proc choose_tap {sram wanted} {
   lassign [$sram getLocation] x y
   set best {}
   set best_key {}
   foreach tap $::taps {
     lassign $tap inst net arrival
+    if {[tap_loads $net] >= 8} continue
     lassign [$inst getLocation] tap_x tap_y
     set miss [expr {abs($arrival - $wanted)}]
     set key [list [expr {$miss > 0.08}] [expr {$miss > 0.08 ? $miss : abs($tap_x - $x) + abs($tap_y - $y)}]]
@@ -76,6 +87,9 @@ proc choose_tap {sram wanted} {
       set best $tap
       set best_key $key
     }
+  }
+  if {![llength $best]} {
+    utl::error FLW 964 "no tree net with room for another tap near [$sram getName]"
   }
   return $best
 }
@@ -104,9 +118,11 @@ foreach entry $::sram_clock_pins {
 global_connect
 for {set round 0} {$round < 3} {incr round} {
   set index 0
+  set ::assigned [dict create]
   foreach entry $::sram_clock_pins {
     set buffer [$block findInst sram_clock_buffer_$index]
     lassign [choose_tap [$block findInst [lindex $entry 0]] [lindex $wanted $index]] tap_inst tap_net
+    dict incr ::assigned [$tap_net getName]
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect

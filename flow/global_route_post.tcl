@@ -1,12 +1,46 @@
 source $::env(FLOW_DIR)/path_report.tcl
 
-# SETUP REPAIR ON GLOBAL ROUTES
-# Long wires read slower on global routes than on placement estimates. Only setup is repaired here,
-# with an incremental route, because a full repair_design at this step overflowed the router.
+# REPAIR ON GLOBAL ROUTES
+# Long wires read slower on global routes than on placement estimates. Slew and capacitance are
+# repaired on the nets of the SRAM pins alone, whose DOUT pins allow only 64 fF and were left at
+# three times that. A repair of every net added 4,744 buffers here, and the rerouted design lost
+# 2.2 ns of setup. Hold is repaired last, for the short paths from the wrappers' BIST command
+# registers into the macros.
 estimate_parasitics -global_routing
 report_worst_paths $::env(REPORTS_DIR)/5_1_grt_paths_before.txt
 global_route -start_incremental
+
+set macro_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set macro_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![dict exists $macro_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
 repair_timing_helper -setup
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# In shift mode clk_core clocks the sample and SPI registers through the test clock muxes, so the
+# paths between them and the core registers have hold checks that functional timing leaves out.
+# They are repaired with test_mode held at 1 for this step alone.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing
