@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/path_report.tcl
 # REPAIR ON GLOBAL ROUTES
 # Long wires read slower on global routes than on placement estimates. Slew and capacitance are
 # repaired on the nets of the SRAM pins alone, whose DOUT pins allow only 64 fF and were left at
-# three times that. A repair of every net added 2,000 to 4,700 buffers here, and the rerouted
-# design lost up to 2.2 ns of setup. Hold is repaired last, for the short paths from the wrappers' BIST command
+# three times that. A repair of every net added 4,744 buffers here, and the rerouted design lost
+# 2.2 ns of setup. Hold is repaired last, for the short paths from the wrappers' BIST command
 # registers into the macros.
 estimate_parasitics -global_routing
 report_worst_paths $::env(REPORTS_DIR)/5_1_grt_paths_before.txt
