@@ -33,6 +33,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $u
 }
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set_propagated_clock [all_clocks]
 
 # ARRIVALS
 # Every register of the kit takes the rising edge at its clock pin, so a register that a clock
