@@ -28,3 +28,7 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-22-first-route,finish,-1.75,-42.28,0.04,11159,0,,BIST clocks on the taps; 95 setup and 0 hold violators; 0 antenna violations; views written
 2026-12-23-first-signoff,sign-off of the first routed layout,-2.619,-127.9,-0.117,,429,1331600,setup and recovery (func/mbist slow) and shift hold miss; SRAM clocks of golden_b and dump_mem behind a clock gate; LVS clean
 2026-12-23-ungated-taps,detailed route,,,,,15,,SRAM clock taps on the ungated tree; 15 router violations at one corridor mouth; no GDS
+2026-12-23-first-make-signoff,global route,0.17,0.0,-0.30,1594,,,commit 6025cff; one SRAM wrapper with local BIST register and reset; pad ports against the pin edge
+2026-12-23-first-make-signoff,sign-off (stopped in DRC),-0.220,-0.6,-2.344,,,1303429,setup and recovery func slow; hold shift slow on the sample inputs; 215 capacitance misses (165 SRAM A_DOUT); LVS and mutants pass
+2026-12-23-dout-beside-pins,global route,-1.33,-13.9,0.07,4302,,,commit f062c1c; DOUT registers beside their pins; SRAM-net and hold repair at global route
+2026-12-23-dout-beside-pins,sign-off,-1.731,-14.3,-1.323,,0,1335520,hold closed in func; setup and recovery worse; 68 capacitance misses
