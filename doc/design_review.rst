@@ -102,8 +102,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - serious
      - Corridors are 140 um wide (column about 1,150 um tall), no TopMetal1 via stack stands in the
        last 20 um of a corridor, and demand is held to 75% of the tracks across the mouth.
-     - floorplan check (``make check_floorplan``, corridor demand), which fails at placement
-       with 89% to 96% of the tracks, and the global route (in progress)
+     - floorplan check (``make check_floorplan``, corridor demand) on the placed and the final
+       layout; the golden corridor still carries 90% of the tracks at its mouth, which stays open
    * - R10
      - The macro allows no access one cycle before and after ``A_BIST_EN`` changes, but the
        scrubber reads nearly all the time. During MBIST the engine would read March patterns as
@@ -120,7 +120,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - moderate
      - MBIST runs three groups of three macros. Our drop and current-density scripts also take
        the MBIST run at 1.25 times its power.
-     - drop and current-density scripts on the MBIST activity, not yet run on a routed database
+     - drop and current-density scripts on the MBIST activity of each group, run by
+       ``make signoff`` on the final routed database
    * - R12
      - ``rst_n`` released between rising edges 3 and 4 of a frame makes the bit counter reach 8
        at edge 11, and bits 4 to 11 are taken as an address.
@@ -135,7 +136,8 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
      - moderate
      - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free, so shift and capture
        are both timed.
-     - sign-off timing in shift mode
+     - sign-off timing in shift mode; the flow repairs hold at global route with ``test_mode``
+       held at 1 as well
    * - R14
      - With ``spi_cs_n`` idle high the SPI shifter flops stay in reset during shift and pass
        zeros, which breaks their chain.

@@ -77,3 +77,7 @@ square, corridor mouths at 74%, 90% and 73%) and drop and current density (at mo
     func   slow  clk_core    10791     1.740     2.176     0.436 1.730-1.973  pass
     func   slow  clk_spi        91     1.246     1.979     0.732         -  skew over 0.6 ns
     shift  slow  clk_core    10992     1.562     2.616     1.055 1.730-1.973  skew over 0.6 ns
+
+These figures came from the clock report with ideal clocks. Read again on this run's layout
+with propagated clocks (commit cfd5404), clk_core spreads 0.571 ns in func and 0.734 ns in shift
+at the slow corner, clk_spi 0.678 ns, and the latest register arrives at 2.723 ns.

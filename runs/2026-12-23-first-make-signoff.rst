@@ -100,3 +100,6 @@ Fixes that followed
 Hold repair at global route, in the functional clocking and again with ``test_mode`` at 1, a
 lower hold budget for the sample and SPI inputs in the flow constraints, and repair of slew and
 capacitance on the SRAM pins' nets at global route (``2026-12-23-dout-beside-pins.rst``).
+
+The clock report of this run read arrivals with ideal clocks, so its figures above are too
+early and its spreads too small. The report sets propagated clocks since commit cfd5404.

@@ -32,3 +32,5 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-23-first-make-signoff,sign-off (stopped in DRC),-0.220,-0.6,-2.344,,,1303429,setup and recovery func slow; hold shift slow on the sample inputs; 215 capacitance misses (165 SRAM A_DOUT); LVS and mutants pass
 2026-12-23-dout-beside-pins,global route,-1.33,-13.9,0.07,4302,,,commit f062c1c; DOUT registers beside their pins; SRAM-net and hold repair at global route
 2026-12-23-dout-beside-pins,sign-off,-1.731,-14.3,-1.323,,0,1335520,hold closed in func; setup and recovery worse; 68 capacitance misses
+2026-12-23-dout-by-placer,global route,-0.43,-2.8,0.07,1887,,,commit 95a30a9; DOUT registers left to the placer
+2026-12-23-dout-by-placer,sign-off (stopped in DRC),-0.341,-3.9,-1.554,,,1317015,setup better; clock tree 1.65 ns spread and 3.56 ns insertion; sign-off clock check fails in shift
