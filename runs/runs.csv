@@ -34,3 +34,6 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-23-dout-beside-pins,sign-off,-1.731,-14.3,-1.323,,0,1335520,hold closed in func; setup and recovery worse; 68 capacitance misses
 2026-12-23-dout-by-placer,global route,-0.43,-2.8,0.07,1887,,,commit 95a30a9; DOUT registers left to the placer
 2026-12-23-dout-by-placer,sign-off (stopped in DRC),-0.341,-3.9,-1.554,,,1317015,setup better; clock tree 1.65 ns spread and 3.56 ns insertion; sign-off clock check fails in shift
+2026-12-23-release,sign-off of commit 9099661 (stopped in the extra DRC rules),-1.731,-14.3,-1.323,,,1335520,same layout as the release run; extra rules still running after 75 minutes
+2026-12-23-release,global route,-1.33,-13.9,0.07,4302,,,commit c86adcf (flow of f062c1c); routed database identical to the fourth run's (9099661)
+2026-12-23-release,sign-off,-1.731,-14.3,-1.323,,,1335520,see runs/2026-12-23-release.rst; extra DRC rules left out
