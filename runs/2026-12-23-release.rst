@@ -101,5 +101,6 @@ recovery (-1.57 ns) at the slow corner, which the layout with the DOUT registers
 placer improved at the cost of a clock tree over its insertion limit
 (``2026-12-23-dout-by-placer.rst``), the SRAM pins' slew and capacitance, the skew of the one
 falling-edge register, the golden corridor's mouth, the wells beside the top pair's macros and
-the density markers. The extra DRC rules were not run, because in the fourth run they had not
-ended after about 90 minutes.
+the density markers. The extra DRC rules were not run in this run. In the fourth run (commit 9099661, the same routed
+database) they ran on one core each: decks 1 to 5 ended with no marker, the longest after about
+90 minutes, and deck 0 had not ended after two hours, when we stopped it.
