@@ -7,8 +7,8 @@ the router's congestion report, its congestion map and the worst paths on
 global-route parasitics. The map is drawn from the congestion report of each
 run, with the macros and placement guides on top.
 
-Layer adjustments and laypnr's noise buffers
---------------------------------------------
+Layer adjustments and the layout tool's noise buffers
+-----------------------------------------------------
 
 With the kit notes' adjustments (Metal2 0.65, Metal3 0.5, the rest 0.15)
 the first routes already overflowed by 88,335 gcell tracks, and the repair
