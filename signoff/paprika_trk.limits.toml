@@ -5,8 +5,9 @@ cells = 62000                  # a ceiling, twice the planned 31,000 logic cells
 [limits]
 ir_drop_pct = 1.6              # 24 mV (2%) at 1.25 times peak power, since static drop scales with current
 
+# Signals route on Metal1 to Metal5. The chip's signal ports are its bond pads on TopMetal2, so
+# that rule is held on the routed wires by the floorplan check and not by a top layer here.
 [routing]
-top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -85,3 +86,9 @@ max = 32
 [[goal]]
 figure = "bench_lost_samples"          # samples that a channel did not take in the sustained workload
 max = 0
+
+# OUTLINE
+# Frozen at RTL freeze: a 2,635 um square die, from the 52% core of the freeze netlist and the ring.
+[[goal]]
+figure = "die_area_um2"
+max = 6944000
