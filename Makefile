@@ -19,6 +19,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include ci.mk
 include power.mk
+include pictures.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
