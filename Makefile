@@ -20,6 +20,7 @@ include tools/checks.mk
 include ci.mk
 include power.mk
 include pictures.mk
+include views.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
@@ -74,23 +75,6 @@ $(SEAL_RING): $(RESULTS)/2_floorplan.def
 
 finish: route $(SEAL_RING)
 	$(FLOW) SEAL_GDS=$(abspath $(SEAL_RING)) finish
-
-# HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session with that corner alone loaded, so that no view
-# takes another corner's delays.
-VIEWS = build/views
-VIEW_CORNERS = slow typ fast
-
-views: finish
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) RESULTS_DIR=$(abspath $(RESULTS)) FLOW_CONFIG=flow/config.mk \
-	    $(LAYOUT_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/paprika_trk.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/paprika_trk.v
-	cp constraints/*.sdc $(VIEWS)/
-	ls -l $(VIEWS)
 
 # CLOCK INSERTION AND SKEW
 # Each corner is read alone with its own parasitics from the hand-off views, in the functional
