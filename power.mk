@@ -8,6 +8,8 @@ POWER_DB := $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb
 endif
 POWER_LOADS ?= workload mbist_group0 mbist_group1 mbist_group2
 POWER_SCALE ?= 1.25
+POWER_COMMIT ?= $(shell git describe --always --dirty 2> /dev/null || echo unknown)
+PYTHON_EXE ?= python3
 
 .PHONY: ir_em power_activity
 
@@ -34,18 +36,19 @@ $(POWER)/activity/mbist_group0.saif: $(POWER)/netlist.v tests/power_window.sv to
 
 power_activity: $(POWER)/activity/workload.saif $(POWER)/activity/mbist_group0.saif
 
-# Every load is checked, and the target fails afterwards if any of them missed.
+# Every load is checked, and the target fails afterwards if any of them missed. The drop and
+# current-density reports of all loads are then gathered in drop_report.txt and current_report.txt.
+# POWER_COMMIT names the commit that the database was built from, the checkout's own by default.
 ir_em: power_activity $(POWER_COPY)
 	@failed=0; \
 	for load in $(POWER_LOADS); do \
 	  rm -rf $(POWER)/$$load; \
 	  case $$load in workload) sdc=constraints/func.sdc ;; *) sdc=constraints/mbist.sdc ;; esac; \
 	  IR_DB=$(POWER_COPY) IR_LOAD=$$load IR_ACTIVITY=$(POWER)/activity/$$load.saif IR_SCOPE=paprika_tb/dut \
-	    IR_SDC=$$sdc IR_SCALE=$(POWER_SCALE) IR_OUT=$(POWER)/$$load \
-	    $(LAYOUT_RUN) flow/ir_em.tcl > $(POWER)/$$load.log 2>&1 \
+	    IR_SDC=$$sdc IR_SCALE=$(POWER_SCALE) IR_OUT=$(POWER)/$$load IR_THREADS=$(NUM_CORES) \
+	    IR_COMMIT=$(POWER_COMMIT) $(LAYOUT_RUN) flow/ir_em.tcl > $(POWER)/$$load.log 2>&1 \
 	    || { echo "ir_em $$load FAIL: the grid analysis did not run, see $(POWER)/$$load.log"; failed=1; continue; }; \
-	  python3 flow/ir_em_report.py $(POWER)/$$load || failed=1; \
+	  $(PYTHON_EXE) flow/ir_em_report.py $(POWER)/$$load || failed=1; \
 	done; \
-	{ head -1 $(POWER)/workload/summary.csv; for load in $(POWER_LOADS); do tail -n +2 $(POWER)/$$load/summary.csv; done; } \
-	  > $(POWER)/summary.csv 2> /dev/null; \
+	$(PYTHON_EXE) flow/ir_em_report.py --gather $(POWER) $(POWER_LOADS) || failed=1; \
 	exit $$failed

@@ -7,6 +7,9 @@ set scale [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.25}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set supply 1.2
 file mkdir $out
+if {[info exists ::env(IR_THREADS)]} {
+  set_thread_count $::env(IR_THREADS)
+}
 
 proc microns {box {x 0} {y 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -145,11 +148,28 @@ foreach inst [$block getInsts] {
 # PAD SOURCES
 # A core supply pad is one whose bonded pin, the pin that reaches the outer edge of the cell, is on
 # the net. Its sources tile the rail of that pin on its highest layer at the core side.
+#
+# The solver ties a source to the nodes of the net's top layer inside its square, or else to the
+# nearest such node. A pad whose rail lies below that layer gets a copy of the ring's TopVia2 array
+# at every source, because the source would otherwise land on the nearest strap or on the core
+# ring itself. These vias exist in the checked copy only and are written as IOWIRE.
 set pads [open $out/pads.csv w]
-puts $pads "pad,net,x_min,y_min,x_max,y_max"
+puts $pads "pad,net,x_min,y_min,x_max,y_max,rail_layer,source_vias"
 set net_volts [dict create VDD $supply VSS 0.0]
 dict for {net volts} $net_volts {
   set sources [open $out/$net.vsrc w]
+  set top_level 0
+  set ring_via ""
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+      } elseif {$ring_via eq "" && [$box getWireShapeType] eq "RING" && [$box getBlockVia] ne "NULL"} {
+        set ring_via [$box getBlockVia]
+      }
+    }
+  }
+  set source_wire ""
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isPad]} {
       continue
@@ -180,7 +200,13 @@ dict for {net volts} $net_volts {
       continue
     }
     [$inst getTransform] apply $rail
-    puts $pads "[$inst getName],$net,[microns [$inst getBBox]]"
+    set lifted [expr {$rail_level < $top_level}]
+    if {$lifted && ($ring_via eq "" || [[$ring_via getTopLayer] getRoutingLevel] != $top_level)} {
+      utl::error FLW 980 "$net has no ring via up to its top layer for the sources of [$inst getName]"
+    }
+    if {$lifted && $source_wire eq ""} {
+      set source_wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    }
     set width [expr {min([$rail dx], [$rail dy]) / double($dbu)}]
     set length [expr {max([$rail dx], [$rail dy]) / double($dbu)}]
     set count [expr {int(ceil($length / $width))}]
@@ -195,7 +221,12 @@ dict for {net volts} $net_volts {
         set y [expr {[$rail yMin] / double($dbu) + $along}]
       }
       puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $volts]
+      if {$lifted} {
+        odb::dbSBox_create $source_wire $ring_via [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] IOWIRE
+      }
     }
+    set rail_layer [[$tech findRoutingLayer $rail_level] getName]
+    puts $pads "[$inst getName],$net,[microns [$inst getBBox]],$rail_layer,[expr {$lifted ? $count : 0}]"
   }
   close $sources
 }
@@ -274,6 +305,15 @@ foreach inst [$block getInsts] {
     incr macros
   }
 }
+
+# The reserved square is the placement blockage in the northeast core corner.
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([$box xMax] - [$core xMax]) < $dbu && abs([$box yMax] - [$core yMax]) < $dbu} {
+    puts $regions "reserved,reserved,[microns $box]"
+  }
+}
 close $regions
 
 # STATIC DROP AND CURRENTS
@@ -288,6 +328,7 @@ set figures [open $out/run.csv w]
 puts $figures "key,value"
 puts $figures "load,$load"
 puts $figures "database,[file normalize $database]"
+puts $figures "commit,[expr {[info exists ::env(IR_COMMIT)] ? $::env(IR_COMMIT) : {unknown}}]"
 puts $figures "activity,[file normalize $activity]"
 puts $figures "scale,$scale"
 puts $figures "supply_v,$supply"

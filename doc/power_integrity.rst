@@ -1,0 +1,409 @@
+Paprika-TRK power integrity
+===========================
+
+The core is fed from six ``VDD`` and six ``VSS`` pads through a core ring on TopMetal1 and
+TopMetal2. The grid inside the ring is a TopMetal mesh with Metal1 follow-pins below it, and a
+finer Metal5 grid over the SRAM strips. The specification (section Power grid) derives the grid
+and gives the limits: at most 24 mV static drop per rail at 1.25 times the sustained workload's
+power, and supply current within 60% of the DC limits of the SG13G2 Process Specification, pad
+connections and macro pins included. This note describes how ``make ir_em`` checks both and what
+it found on the routed database of commit 1605dbe.
+
+.. list-table:: Grid as built
+   :header-rows: 1
+
+   * - part
+     - layer
+     - width (um)
+     - pitch per rail (um)
+   * - core ring, each rail
+     - TopMetal1 (east and west), TopMetal2 (north and south)
+     - 10
+     - 
+   * - straps, east-west
+     - TopMetal2
+     - 4
+     - 75.6
+   * - straps, north-south
+     - TopMetal1
+     - 4
+     - 75.6
+   * - follow-pins, tied up by via stacks at every TopMetal1 strap
+     - Metal1
+     - 0.44
+     - every row
+   * - straps over the SRAMs, tied down to the Metal4 supply stripes
+     - Metal5
+     - 2
+     - 12
+
+The TopMetal2 straps run out past the ring on the east and west edges and land on the pad ring's
+own rails, so the pads of those edges reach the ring through these stubs. The TopMetal1 straps end
+at the ring, so the north and south pads feed the core only through the pad ring's rails.
+
+The check
+---------
+
+``make ir_em`` takes the newest database of the layout run, or the one named by ``POWER_DB``, and
+writes everything under ``POWER`` (``build/power`` by default). It writes the database's netlist,
+simulates the sustained workload and the MBIST run on it, and cuts the MBIST run into its three
+groups of three macros. Each load is solved on its own: every instance gets its power at the
+typical corner from that activity, times 1.25, and both rails are solved with sources on the six
+core pads of the rail alone. ``POWER_COMMIT`` names the commit that the database came from, and
+the check runs on four threads when called with ``NUM_CORES=4``.
+
+.. list-table:: Outputs
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``drop_report.txt``
+     - worst drop per rail and load, at the SRAM pins, and the strip grid's own share
+   * - ``current_report.txt``
+     - worst segments of each current class over all loads, pad currents
+   * - ``LOAD/report.txt``
+     - one load in full: power, drop, pad stubs, the ring beside the reserved square, the grid
+       over the SRAM strips, every class, the misses
+   * - ``LOAD/VDD.drop.png``, ``LOAD/VSS.drop.png``
+     - drop maps in 20 um cells, with the rail's pads in red, the SRAMs filled with the worst drop
+       at their pins, and the reserved square hatched
+   * - ``LOAD/classes.csv``, ``LOAD/pads.summary.csv``, ``summary.csv``
+     - the same figures for scripts
+
+Every figure in these files is generated, and none of them is committed. The target fails if a
+load misses the drop or current limit, if a current class holds no segment, if the reserved square
+is not found, if the pads' currents do not add up to the cells' current within 5%, if more than
+0.01 mA flows in resistors that match no shape, or if the kit's technology LEF disagrees with the
+typed-in table of limits.
+
+Sources
+~~~~~~~
+
+The solver ties each source to the nodes of the net's top layer, TopMetal2, inside the source
+square, or to the nearest such node where the square holds none. The ``VSS`` rails of the pad
+cells end on TopMetal1, so without help the ``VSS`` sources of the north and south pads fall onto
+the nearest TopMetal2 node, which is the core ring itself, and half the ``VSS`` current skips the
+pad ring. The check therefore places a copy of the ring's
+TopVia2 array at every source of such a pad, in its own copy of the database only, and the whole
+``VSS`` current then crosses the ring's outer edge. The earlier check had no such vias and gave
+2.62 mV for ``VSS`` in the workload, against 3.55 mV now. ``VDD`` is not affected.
+
+Current-density limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are those of the SG13G2 Process Specification, section Maximum Current Densities, which
+are rated for less than 0.01% failures in 11 years at 105 C. The script holds every element to 60%
+of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - DC limit
+     - how it is applied
+   * - Metal1
+     - 1 mA/um, 0.36 mA up to 0.36 um wide
+     - per um of width, the fixed current for a line up to the narrow width
+   * - Metal2 to Metal5
+     - 2 mA/um, 0.6 mA up to 0.3 um wide
+     - as Metal1
+   * - TopMetal1
+     - 15 mA/um
+     - per um of width
+   * - TopMetal2
+     - 16 mA/um
+     - per um of width
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - the via array's current over its cuts, the cuts sharing equally
+   * - TopVia1
+     - 1.4 mA per cut
+     - as Via1
+   * - TopVia2
+     - 10 mA per cut
+     - as Via1
+
+A segment lying in several shapes of one layer takes the widest of them. A macro's Metal4 supply
+stripe is held as a whole to the sum of the via currents that land on it. The narrowest grid line
+is the 0.44 um follow-pin, so the fixed currents of narrow lines apply to no grid line as built.
+
+Current classes
+~~~~~~~~~~~~~~~
+
+Every judged segment belongs to one class. A class marked as required fails the check when the
+grid has no segment of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - holds
+     - required
+   * - pad stubs
+     - the supply pads' own rails, the pad ring's rails and the stubs out to the core ring
+     - yes
+   * - core ring beside the reserved square
+     - the ring and its vias along the north edge east of the square's west side, and along the
+       east edge north of its south side
+     - yes
+   * - core ring elsewhere
+     - the rest of the ring
+     - no
+   * - TopMetal2 straps, TopMetal1 straps
+     - the straps inside the ring
+     - yes
+   * - TopVia2 arrays
+     - the mesh vias between the straps
+     - no
+   * - TopVia1 arrays down to the Metal5 straps
+     - over the SRAMs
+     - yes
+   * - via stacks down to the follow-pins
+     - Via1 to TopVia1 outside the SRAMs, with their landing metal
+     - yes
+   * - Metal1 follow-pins
+     - the rows' supply rails
+     - yes
+   * - Metal5 straps over the macros
+     - the SRAM grid
+     - yes
+   * - Via4 arrays to the macro pins, macro supply pins
+     - the SRAM grid's connection to the Metal4 stripes, and the stripes
+     - yes
+
+Results
+-------
+
+The run below checked ``6_final.odb`` of a full layout run of commit 1605dbe:
+
+.. code-block:: sh
+
+   make ir_em NUM_CORES=4 POWER_DB=build/base/results/6_final.odb POWER=build/pwr/final POWER_COMMIT=1605dbe
+
+It took about 6 minutes, most of it in the four simulations. All four loads pass.
+
+.. list-table:: Static drop at 1.25 times, limit 24 mV
+   :header-rows: 1
+
+   * - load
+     - power on the grid (mW)
+     - VDD worst (mV)
+     - VDD at the SRAM pins (mV)
+     - VSS worst (mV)
+     - VSS at the SRAM pins (mV)
+   * - workload
+     - 49.4
+     - 4.92
+     - 4.37
+     - 3.55
+     - 3.01
+   * - MBIST group 0 (loop state a and b, golden a)
+     - 48.2
+     - 5.17
+     - 4.99
+     - 3.24
+     - 3.02
+   * - MBIST group 1 (golden b, dump, reference state)
+     - 44.6
+     - 5.22
+     - 5.05
+     - 3.82
+     - 3.72
+   * - MBIST group 2 (measurement banks, event log)
+     - 35.4
+     - 5.05
+     - 4.84
+     - 3.92
+     - 3.65
+
+The worst drop is 5.22 mV, 22% of the limit. In the workload the drop peaks over the logic north
+of the core's middle, far from the pads. Under MBIST it peaks at the macros under test, and the
+worst of all lies at the reference state macro and the dump memory just south of the reserved
+square, the part of the core farthest from the pads.
+
+.. list-table:: Current density at 1.25 times, worst of all loads, as a share of 60% of the DC limit
+   :header-rows: 1
+
+   * - class
+     - worst
+     - where
+   * - pad stubs
+     - 0.060
+     - Metal4 rail in ``u_pad_vdd_4``, 1.15 mA, MBIST group 1
+   * - core ring beside the reserved square
+     - 0.031
+     - TopMetal1, 2.80 mA, MBIST group 2
+   * - core ring elsewhere
+     - 0.070
+     - TopMetal1, 6.27 mA, MBIST group 0
+   * - TopMetal2 straps
+     - 0.100
+     - 3.82 mA, MBIST group 0
+   * - TopMetal1 straps
+     - 0.038
+     - 1.36 mA, MBIST group 0
+   * - TopVia2 arrays
+     - 0.061
+     - 4 cuts, 1.47 mA
+   * - TopVia1 arrays down to Metal5
+     - 0.059
+     - 4 cuts, 0.20 mA, over ``golden_b``
+   * - via stacks down to the follow-pins
+     - 0.032
+     - Metal5 landing, 0.024 mA
+   * - Metal1 follow-pins
+     - 0.102
+     - 0.027 mA, MBIST group 0
+   * - Metal5 straps over the macros
+     - 0.046
+     - 0.11 mA, over ``loop_state_a``
+   * - Via4 arrays to the macro pins
+     - 0.005
+     - 24 cuts, 0.028 mA
+   * - macro supply pins
+     - 0.038
+     - 0.13 mA on a 2.81 um ``VDD!`` stripe
+
+The worst element is a follow-pin at 0.102 of the 60% limit, which is 6% of the DC limit.
+
+Known risks
+~~~~~~~~~~~
+
+The requirements name two places where current may crowd.
+
+- Pad stubs. The east and west pads carry most of the current and the north and south pads little,
+  because only the east and west edges have stubs. In the workload ``u_pad_vdd_0`` gives 13.9 mA
+  (34% of ``VDD``) and ``u_pad_vdd_2`` 0.04 mA. The busiest pad carries about twice the mean
+  (1.8 to 2.2 times over the loads). The worst stub is at 0.047 (``u_pad_vdd_3``, MBIST group 0)
+  and the worst segment of any pad connection at 0.060, in the pad's own rail, so the crowding
+  costs no margin that matters. It does mean that the south and north pads hardly feed the core.
+- The ring beside the reserved square. The straps keep running over the square, so the ring beside
+  it carries at most 2.80 mA in one segment (0.031), against 6.27 mA elsewhere on the ring. No
+  crowding is seen there.
+
+.. list-table:: Pad currents in the workload at 1.25 times
+   :header-rows: 1
+
+   * - pads
+     - edge
+     - stubs to the ring (VDD, VSS)
+     - VDD (mA)
+     - VSS (mA)
+   * - ``u_pad_vdd_0``, ``u_pad_vss_0``
+     - west
+     - 34, 35
+     - 13.93
+     - 15.04
+   * - ``u_pad_vdd_1``, ``u_pad_vss_1``
+     - south
+     - none
+     - 5.23
+     - 4.34
+   * - ``u_pad_vdd_2``, ``u_pad_vss_2``
+     - south
+     - none
+     - 0.04
+     - 0.95
+   * - ``u_pad_vdd_3``, ``u_pad_vss_3``
+     - east
+     - 6, 8
+     - 5.63
+     - 6.21
+   * - ``u_pad_vdd_4``, ``u_pad_vss_4``
+     - east
+     - 27, 27
+     - 11.10
+     - 11.21
+   * - ``u_pad_vdd_5``, ``u_pad_vss_5``
+     - north
+     - none
+     - 5.32
+     - 3.86
+
+Grid over the SRAM strips
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script measures the grid over every macro from the database. Each of the nine macros has ten
+Metal5 straps per rail, 2.00 um wide at a pitch of 12.00 um, under TopMetal1 feeds at 75.6 um per
+rail (ten per rail over a 256x64 macro, three over the 256x16 event log). In MBIST a 256x64 macro
+draws 6.4 mA per rail, close to the 6.0 mA that the plan assumed.
+
+The drop at the SRAM pins is at most 5.05 mV on ``VDD`` (reference state, MBIST group 1) and
+3.72 mV on ``VSS``. The script also bounds the strip grid's own share of it, from the TopMetal1
+feeds down to the pins, by adding the worst TopVia1 array, the worst Metal5 section between two
+feeds, the worst Via4 array and the worst pin-stripe segment of each macro rail. That bound is at
+most 0.42 mV (``VDD``, MBIST group 0), of which the TopVia1 arrays take up to 0.20 mV and a Metal5
+section up to 0.18 mV. The specification's even-current estimate is 0.09 mV, and the difference
+comes from the macros drawing their current unevenly. At least 4.6 mV of the drop at the SRAM
+pins therefore lies in the TopMetal mesh and the ring.
+
+Report excerpts
+~~~~~~~~~~~~~~~
+
+From ``drop_report.txt``::
+
+   Static drop at 1.25 times per rail and load, database 6_final (commit 1605dbe), limit 24 mV
+
+   load           rail  power mW  worst mV  SRAM pins mV  strip grid mV  verdict
+   workload       VDD      49.35      4.92          4.37          0.285     PASS
+   workload       VSS      49.35      3.55          3.01          0.256     PASS
+   mbist_group0   VDD      48.23      5.17          4.99          0.423     PASS
+   mbist_group1   VDD      44.59      5.22          5.05          0.367     PASS
+   mbist_group1   VSS      44.59      3.82          3.72          0.412     PASS
+
+From ``current_report.txt`` (the first row of five classes, and two pads)::
+
+   class                                      load            ratio rail layer     size               mA  limit mA rule
+   pad stubs, pad to core ring                mbist_group1    0.060 VDD  Metal4    w 15.80 um      1.148    18.960 per width
+   core ring beside the reserved square       mbist_group2    0.031 VDD  TopMetal1 w 10.00 um      2.796    90.000 per width
+   TopMetal2 straps                           mbist_group0    0.100 VDD  TopMetal2 w 4.00 um       3.821    38.400 per width
+   Metal1 follow-pins                         mbist_group0    0.102 VDD  Metal1    w 0.44 um       0.027     0.264 per width
+   macro supply pins                          mbist_group1    0.038 VDD  Metal4    w 2.81 um       0.129     3.372 per width, whole pin
+
+   pad          rail      mA  share  stubs   stub  worst  load
+   u_pad_vdd_0  VDD    13.93  33.8%     34  0.027  0.053  workload
+   u_pad_vdd_2  VDD     0.05   0.1%      0  0.000  0.000  mbist_group0
+
+Bad input
+---------
+
+The check was seen to fail on damaged copies of the workload's results, one without the reserved
+square, one without the macros' supply pins and one judged against 0.5% of the DC limits:
+
+.. code-block:: sh
+
+   mkdir -p build/pwr/bad
+   cp -r build/pwr/final/workload build/pwr/bad/no_square
+   sed -i '/^reserved,/d' build/pwr/bad/no_square/regions.csv
+   python3 flow/ir_em_report.py build/pwr/bad/no_square
+   cp -r build/pwr/final/workload build/pwr/bad/no_pins
+   sed -i '/^V[DS][DS],pin,/d' build/pwr/bad/no_pins/shapes.csv
+   python3 flow/ir_em_report.py build/pwr/bad/no_pins
+   cp -r build/pwr/final/workload build/pwr/bad/low_limit
+   sed 's/^DERATING = 0.6$/DERATING = 0.005/' flow/ir_em_report.py > build/pwr/bad/ir_em_report_low.py
+   python3 build/pwr/bad/ir_em_report_low.py build/pwr/bad/low_limit
+
+::
+
+   MISS 0 placement blockages in the northeast core corner, the reserved square needs exactly one
+   MISS no segment found in class 'core ring beside the reserved square'
+   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
+   MISS no segment found in class 'macro supply pins'
+   MISS 8064 resistors with current not matched to a shape
+   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
+   MISS 37313 elements over 0.5% of the DC limit, worst 9.90 on Metal1 at (1476.7, 1289.0) um
+   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
+
+All three exited with 1.
+
+Not checked
+-----------
+
+- Corners other than the typical one. The powers are typical and 1.25 times covers the margin
+  that the requirements ask for.
+- Glitches, since the activity comes from a zero-delay simulation.
+- The pad cells' own current, which the pad ring's supplies carry.
+- Uneven sharing of current between the cuts of one via array, and the contacts below Metal1.
+- The pad cells' internal metal between the bond pad and the rails, which the cell views do not
+  give. The sources sit on the rails at the core side.
+- Lifetimes beyond the table's 11 years at 105 C, other than through the 60%.
