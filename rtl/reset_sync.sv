@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin so every flop stays controllable.
-  assign rst_n_out = test_mode ? test_rst_n : stage_second;
+  // Scan takes the reset straight from the pin so every flop stays controllable. The select is a
+  // kit mux cell because synthesis otherwise adds the term stage_second & test_rst_n, through
+  // which the pin reaches every cleared flop even while test_mode is held low.
+  sg13g2_mux2_2 u_test_mux (
+    .A0 (stage_second),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -110,6 +110,14 @@ lib = { slow = "signoff/views/bondpad_70x70_slow_1p08V_125C.lib", typical = "sig
 model = ["signoff/views/bondpad_70x70.v"]
 
 # CROSSINGS
+# clk_spi runs only during a frame, so the SPI side has no reset synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.armed", "u_core.u_spi.bit_count", "u_core.u_spi.shift_data", "u_core.u_spi.sending", "u_core.u_spi.miso_bit", "u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata", "u_core.u_spi.request_toggle", "u_core.u_spi.u_ack_sync.stage_first", "u_core.u_spi.u_ack_sync.q"]
+modes = ["func", "mbist"]
+reason = "the clk_spi flops take rst_n directly and are released only while clk_spi is stopped, and armed on clk_core still holds its reset value at the release because the chip-select synchronizer that sets it is held for two more cycles by the synchronized core reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
