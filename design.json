@@ -70,7 +70,7 @@
       "+test=overflow",
       "+test=resets",
       "+test=spi",
-      "+test=mbist",
+      "+test=mbist +fault_macro=golden_b",
       "+test=restart",
       "+test=testmode",
       "+test=scrubrace"

@@ -14,14 +14,18 @@ def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
 
 # MACROS
+# The bench's models wrap the kit's behavioral core with the enable check and the planted fault.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/paprika_sram_models.sv", "tb/paprika_sram_check.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/paprika_sram_models.sv", "tb/paprika_sram_check.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/paprika_sram_models.sv", "tb/paprika_sram_check.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # MODES
 [[mode]]

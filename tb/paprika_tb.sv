@@ -578,6 +578,12 @@ module paprika_tb;
           $sformatf("UPDATE_CYCLES %0d, expected 1 to 24", update_cycles));
     check(dump_to_rate > 0 && dump_to_rate <= 32,
           $sformatf("DUMP_TO_RATE %0d, expected 1 to 32", dump_to_rate));
+
+    // The engine sees a dump 4 cycles after dump_valid and loads the rates one cycle before the
+    // update ends, so the two figures differ by exactly 3.
+    check(dump_to_rate == update_cycles + 3,
+          $sformatf("DUMP_TO_RATE %0d with UPDATE_CYCLES %0d, expected UPDATE_CYCLES + 3",
+                    dump_to_rate, update_cycles));
     check(lost_samples == 0, $sformatf("LOST_SAMPLES %0d", lost_samples));
   endtask
 
@@ -1300,12 +1306,25 @@ module paprika_tb;
   endtask
 
   // RUN MBIST
+  // With +fault_macro=NAME (golden_b, say) the model of that macro has a cell stuck at 1 from the
+  // second MBIST on, so the second run must fail that macro alone.
   task automatic run_mbist();
     logic [31:0] data;
+    logic [31:0] expected;
     logic [63:0] word;
+    string fault_macro;
+    int fault_index;
     int pin_base;
     int polls;
     watchdog_limit = 5.0e6;
+
+    fault_index = -1;
+    if ($value$plusargs("fault_macro=%s", fault_macro)) begin
+      for (int m = 0; m < MACRO_COUNT; m++)
+        if (macro_name(m) == fault_macro)
+          fault_index = m;
+      check(fault_index >= 0, {"fault_macro=", fault_macro, " names no macro"});
+    end
 
     chip_reset(300.0);
     check_id("after rst_n");
@@ -1317,7 +1336,10 @@ module paprika_tb;
     configure_channels(NUM_CHANNELS, MIN_LENGTH);
     start_channels(NUM_CHANNELS);
     sample_reset_pulse(SCRUB_EN, -1.0);
-    wait_time(20.0 * MICROSECOND);
+
+    // MBIST starts while the scrubber reads loop_state_a, so the first group's select changes
+    // only a few cycles after functional reads of its macros.
+    wait_time(23.0 * MICROSECOND);
     read_reg(REG_UPDATE_COUNT, data);
     check(data > 0, "no loop update before MBIST");
 
@@ -1369,7 +1391,21 @@ module paprika_tb;
     expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after MBIST");
     expect_reg(REG_EVENT_COUNT, 0, 32'h0000_01FF, "EVENT_COUNT after MBIST");
 
-    // a second run starts with every done bit clear
+    // Channels stop from channel 0 up, so each in turn is the first of the dumps that meet an
+    // idle engine, and DUMP_TO_RATE then measures that channel.
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      logic [31:0] update_cycles;
+      write_reg(REG_COUNTER_CLEAR, 32'h1);
+      wait_time(4.0 * MICROSECOND);
+      read_reg(REG_UPDATE_CYCLES, update_cycles);
+      read_reg(REG_DUMP_TO_RATE, data);
+      check(update_cycles > 0 && data == update_cycles + 3,
+            $sformatf("DUMP_TO_RATE %0d with UPDATE_CYCLES %0d and channel %0d first, expected %0d",
+                      data, update_cycles, c, update_cycles + 3));
+      write_reg(channel_address(c, CH_CONTROL), control_word[c] & ~32'h1);
+    end
+
+    // a second run starts with every done bit clear and fails the planted macro alone
     write_reg(REG_MBIST_CONTROL, 1);
     read_reg(REG_MBIST_STATUS, data);
     check(data[31] && data[8:0] == '0 && data[24:16] == '0,
@@ -1379,9 +1415,23 @@ module paprika_tb;
       read_reg(REG_MBIST_STATUS, data);
       polls++;
     end while (data[31] && polls < 60);
-    check(data == 32'h0000_01FF, $sformatf("MBIST_STATUS 0x%08h after a second run", data));
+    expected = 32'h0000_01FF;
+    if (fault_index >= 0)
+      expected[16 + fault_index] = 1'b1;
+    check(data == expected, $sformatf("MBIST_STATUS 0x%08h after a second run, expected 0x%08h",
+                                      data, expected));
+    if (fault_index >= 0) begin
+      expect_reg(REG_FAULT_STATUS, 32'h2, 32'h0000_0007, "FAULT_STATUS after a failing MBIST");
+      check(fault === 1'b1, "fault low after a failing MBIST");
+      write_reg(REG_FAULT_STATUS, 32'h2);
+      check(fault === 1'b0, "fault high after the MBIST failure was cleared");
+    end
     write_reg(REG_CONTROL, 0);
     wait_fill("after a second MBIST");
+    if (fault_index >= 0) begin
+      read_window(fault_index, 90, word);
+      check(word == '0, $sformatf("%s word 90 reads 0x%016h after the fill", fault_macro, word));
+    end
   endtask
 
   // RUN RESTART

@@ -64,6 +64,21 @@ package paprika_tb_pkg;
   localparam int MACRO_EVENT_LOG    = 8;
   localparam int MACRO_COUNT        = 9;
 
+  function automatic string macro_name(int macro);
+    case (macro)
+      MACRO_LOOP_STATE_A: return "loop_state_a";
+      MACRO_LOOP_STATE_B: return "loop_state_b";
+      MACRO_GOLDEN_A:     return "golden_a";
+      MACRO_GOLDEN_B:     return "golden_b";
+      MACRO_DUMP:         return "dump_mem";
+      MACRO_REF_STATE:    return "ref_state";
+      MACRO_MEAS_BANK0:   return "meas_bank0";
+      MACRO_MEAS_BANK1:   return "meas_bank1";
+      MACRO_EVENT_LOG:    return "event_log";
+      default:            return "";
+    endcase
+  endfunction
+
   // EVENT KINDS
   localparam int EVENT_RELOAD        = 1;
   localparam int EVENT_CORRECTED     = 2;
