@@ -553,10 +553,10 @@ together.
 Floorplan
 ---------
 
-The core is square and its size follows from the synthesized area at 52% utilization. We define
-utilization as cell and macro area over the core less the reserved square, on the scan netlist at
-the floorplan. The sign-off tool's figure divides by the whole core, and the floorplan check
-reports both.
+The core is square, and its size was set at RTL freeze by the synthesized area at 52%
+utilization. We define utilization as cell and macro area over the core less the reserved square,
+on the scan netlist at the floorplan. The sign-off tool's figure divides by the whole core, and
+the floorplan check reports both.
 
 .. list-table::
    :header-rows: 1
@@ -576,11 +576,14 @@ reports both.
      - 1.841 mm2
 
 At 52% the core less the reserved square is 3.54 mm2, and with the 0.09 mm2 square the core is
-3.63 mm2, or about 1,905 um square. The floorplan script rounds it to the site and row grid
-(1,902.24 x 1,905.12 um) and reports 52.25%, and 50.95% by the sign-off figure. Placement repair
-raises ours to 54.7%. Each side of the die adds 180 um of pad cell and 180 um for the core ring
-and the pad connections, so the die is about 2,630 um square. The die is set by the core and not
-by the pads, since 18 pads of 80 um and two 180 um corners need only 1,800 um.
+3.63 mm2, or about 1,905 um square. On the site and row grid this is 3,971 sites by 505 rows
+(1,906.08 x 1,908.90 um), which the freeze netlist fills to 52.10% (50.82% by the sign-off
+figure). Each side of the die adds 180 um of pad cell and 180 um for the core ring and the pad
+connections, which gives a 2,635 um square die (6.94 mm2). The die is set by the core and not by
+the pads, since 18 pads of 80 um and two 180 um corners need only 1,800 um.
+
+The outline is frozen at these figures. A later RTL change moves utilization, and the floorplan
+check fails above 55%, but the core and die stay as they are.
 
 The cells come to about twice the plan's 0.70 mm2, because the registers that the interface needs
 cost about 645 per channel (Channel count after the first synthesis).
@@ -613,12 +616,47 @@ SRAM column
   142 um mouth, and no TopMetal1 via stack stands in the last 20 um of a corridor, so the exit
   keeps its tracks. We hold the nets that have a pin inside a corridor and one outside it to 75%
   of those tracks.
-- The plan counted about 290 nets per corridor. The first placement at twelve channels had 414
-  to 435, and after placement repair at eight channels the floorplan check counts 604 to 647 (89%
-  to 96%) and fails. Most of the excess are nets that repair split or took out of the corridors,
-  and the global route will judge them.
+- The plan counted about 290 nets per corridor. Left as a plain placement guide, a corridor also
+  took other logic, and the buffers that timing-driven placement and repair add belong to no
+  group. The golden corridor then counted 631 nets (93%). Each corridor is therefore a fence for
+  its wrappers' cells, and a buffer, inverter or delay cell whose every neighbour stands in one
+  corridor joins that corridor before each legalization, so that a net between two cells of a
+  wrapper never leaves through the mouth.
+- The kit's well rule NW.b1 asks for 1.8 um of p-well between the n-wells of different nets. The
+  rows therefore stop 2.4 um short of each macro's east and west edges.
 - The measurement banks stand along the north core edge, west of the reserved square, in R0 with
   their pins facing south toward ``meas_writer`` and the host logic.
+
+SRAM read and write stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro clock pins are tapped from the tree about 0.3 ns ahead of the registers' mean (the
+advance a). At the slow corner, with the 7.5 ns period and 0.22 ns of uncertainty, the stages
+around a macro have these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (ns)
+     - slack (ns)
+   * - read: clock to DOUT, DOUT wire and enable logic, DOUT register setup
+     - 5.15 to 5.29 at 0 to 64 fF, 0.4 of logic, 0.35 to 0.53 setup of the scan flop
+     - 7.5 + a - 0.22 - 5.29 - 0.4 - 0.53 = 1.36 with a = 0.3, for the wire
+   * - write: command register clock to output, wire, macro setup
+     - 0.45, 0.2, 0 or less
+     - 7.5 - a - 0.22 - 0.65, about 6.3
+   * - hold at the macro inputs, fast corner
+     - register clock to output about 0.15, plus wire
+     - grows with a
+
+The read stage leaves about 1.4 ns for the wire from the DOUT pin, which is plenty for any place
+in the corridor. The pin's limit of 64 fF binds first. The enable logic takes about 5 fF, and
+routed wire about 0.17 fF per um, so the wire may be about 340 um long. Each DOUT register and the
+cells ahead of it therefore stand within 200 um of the pin, which leaves room for detours, and
+the placer chooses the place inside that reach. The command register beside each macro gives the
+write stage almost the whole cycle, so the advance only helps, both the read stage and hold at the
+macro inputs.
 
 Placement
 ~~~~~~~~~
@@ -680,14 +718,33 @@ Static drop is linear in current, so 1.6% at 1.0 times is 2% at 1.25 times.
 The study "Co-design of Reliable Signal and Power Interconnects in 3D Stacked ICs" (Lee, Healy and
 Lim, section V.C) found that a shorter pitch of the power feeds and a larger share of fine power
 wires lowered the supply noise far more than a larger feed did, because the fine wires' resistance
-dominates. We apply that finding to our grid, over the SRAM strips first:
+dominates. Over the SRAM strips the macros block Metal1 to Metal4 and bring no follow-pins, so the
+fine wires there are the Metal5 straps and the feeds are the TopMetal1 straps above them. We take
+a macro's current I as drawn evenly over its width W and height H. The current rises through its
+Metal4 supply stripes to the nearest Metal5 strap and runs along it to the nearest TopMetal1 feed
+of its rail. A strap section between two feeds is fed from both ends, and the TopVia1 array at
+each crossing takes the current of one section, so the strip grid drops
 
-- The pitch of the TopMetal1 feeds and the density of the fine straps are chosen first, against
-  the drop budget. Over the SRAM strips, where no follow-pin rails exist and the macro current
-  reaches TopMetal1 only through the Metal5 straps, each macro gets at least four Metal5 straps
-  per rail across its 118.78 um height and TopMetal1 feeds over it at the mesh pitch or finer.
-  Four straps crossing the 69 Metal4 stripes of a 256x64 macro's rail give far more Via4 cuts than
-  the 25 that current density asks for (see below), so the strap count is set by drop alone.
+.. math::
+
+   \Delta V = \frac{I \, p \, P^2 R}{8 \, W H w} + \frac{I \, p \, P \, R_v}{W H n}
+
+where p is the strap pitch per rail, P the feed pitch per rail, w the strap width, R the Metal5
+sheet resistance (0.103 ohm per square), R_v the resistance of one TopVia1 cut (4 ohm) and n the
+cuts of an array (4). The feed pitch and the strap pitch set both terms, while the width of a
+feed does not enter at all. We therefore choose the pitches first and the widths after:
+
+- The TopMetal1 feeds keep the mesh pitch of 75.6 um per rail right across the strips, ten per
+  rail over a 256x64 macro, rather than fewer and wider feeds at the macro edges.
+- The Metal5 straps are 2 um wide at a pitch of 12 um per rail, so that ten straps per rail cross
+  every Metal4 supply stripe of a macro over its 118.78 um height.
+- A 256x64 macro under MBIST draws 6.4 mA per rail at 1.25 times (W = 784.48 um, H = 118.78 um),
+  which gives 0.03 mV in the straps and 0.06 mV in the vias. Over the strips this grid takes the
+  place of the via stacks and Metal1 rails, whose budget is 3 mV, so even a macro that draws its
+  current far from evenly stays well inside it. Twice the feed pitch would give 0.25 mV by the
+  same estimate and twice the strap pitch 0.19 mV. The drop at the SRAM pins is therefore mostly
+  that of the TopMetal mesh and the ring, and a coarser strap pitch can be taken if the signals
+  that cross the strips on Metal5 need the tracks.
 - Widths are then sized for current density, each strap, ring segment and pad connection to the
   current that the drop solution gives it at 1.25 times.
 
@@ -699,8 +756,9 @@ Current-density limits
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Supply current at 1.25 times peak must stay within 60% of the DC limits of the SG13G2 Process
-Specification (section Maximum Current Densities), pad connections and macro pins included. The
-via limits are per cut, and lines have a limit per um of width with a fixed current for narrow
+Specification (section Maximum Current Densities), pad connections and macro pins included. That
+table is rated for 11 years at 105 C, and the 60% stands for our 15 years at up to 125 C junction.
+The via limits are per cut, and lines have a limit per um of width with a fixed current for narrow
 lines. Our script takes that table and prints it with its result.
 
 .. list-table::

@@ -95,9 +95,10 @@ set free_area [expr {$core_area - [um $reserved] * [um $reserved]}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set usable [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 set target [expr {100.0 * [setting UTILIZATION_TARGET]}]
-result utilization [expr {abs($usable - $target) <= 0.5}] \
-  [format "%.2f%% of the core less the reserved square (target %.0f%%), %.2f%% of the whole core, cells %.0f um2, macros %.0f um2" \
-    $usable $target $whole $cell_area $macro_area]
+set ceiling [expr {100.0 * [setting UTILIZATION_CEILING]}]
+result utilization [expr {$usable >= $target - 0.5 && $usable <= $ceiling}] \
+  [format "%.2f%% of the frozen core less the reserved square (target %.0f%%, at most %.0f%%), %.2f%% of the whole core, cells %.0f um2, macros %.0f um2" \
+    $usable $target $ceiling $whole $cell_area $macro_area]
 lassign [placed_area] placed_cells
 set macros {}
 foreach inst [$block getInsts] {

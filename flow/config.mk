@@ -29,7 +29,13 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+# The outline is frozen: a 2,635 um die around a core of 3,971 sites by 505 rows (1,906.08 by
+# 1,908.90 um), 52% full with the freeze netlist. Utilization may rise a little during closure.
+export DIE_SIDE = 2635
+export CORE_SITES = 3971
+export CORE_ROWS = 505
 export UTILIZATION_TARGET = 0.52
+export UTILIZATION_CEILING = 0.55
 export RESERVED_SQUARE = 300
 export PAD_RING_CLEARANCE = 40
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -41,7 +47,7 @@ export DONT_BUFFER_PORTS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH = 140
 export COLUMN_CLEARANCE = 170
-export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACE_HALO = 2.4 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
@@ -52,12 +58,16 @@ export POST_PDN_TCL = $(FLOW_DIR)/floorplan_def.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# The placer's own rebuffering is dropped: its buffers join no group, and the corridor fences
+# pushed those between two wrapper cells out through the mouth.
+export GPL_KEEP_OVERFLOW = 0
 # The platform matches footprints in every repair, which leaves it few sizes to choose from.
 override export MATCH_CELL_FOOTPRINT = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS = 6
 export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/corridor_members.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
@@ -69,6 +79,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_ADVANCE = 0.3
 export SRAM_CLOCK_REACH = 300
+# Each DOUT register stands within 200 um of its pin, where its wire and the enable mux load the
+# pin with about 40 fF of its 64 (see the specification, SRAM read stage).
+export DOUT_REACH = 200
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -89,4 +102,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # FILL
 # Decap cells break the kit's Metal1 spacing rule M1.b, so only plain fillers are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL = 1
+# The router's metal fill stays off because it filled Metal1 to Metal5 in the reserved square and
+# left the pad ring bare. flow/fill.py fills every layer on the merged GDS instead.
+export USE_FILL = 0
+export FILL_THREADS = 4
+export FILL_METAL_SPACE = 0.5
+export FILL_SEAL_MARGIN = 5.0

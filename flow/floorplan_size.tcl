@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# Utilization counts against the core less the reserved square, so the square is added on top.
+# The outline was frozen at RTL freeze, from the 52% core of the freeze netlist, so that a change
+# during closure moves utilization and never the outline. Utilization counts against the core less
+# the reserved square.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -39,14 +41,16 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set reserved $::env(RESERVED_SQUARE)
-set side [expr {sqrt(($cell_area + $macro_area) / $::env(UTILIZATION_TARGET) + $reserved * $reserved)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 
 # The pad ring stands outside the seal ring offset and the bond pads, with room for the core ring.
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set die $::env(DIE_SIDE)
 set margin [expr {ceil(($ring_depth + $::env(PAD_RING_CLEARANCE)) / $row_height) * $row_height}]
-set die [expr {max($core_width, $core_height) + 2 * $margin}]
+if {$die < max($core_width, $core_height) + 2 * $margin} {
+  utl::error FLW 902 "the frozen die of $die um cannot hold the core and the pad ring"
+}
 set pads_per_edge 18
 set ring_need [expr {2 * ($::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)) + $pads_per_edge * $::env(IO_WIDTH)}]
 if {$die < $ring_need} {

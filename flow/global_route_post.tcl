@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/path_report.tcl
+source $::env(FLOW_DIR)/corridor_members.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # Long wires read slower on global routes than on placement estimates. Slew and capacitance are
@@ -22,6 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set held {}
 foreach net [[ord::get_db_block] getNets] {
+  if {[info exists ::env(GRT_REPAIR_ALL)] && $::env(GRT_REPAIR_ALL)} break
   if {![dict exists $macro_nets [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
@@ -33,6 +35,9 @@ foreach net $held {
 }
 
 repair_timing_helper -setup
+if {[info exists ::env(GRT_REPAIR_ALL)] && $::env(GRT_REPAIR_ALL)} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # In shift mode clk_core clocks the sample and SPI registers through the test clock muxes, so the
@@ -41,6 +46,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports test_mode]
+join_corridors
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing

@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/path_report.tcl
+source $::env(FLOW_DIR)/corridor_members.tcl
 
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing_helper -setup
+join_corridors
 detailed_placement
 optimize_mirroring
 check_placement

@@ -39,7 +39,7 @@ proc input_guides {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -55,7 +55,8 @@ proc input_guides {inst} {
 }
 
 # A gate whose every input comes from one corridor joins it, since that can only cut the nets that
-# leave through the mouth.
+# leave through the mouth. Wide nets count too: synthesis buffers a wrapper's read_issued to its 64
+# DOUT enable gates, and with those nets left out the gates joined the engine.
 proc grow_corridors {rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -188,11 +189,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 951 "$loose cells follow no guide"
 
 # CORRIDORS
-# Each corridor holds its macros' wrappers: output registers, hold buffers and BIST compare.
+# Each corridor holds its macros' wrappers: output registers, hold buffers and BIST compare. It is
+# a fence, so that only the wrappers' own interface nets leave through its west end. As a plain
+# guide it took other logic too, and the golden mouth carried 90% of its tracks.
 foreach {lower uppers} $pairs {
   set low [[dict get $srams $lower] getBBox]
   set up [[dict get $srams [lindex $uppers 0]] getBBox]
   make_guide corridor_$lower [list [$low xMin] [$low yMax] $core_ux [$up yMin]] [members corridor_$lower]
+  [$block findRegion corridor_$lower] setRegionType EXCLUSIVE
 }
 
 # LOOP ENGINE

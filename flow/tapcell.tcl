@@ -1,4 +1,8 @@
-cut_rows
+# MACRO HALO
+# Rows stop short of each macro's east and west edges, because a cell's n-well that ends within
+# 1.8 um of a macro's n-well breaks the kit's well spacing rule NW.b1.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # RESERVED SQUARE
 # Rows are cut back to the square's west edge, so that no cell and no follow-pin rail enters it.
