@@ -1,7 +1,7 @@
 # HIGH-FANOUT TREES
-# The resets and scan_en reach thousands of flops. Left to repair_design they grow into chains of
-# slew buffers across the die (40 stages on the datapath reset), so each gets a placed tree of
-# fanout at most eight here, and repair_design only sizes it.
+# The resets and scan_en reach thousands of flops, and a wrapper's BIST data bit 64 macro pins.
+# Left to repair they grow into chains of slew buffers across the die (40 stages on the datapath
+# reset), so each gets a placed tree of fanout at most eight here, which later repairs leave alone.
 set block [ord::get_db_block]
 set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tree_fanout 8
@@ -10,32 +10,43 @@ set ::tree_index 0
 proc is_plain_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
+proc is_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
+}
 
-# Sinks behind a net, through any plain buffers, which are collected for removal.
-proc tree_sinks {net buffers_name} {
+# Sinks behind a net, through any plain buffers and inverters, which are collected for removal.
+# Each sink comes with the number of inversions ahead of it, modulo two.
+proc tree_sinks {net buffers_name {parity 0}} {
   upvar $buffers_name buffers
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_plain_buffer $inst] && ![$inst isDoNotTouch]} {
+    set through [expr {[is_plain_buffer $inst] ? 0 : ([is_inverter $inst] ? 1 : -1)}]
+    if {$through >= 0 && ![$inst isDoNotTouch]} {
       lappend buffers $inst
-      set output [$inst findITerm X]
+      set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
       if {[$output getNet] ne "NULL"} {
-        lappend sinks {*}[tree_sinks [$output getNet] buffers]
+        lappend sinks {*}[tree_sinks [$output getNet] buffers [expr {$parity ^ $through}]]
       }
     } else {
-      lappend sinks $iterm
+      lappend sinks [list $iterm $parity]
     }
   }
   return $sinks
+}
+
+# A pin's own place counts, since a macro's 64 BIST data pins share one instance location.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc center_of {iterms} {
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
+    lassign [pin_location $iterm] ix iy
     set x [expr {$x + $ix}]
     set y [expr {$y + $iy}]
   }
@@ -48,11 +59,11 @@ proc split_sinks {iterms parts} {
   if {$parts <= 1 || [llength $iterms] <= 1} {
     return [list $iterms]
   }
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set xs [lmap iterm $iterms { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [pin_location $iterm] 1 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+  set keyed [lmap iterm $iterms { list [lindex [pin_location $iterm] $axis] $iterm }]
   set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
   set left_parts [expr {$parts / 2}]
   set cut [expr {round(double([llength $sorted]) * $left_parts / $parts)}]
@@ -86,43 +97,129 @@ proc build_tree {net iterms} {
   }
 }
 
+set ::tree_inverter [[ord::get_db] findMaster sg13g2_inv_8]
+set ::control_pins {RESET_B SET_B SCE}
 set roots {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [is_plain_buffer [$driver getInst]]} continue
-  set controls 0
+  if {$driver ne "NULL" && ([is_plain_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} continue
+  set reaches 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCE}} {
-      incr controls
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] in $::control_pins || [is_plain_buffer $inst] || [is_inverter $inst] ||
+        [[$inst getMaster] isBlock]} {
+      incr reaches
     }
   }
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
   set buffers {}
-  if {$controls > 0 || [llength [$net getITerms]] > 2 * $::tree_fanout} {
+  if {$reaches > 0} {
     set sinks [tree_sinks $net buffers]
-    set controls [llength [lmap iterm $sinks { expr {[[$iterm getMTerm] getName] in {RESET_B SET_B SCE} ? 1 : [continue]} }]]
-    if {$controls > 8 * $::tree_fanout} {
+    set clocks [llength [lmap sink $sinks { expr {[string match *CLK* [[[lindex $sink 0] getMTerm] getName]] ? 1 : [continue]} }]]
+    if {$clocks > 0} continue
+    set controls [llength [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] in $::control_pins ||
+      [[[[lindex $sink 0] getInst] getMaster] isBlock] ? 1 : [continue]} }]]
+    if {$controls > 2 * $::tree_fanout} {
       lappend roots [list $net $sinks $buffers]
     }
   }
 }
+
+# Sinks behind an odd number of inversions get one inverter at the root of their own tree. Repair
+# keeps off the finished trees, since on the wrappers' local resets setup repair had strung
+# sg13g2_buf_1 cells at up to 412 fF each.
+set ::tree_nets {}
+set ::held_roots {}
 foreach root $roots {
   lassign $root net sinks buffers
   foreach buffer [lsort -unique $buffers] {
-    set output [[$buffer findITerm X] getNet]
+    set output [lindex [lmap term [$buffer getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    set output [$output getNet]
     odb::dbInst_destroy $buffer
     if {$output ne "NULL" && $output ne $net} {
       odb::dbNet_destroy $output
     }
   }
-  foreach iterm $sinks {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-  }
   set first $::tree_index
-  build_tree $net $sinks
-  utl::info FLW 970 [format "%s: %d sinks, %d buffers removed, %d tree buffers" [$net getName] \
+  foreach parity {0 1} {
+    set group [lmap sink $sinks { expr {[lindex $sink 1] == $parity ? [lindex $sink 0] : [continue]} }]
+    if {![llength $group]} continue
+    foreach iterm $group {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    set top $net
+    if {$parity} {
+      set name [incr ::tree_index]
+      set inverter [odb::dbInst_create $block $::tree_inverter fanout_tree_$name]
+      $inverter setLocation {*}[center_of $group]
+      $inverter setPlacementStatus PLACED
+      set top [odb::dbNet_create $block fanout_tree_net_$name]
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $top
+    }
+    build_tree $top $group
+  }
+  if {![llength [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCE" ? 1 : [continue]} }]]} {
+    lappend ::held_roots $net $first $::tree_index
+  }
+  utl::info FLW 970 [format "%s: %d sinks, %d buffers and inverters removed, %d tree cells" [$net getName] \
     [llength $sinks] [llength [lsort -unique $buffers]] [expr {$::tree_index - $first}]]
 }
+# EARLY SCAN ENABLE TAP
+# A falling-edge register captures scan_en half a shift period after launch, which leaves 4 ns
+# after the 16 ns input delay. Through the tree, behind the hold delay that the rising-edge
+# registers need, scan_en came 0.9 ns too late there, so its SCE pin gets a buffer of its own
+# beside the scan_en pad.
+set scan_pad [$block findInst u_pad_scan_en]
+set scan_net [[$scan_pad findITerm p2c] getNet]
+set early_pins {}
+foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered] {
+  set enable [[sta::sta_to_db_inst $cell] findITerm SCE]
+  if {$enable eq "NULL"} continue
+  set net [$enable getNet]
+  while {$net ne "NULL" && $net ne $scan_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq $scan_net} {
+    lappend early_pins $enable
+  }
+}
+if {[llength $early_pins]} {
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_enable_early_buffer]
+  set tap_net [odb::dbNet_create $block scan_enable_early]
+  set core [$block getCoreArea]
+  set x [expr {min(max([[$scan_pad getBBox] xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([[$scan_pad getBBox] yCenter], [$core yMin]), [$core yMax])}]
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $scan_net
+  [$tap findITerm X] connect $tap_net
+  foreach enable $early_pins {
+    $enable disconnect
+    $enable connect $tap_net
+  }
+  utl::info FLW 972 "[llength $early_pins] falling-edge SCE pins on scan_enable_early"
+}
+
+# The scan enable trees stay open to repair, since shift hold needs delay cells at their leaves.
+foreach {net first last} $::held_roots {
+  lappend ::tree_nets $net
+  for {set index [expr {$first + 1}]} {$index <= $last} {incr index} {
+    set branch [$block findNet fanout_tree_net_$index]
+    if {$branch ne "NULL"} {
+      lappend ::tree_nets $branch
+    }
+    [$block findInst fanout_tree_$index] setDoNotTouch 1
+  }
+}
+foreach net $::tree_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 971 "[llength $::tree_nets] nets of the reset and macro pin trees held from repair"
 global_connect

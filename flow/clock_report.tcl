@@ -96,6 +96,90 @@ foreach clock [all_clocks] {
 
 puts "register pins reached by two clocks, left out: $shared"
 
+# TRUNK RULE
+# The clock root and the nets of the first two levels below it must carry a rule of at least twice
+# the width and twice the spacing on every layer, and be routed. The walk is the clock tree step's:
+# single-load nets from the pad through any cell, the root at the output of the last cell on that
+# way that is not a buffer or inverter, else the pad net, and the nets up to the root as well.
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+proc cell_outputs {inst} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    return {}
+  }
+  lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }
+}
+proc rule_fault {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return "no rule"
+  }
+  if {![llength [$rule getLayerRules]]} {
+    return "[$rule getName] has no layers"
+  }
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {[$layer_rule getWidth] < 2 * [$layer getWidth] || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+      return "[$rule getName] is under double on [$layer getName]"
+    }
+  }
+  if {[$net getWire] eq "NULL"} {
+    return "not routed"
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set port_net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  set starts {}
+  foreach iterm [clock_loads $port_net] {
+    foreach net [cell_outputs [$iterm getInst]] {
+      if {$net ne $port_net} {
+        lappend starts $net
+      }
+    }
+  }
+  if {[llength $starts] != 1} {
+    puts "CLOCK FAIL: $name has [llength $starts] pad outputs, not one"
+    set failed 1
+    continue
+  }
+  set net [lindex $starts 0]
+  set trunk [list $net]
+  set root_index 0
+  while {[llength [clock_loads $net]] == 1} {
+    set inst [[lindex [clock_loads $net] 0] getInst]
+    set outputs [cell_outputs $inst]
+    if {[llength $outputs] != 1} break
+    set net [lindex $outputs 0]
+    lappend trunk $net
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set root_index [expr {[llength $trunk] - 1}]
+    }
+  }
+  set root [lindex $trunk $root_index]
+  set trunk [lrange $trunk 0 $root_index]
+  set level [list $root]
+  foreach depth {1 2} {
+    set level [concat {*}[lmap net $level { concat {*}[lmap iterm [clock_loads $net] { cell_outputs [$iterm getInst] }] }]]
+    lappend trunk {*}$level
+  }
+  set trunk [lsort -unique $trunk]
+  set faults 0
+  foreach net $trunk {
+    set fault [rule_fault $net]
+    if {$fault ne ""} {
+      puts "CLOCK FAIL: $name trunk net [$net getName]: $fault"
+      incr faults
+      set failed 1
+    }
+  }
+  puts [format "CLOCK TRUNK %s: root %s, %d nets, %d without the double rule" $name [$root getName] [llength $trunk] $faults]
+}
+
 if {$failed} {
   puts "CLOCK FAIL $mode $corner"
   exit 1

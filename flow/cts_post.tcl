@@ -1,10 +1,158 @@
 source $::env(FLOW_DIR)/path_report.tcl
+source $::env(FLOW_DIR)/corridor_members.tcl
 
 # CONSTRAINTS BEHIND THE TREE
 # The SDC drops the SRAM clock pins' ideal advance once the tree exists.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# FALLING-EDGE REGISTERS
+# Every register of the kit takes the rising edge, so one on the falling edge has an inverter of
+# its own, which the tree builder hangs on a leaf like any rising-edge sink. The input pads pass a
+# falling edge 0.7 to 0.8 ns later than a rising one at the slow corner, which made that register
+# the last of its clock. Its inverter is moved up its branch, at most to the test clock mux or the
+# pad, to the net whose arrival brings it nearest its clock's mean, and is then kept as it is.
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+proc is_tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# Nets up the tree from a pin's net, through buffers and inverters, that carry the same polarity
+# and have room for one more load under the Liberty fanout limit of 8. The pad net is left out, as
+# a load there would hang a long wire on the pad.
+proc branch_taps {net} {
+  set taps [list $net]
+  set parity 0
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![is_tree_cell [$source getInst]]} break
+    if {[regexp {^sg13g2_inv_} [[[$source getInst] getMaster] getName]]} {
+      set parity [expr {!$parity}]
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} break
+    if {!$parity && [llength [clock_loads $net]] < 8} {
+      lappend taps $net
+    }
+  }
+  return $taps
+}
+
+# A tree net left without loads goes, with the buffer or inverter that drove it, up the branch.
+proc prune_branch {net} {
+  while {![llength [clock_loads $net]]} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![is_tree_cell [$source getInst]]} break
+    set above [[[$source getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$source getInst]
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# The register search ignores case analysis, so each pin keeps only the clocks that reach it.
+proc reached {pin clock} {
+  expr {[lmap entry [get_property $pin clocks] { get_name $entry }] eq [list $clock]}
+}
+
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro] || ![reached $pin $clock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set half [expr {[get_property $clock period] / 2.0}]
+  foreach pin [all_registers -fall_clock $name -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro] || ![reached $pin $name]} continue
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set driver [[[$register findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_inv_} [[[$driver getInst] getMaster] getName]]} continue
+    set inverter [$driver getInst]
+    set input [$inverter findITerm A]
+    set leaf [$input getNet]
+    set mean [register_mean $name]
+    set best {}
+    foreach tap [branch_taps [$input getNet]] {
+      $input disconnect
+      $input connect $tap
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property $pin arrival_max_rise] - $half - $mean)}]
+      if {![llength $best] || $miss < [lindex $best 1]} {
+        set best [list $tap $miss]
+      }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    prune_branch $leaf
+    set_dont_touch [get_cells [$inverter getName]]
+    estimate_parasitics -placement
+    utl::info FLW 965 [format "%s on the falling edge of %s: inverter on %s, %.3f ns against a mean of %.3f ns" \
+      [$register getName] $name [[lindex $best 0] getName] [expr {[get_property $pin arrival_max_rise] - $half}] $mean]
+  }
+}
+
+# TEST CLOCK MUXES
+# In shift, clk_core reaches the SPI and sample registers through the test clock muxes, which the
+# tree builder hangs where their rising-edge registers line up with the rest. The falling-edge
+# register behind the SPI mux still came about 0.4 ns after the latest clk_core register, so each
+# mux takes the clk_core net up its branch that gives the least spread of clk_core in shift.
+proc shift_spread {} {
+  set times {}
+  set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+  foreach edge {rise fall} offset [list 0.0 $half] {
+    foreach pin [all_registers -${edge}_clock clk_core -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] is_macro] || ![reached $pin clk_core]} continue
+      lappend times [expr {[get_property $pin arrival_max_rise] - $offset}]
+    }
+  }
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+set test_muxes {}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A1]
+  if {$input eq "NULL" || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+  if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+    lappend test_muxes $inst
+  }
+}
+set_case_analysis 1 [get_ports test_mode]
+foreach inst $test_muxes {
+  set input [$inst findITerm A1]
+  set first [shift_spread]
+  set leaf [$input getNet]
+  set best [list $leaf $first]
+  foreach tap [lrange [branch_taps [$input getNet]] 1 end] {
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    set spread [shift_spread]
+    if {$spread < [lindex $best 1] - 0.02} {
+      set best [list $tap $spread]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  prune_branch $leaf
+  set_dont_touch [get_cells [$inst getName]]
+  estimate_parasitics -placement
+  utl::info FLW 967 [format "%s in shift: A1 on %s, clk_core spread %.3f ns, %.3f ns before" [$inst getName] \
+    [[lindex $best 0] getName] [lindex $best 1] $first]
+}
+set_case_analysis 0 [get_ports test_mode]
 
 # SRAM CLOCK TAPS
 # Each macro gets its own buffer, fed from a tree net whose arrival puts the clock pin about
@@ -132,6 +280,7 @@ for {set round 0} {$round < 3} {incr round} {
     $buffer setPlacementStatus PLACED
     incr index
   }
+  join_corridors
   detailed_placement
   estimate_parasitics -placement
   set index 0
@@ -151,34 +300,57 @@ foreach entry $::sram_clock_pins {
 }
 
 # CLOCK TRUNK RULE
-# The net from each clock pad and the nets of the first two buffer levels below it are routed at
-# double width and double spacing.
+# Each clock's root and the nets of the first two levels below it are routed at double width and
+# double spacing. From the pad the walk follows single-load nets through any cell, so it passes
+# the tree builder's buffers and the test clock muxes, and the root is the output of the last
+# cell on that way that is not a buffer or inverter, else the pad net. The nets from the pad to
+# the root take the rule too.
+proc cell_outputs {inst} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    return {}
+  }
+  lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }
+}
+
 create_ndr -name clock_trunk -width *2 -spacing *2
-set block [ord::get_db_block]
-set trunk_levels 3
-foreach port {clk_core clk_samp clk_spi} {
-  set nets [list [[[$block findInst u_pad_$port] findITerm p2c] getNet]]
-  for {set level 0} {$level < $trunk_levels} {incr level} {
-    set next {}
-    foreach net $nets {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {![regexp {^sg13g2_(buf|inv)} [$master getName]]} continue
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
+foreach clock [all_clocks] {
+  set port_net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  set net {}
+  foreach iterm [clock_loads $port_net] {
+    foreach output [cell_outputs [$iterm getInst]] {
+      if {$output ne $port_net} {
+        set net $output
       }
     }
-    set nets $next
   }
+  set trunk [list $net]
+  set root_index 0
+  while {[llength [clock_loads $net]] == 1} {
+    set inst [[lindex [clock_loads $net] 0] getInst]
+    set outputs [cell_outputs $inst]
+    if {[llength $outputs] != 1} break
+    set net [lindex $outputs 0]
+    lappend trunk $net
+    if {![is_tree_cell $inst]} {
+      set root_index [expr {[llength $trunk] - 1}]
+    }
+  }
+  set root [lindex $trunk $root_index]
+  set trunk [lrange $trunk 0 $root_index]
+  set level [list $root]
+  foreach depth {1 2} {
+    set level [concat {*}[lmap net $level { concat {*}[lmap iterm [clock_loads $net] { cell_outputs [$iterm getInst] }] }]]
+    lappend trunk {*}$level
+  }
+  foreach net [lsort -unique $trunk] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  utl::info FLW 966 "[get_name $clock]: root [$root getName], [llength [lsort -unique $trunk]] trunk nets ruled"
 }
 
 # REPAIR
 repair_timing_helper
+join_corridors
 detailed_placement
 check_placement
 estimate_parasitics -placement
