@@ -704,7 +704,8 @@ Ordering where requests meet
    * - engine, start, gather, measurement writer, event log, host and scrubber on one macro
      - fill and MBIST exclude all others; then the engine and a start, the gather (``dump_mem``),
        the measurement writer (banks) and the event log, the host window, and last the scrubber.
-       A lower request waits and is never lost.
+       A lower request waits and is never lost. The macro performs the granted requests in grant
+       order, so a read granted after a write of the same word returns the written word.
    * - SPI write of a channel's settings during its update
      - the update uses the settings of the cycle in which it read them; the order is free, and the
        host must not change a running channel's settings

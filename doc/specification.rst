@@ -84,8 +84,9 @@ Units
    * - ``mbist_ctrl``
      - March C- through the BIST ports, three macros at a time
    * - wrappers
-     - ``sram_wrapper`` (one macro each, of 64, 32 or 16 bits by ``WIDTH``, with the DOUT
-       register, a register for the BIST command and a two-stage BIST comparator),
+     - ``sram_wrapper`` (one macro each, of 64, 32 or 16 bits by ``WIDTH``, with a register
+       for the functional command and write data, the DOUT register, a register for the BIST
+       command and a two-stage BIST comparator),
        ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2), ``sync_2ff``,
        ``reset_sync``, and the pad cells in ``paprika_trk``
 
@@ -160,14 +161,28 @@ given in the interface note (section Memories and their protection).
 The SRAM read sets the clock. At the slow corner clock to DOUT is 5.15 to 5.29 ns, so after
 0.22 ns uncertainty and 5% derate about 1.6 ns is left for wire and skew. Every wrapper captures
 DOUT in a register within about 150 um of the macro pins, and ``state_store`` decodes in the next
-cycle. A read requested in cycle t is in the wrapper's DOUT register in cycle t + 2 and reaches
-the engine, corrected, in cycle t + 3.
+cycle.
 
-The macro clock pins are clocked about 0.3 ns ahead of the register tree. That gives the read
-stage 0.3 ns more and eases the input hold, which is 0.67 to 1.15 ns at the slow corner, at the
-cost of input setup, which has about 5 ns to spare. The plan's estimate for the remaining hold is
-about 1,400 delay cells (24,000 um2) on the macro inputs, placed in the corridors. ``A_DLY`` is
-tied high, and ``A_BM`` is tied high because every write is a whole word.
+The macro clock pins are clocked about 0.3 ns ahead of the register tree (0.3 to 0.5 ns in the
+layout). That gives the read stage as much more time and eases the input hold, which is 0.67 to
+1.15 ns at the slow corner, but takes the same time from the write stage. Driven across the die
+from the arbitration multiplexers of ``state_store``, the command and write data missed setup at
+the macro inputs by up to 1.73 ns at the slow corner (67 endpoints). Every wrapper therefore
+registers the functional command (``men``, ``wen``, ``ren``, address) and the write data beside its
+macro, as it already did for the BIST command, so the macro inputs come straight from the wrapper's
+own flops. The registers are reset from the wrapper's local reset and add 531 flops (75 per 64-bit
+wrapper, 43 per 32-bit wrapper and 27 for ``event_log``).
+
+A request that ``state_store`` grants in cycle t reaches the macro pins in cycle t + 1. A read
+granted in cycle t is in the wrapper's DOUT register in cycle t + 3 and reaches the engine,
+corrected, in cycle t + 4. Every client passes the same register, so each macro performs the
+granted requests in grant order, one cycle late, and a read granted after a write of the same word
+returns the new word.
+
+The plan's estimate for the remaining hold was about 1,400 delay cells (24,000 um2) on the macro
+inputs, placed in the corridors. It was made for inputs driven across the die. From the command
+registers the wires are short, so the hold repair on these inputs must be measured again on the
+next layout. ``A_DLY`` is tied high, and ``A_BM`` is tied high because every write is a whole word.
 
 No macro content is trusted after power-up, after ``CORE_RESET`` or after MBIST. When the core
 datapath leaves reset, ``state_store`` writes zero data with valid check bits (an all-zero word in
@@ -204,7 +219,9 @@ the loop state at every update, so a reload changes only a select and costs no c
 A dump reaches the engine four cycles after ``dump_valid``. The gather picks the channel in the
 next cycle (a channel that dumps in a cycle is left for the next one), writes the I and Q words to
 ``dump_mem`` in the two cycles after, and the engine sees the request in cycle 4. In the table k
-counts the cycles after the engine first sees the request with the engine free.
+counts the cycles after the engine first sees the request with the engine free. A read or write
+in the table is the cycle in which ``state_store`` grants it, and the macros act one cycle
+later, behind the wrappers' command registers.
 
 .. list-table::
    :header-rows: 1
@@ -217,51 +234,52 @@ counts the cycles after the engine first sees the request with the engine free.
        ``golden_b``, ``ref_state``, ``dump_mem``)
    * - 2
      - word 1 of ``loop_state_a``, ``golden_a``, ``ref_state`` and ``dump_mem`` read
-   * - 4
-     - first words arrive corrected. Multiplier A takes ``((IE - IL) >>> 1) IP``
    * - 5
+     - first words arrive corrected. Multiplier A takes ``((IE - IL) >>> 1) IP``
+   * - 6
      - second words arrive. Multiplier A takes ``IP QP`` and multiplier B
        ``((QE - QL) >>> 1) QP``. The error flags of all ten words are registered
-   * - 6
+   * - 7
      - ``uncorrectable`` pulses if a word had a double error
-   * - 8
-     - ``ec`` formed. The multipliers take ``K2C ec`` and ``K1C ec``
    * - 9
-     - ``ed`` formed. The multipliers take ``K2D ed`` and ``K1D ed``
+     - ``ec`` formed. The multipliers take ``K2C ec`` and ``K1C ec``
    * - 10
+     - ``ed`` formed. The multipliers take ``K2D ed`` and ``K1D ed``
+   * - 11
      - ``ref_loop`` takes ``ec``, ``ed``, ``Fr`` and ``Frc``
-   * - 11 to 14
-     - ``F'``, ``Fc'``, ``R'`` and ``Rc'`` formed. The predictions arrive at 12, and the carrier
+   * - 12 to 15
+     - ``F'``, ``Fc'``, ``R'`` and ``Rc'`` formed. The predictions arrive at 13, and the carrier
        and code differences are compared with their bounds
-   * - 15
-     - outcome decided (pass, fail or reload). Rate bus and first write data registered
    * - 16
-     - ``rate_load`` and the reload pulse. Word 0 of the five state macros written
+     - outcome decided (pass, fail or reload). Rate bus and first write data registered
    * - 17
+     - ``rate_load`` and the reload pulse. Word 0 of the five state macros written
+   * - 18
      - word 1 of ``loop_state_a``, ``golden_a`` and ``ref_state`` written, ``update_done``. The
        next request can be taken in this cycle
 
 ``mult18`` has three register stages. The middle one forms six partial products from 3-bit
 slices of the second operand, the top slice signed, and the last stage adds them.
 
-Dump to rate load is therefore 20 cycles (4 + 16) with or without a reload, 12 below the limit of
+Dump to rate load is therefore 21 cycles (4 + 17) with or without a reload, 11 below the limit of
 32. The gather measures it from ``dump_valid`` to ``rate_load`` whenever a dump finds the engine
 idle and the queue empty, and ``DUMP_TO_RATE`` keeps the longest.
 
 The engine works on one update at a time and never overlaps two, so at most one channel is busy.
-The scrubber exclusion and the start rule rely on that. An update occupies the engine for 17
-cycles, and ``UPDATE_CYCLES`` reads 17. A take also waits until the events of the previous update
-have gone to the event logger, because the next update loads its error flags over them. The seven
-cycles per update below the 24 that N_min is derived from are margin for a further pipeline stage,
-should timing closure need one, without changing N_min.
+The scrubber exclusion and the start rule rely on that. An update occupies the engine for 18
+cycles, and ``UPDATE_CYCLES`` reads 18. A take also waits until the events of the previous update
+have gone to the event logger, because the next update loads its error flags over them. The
+wrappers' command registers took one of the seven cycles below the 24 that N_min is derived from.
+The six left are margin for further pipeline stages, should timing closure need them, without
+changing N_min.
 
 A start has priority over waiting updates and waits only for an update in flight to write back.
 It takes the engine for 4 cycles. If the engine starts it in cycle S, ``discard`` is high for the
 channel from S + 1 for four cycles, which drops its waiting dump and any dump it makes before it
-stops. The start state is written at S + 1 (word 0) and S + 2 (word 1), and ``rate_load`` and
-``start_arm`` pulse at S + 2 with the centre rates on the rate bus. The assertion
-``start_during_update`` in ``loop_engine`` holds that a start and an update are never active
-together.
+stops. The start state is written at S + 1 (word 0) and S + 2 (word 1), which reach the macros
+at S + 2 and S + 3, and ``rate_load`` and ``start_arm`` pulse at S + 2 with the centre rates on
+the rate bus. The assertion ``start_during_update`` in ``loop_engine`` holds that a start and an
+update are never active together.
 
 Occupancy and N_min
 ~~~~~~~~~~~~~~~~~~~
@@ -273,16 +291,16 @@ when 24 ``NUM_CHANNELS`` is at most 8.146 N, so
    N_min = ceil(24 NUM_CHANNELS / 8.146) = ceil(23.57) = 24 at eight channels.
 
 ``host_regs`` clamps ``INT_LENGTH`` to N_min. At N_min a channel dumps every 195 or 196 cycles,
-and the eight channels keep the engine busy for 8 x 17 = 136 of every 195 cycles (70%).
+and the eight channels keep the engine busy for 8 x 18 = 144 of every 195 cycles (74%).
 
 The sustained workload runs every channel at N_min, all dumping in the same cycle, which is the
-engine's worst queue. The first channel gets its rates 20 cycles after the dumps. The last one is
-taken 7 x 17 = 119 cycles after the first and gets its rates at cycle 139, 55 cycles before its
+engine's worst queue. The first channel gets its rates 21 cycles after the dumps. The last one is
+taken 7 x 18 = 126 cycles after the first and gets its rates at cycle 147, 47 cycles before its
 next dump at cycle 194 or later (one cycle of synchronizer jitter). An overrun therefore cannot
 happen with legal settings (see the Paprika-TRK testbench, section Limits).
 
 The ratio of the two clocks may fall to 8.0 (1.8% below nominal), the figure that the integration
-notes give. The last rate then still loads 52 cycles before the next dump. A rate that misses its
+notes give. The last rate then still loads 44 cycles before the next dump. A rate that misses its
 dump sets ``FAULT_STATUS`` bit 2 and is used from the dump after.
 
 Clocks and crossings
@@ -438,7 +456,9 @@ minimum lengths follow from the release and from the reach of the reset net:
   length rely on. Release takes two edges of each free-running clock.
 - ``CORE_RESET`` must last at least three ``clk_core`` cycles, so that the status synchronizers
   see it. No pipeline or handshake needs more, because a cut update leaves only memory contents,
-  and the zero fill at release rewrites them. Any ``CORE_RESET`` made over SPI lasts at least one
+  and the zero fill at release rewrites them. A request that a wrapper holds in its command
+  register when ``CORE_RESET`` is asserted still reaches its macro in the next cycle, and the
+  fill rewrites that word as well. Any ``CORE_RESET`` made over SPI lasts at least one
   write frame (4.9 us at 10 MHz).
 - ``SAMPLE_RESET`` must last long enough for the core to see the sample domain in reset, at least
   three ``clk_core`` cycles, because the rising edge of that synchronized level is what makes the
@@ -783,10 +803,10 @@ below passes on the RTL at the nominal clocks.
      - RTL
    * - ``bench_update_cycles``
      - at most 24
-     - 17
+     - 18
    * - ``bench_dump_to_rate_cycles``
      - at most 32
-     - 20
+     - 21
    * - ``bench_lost_samples``
      - 0
      - 0

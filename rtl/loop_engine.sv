@@ -84,7 +84,7 @@ module loop_engine #(
   localparam int N = NUM_CHANNELS;
 
   // Step numbers count cycles after the cycle in which a request is taken.
-  localparam logic [4:0] STEP_LAST       = 5'd17;
+  localparam logic [4:0] STEP_LAST       = 5'd18;
   localparam logic [2:0] START_STEP_LAST = 3'd4;
 
   // Macro number and word of each update event, in read order
@@ -155,13 +155,13 @@ module loop_engine #(
   logic [10:0]  event_mask;
   logic [10:0]  event_mask_next;
   logic         event_clear;
-  logic [16:0]  at_step;
+  logic [17:0]  at_step;
   logic [9:0]   event_double;
   logic         hold_state;
   logic         reload;
 
   always_comb begin
-    for (int k = 0; k < 17; k++) begin
+    for (int k = 0; k < 18; k++) begin
       at_step[k] = update_active && update_step == 5'(k);
     end
   end
@@ -241,8 +241,8 @@ module loop_engine #(
     end else begin
       upd_take     <= take_go;
       start_arm    <= (start_active && start_step == 3'd1) ? channel_onehot : '0;
-      ref_in_valid <= at_step[9];
-      update_done  <= at_step[16];
+      ref_in_valid <= at_step[10];
+      update_done  <= at_step[17];
 
       if (take_go) begin
         dump_hold         <= 1'b1;
@@ -270,7 +270,7 @@ module loop_engine #(
 
       if (start_active && start_step == 3'd1) begin
         rate_load <= channel_onehot;
-      end else if (at_step[15] && !hold_state) begin
+      end else if (at_step[16] && !hold_state) begin
         rate_load <= channel_onehot;
       end else begin
         rate_load <= '0;
@@ -301,7 +301,7 @@ module loop_engine #(
       dump_en      <= 1'b1;
       port_write   <= 1'b0;
       port_address <= {upd_channel, 4'd0};
-    end else if (start_go || at_step[15]) begin
+    end else if (start_go || at_step[16]) begin
       lsa_en       <= 1'b1;
       lsb_en       <= 1'b1;
       gda_en       <= 1'b1;
@@ -318,7 +318,7 @@ module loop_engine #(
       ref_en       <= 1'b1;
       dump_en      <= 1'b1;
       port_address <= {channel, 4'd1};
-    end else if (at_step[16] || (start_active && start_step == 3'd1)) begin
+    end else if (at_step[17] || (start_active && start_step == 3'd1)) begin
       lsb_en       <= 1'b0;
       gdb_en       <= 1'b0;
       port_address <= {channel, 4'd1};
@@ -397,7 +397,7 @@ module loop_engine #(
         shift_code         <= disc_shift_code;
       end
 
-      if (at_step[4]) begin
+      if (at_step[5]) begin
         state_rate             <= lsa_rdata[31:0];
         state_count            <= lsa_rdata[33:32];
         state_code_rate        <= lsb_rdata[31:0];
@@ -409,7 +409,7 @@ module loop_engine #(
         prompt_i               <= dump_rdata[35:18];
       end
 
-      if (at_step[5]) begin
+      if (at_step[6]) begin
         state_integrator    <= lsa_rdata[24:0];
         golden_integrator   <= gda_rdata[24:0];
         ref_integrator_code <= ref_rdata[24:0];
@@ -430,7 +430,7 @@ module loop_engine #(
   logic [35:0] dll_product_i;
   logic [36:0] dll_sum;
 
-  // I at step 4, Q at step 5
+  // I at step 5, Q at step 6
   assign early_minus_late = {dump_rdata[53], dump_rdata[53:36]} - {dump_rdata[17], dump_rdata[17:0]};
 
   assign error_carrier_next = discriminate({product_a[35], product_a}, shift_carrier);
@@ -442,15 +442,15 @@ module loop_engine #(
     operand_a2 = error_code_next;
     operand_b1 = gain_code_1;
     operand_b2 = error_code_next;
-    if (at_step[4]) begin
+    if (at_step[5]) begin
       operand_a1 = early_minus_late[18:1];
       operand_a2 = dump_rdata[35:18];
-    end else if (at_step[5]) begin
+    end else if (at_step[6]) begin
       operand_a1 = prompt_i;
       operand_a2 = dump_rdata[35:18];
       operand_b1 = early_minus_late[18:1];
       operand_b2 = dump_rdata[35:18];
-    end else if (at_step[8]) begin
+    end else if (at_step[9]) begin
       operand_a1 = gain_carrier_2;
       operand_a2 = error_carrier_next;
       operand_b1 = gain_carrier_1;
@@ -482,16 +482,16 @@ module loop_engine #(
       ref_error_carrier <= '0;
       ref_error_code    <= '0;
     end else begin
-      if (at_step[7]) begin
+      if (at_step[8]) begin
         dll_product_i <= product_a;
       end
 
-      if (at_step[8]) begin
+      if (at_step[9]) begin
         dll_sum           <= {dll_product_i[35], dll_product_i} + {product_b[35], product_b};
         ref_error_carrier <= error_carrier_next;
       end
 
-      if (at_step[9]) begin
+      if (at_step[10]) begin
         ref_error_code <= error_code_next;
       end
     end
@@ -527,12 +527,12 @@ module loop_engine #(
       carrier_pass         <= 1'b0;
       code_pass            <= 1'b0;
     end else begin
-      if (at_step[11]) begin
+      if (at_step[12]) begin
         integrator_new       <= integrate(state_integrator, product_a[35:12]);
         carrier_base         <= ref_center_carrier + {{12{product_b[35]}}, product_b[35:16]};
       end
 
-      if (at_step[12]) begin
+      if (at_step[13]) begin
         code_integrator_new <= integrate(state_code_integrator, product_a[35:12]);
         code_base           <= ref_center_code + {{12{product_b[35]}}, product_b[35:16]};
       end
@@ -542,20 +542,20 @@ module loop_engine #(
         carrier_difference <= rate_sum - ref_rate_carrier;
       end
 
-      if (at_step[13]) begin
+      if (at_step[14]) begin
         carrier_pass    <= in_bound(carrier_difference, bound_carrier);
         code_rate_new   <= code_rate_sum;
         code_difference <= code_rate_sum - ref_rate_code;
       end
 
-      if (at_step[14]) begin
+      if (at_step[15]) begin
         code_pass <= in_bound(code_difference, bound_code);
       end
     end
   end
 
   // OUTCOME
-  // The reference loop holds its results until its next input, so they are read up to step 16.
+  // The reference loop holds its results until its next input, so they are read up to step 17.
   logic        state_double;
   logic        golden_double;
   logic        passed;
@@ -632,14 +632,14 @@ module loop_engine #(
       lsa_wdata <= '0;
       gda_wdata <= '0;
       ref_wdata <= '0;
-    end else if (at_step[15]) begin
+    end else if (at_step[16]) begin
       lsa_wdata <= {23'd0, new_count, new_rate};
       lsb_wdata <= {new_code_integrator, new_code_rate};
       gda_wdata <= {25'd0, golden_update ? new_rate : golden_rate};
       gdb_wdata <= golden_update ? {new_code_integrator, new_code_rate} : {golden_code_integrator, golden_code_rate};
       ref_wdata <= {1'b0, new_ref_integrator};
       rate_bus  <= {new_code_rate, new_rate};
-    end else if (at_step[16]) begin
+    end else if (at_step[17]) begin
       lsa_wdata <= {32'd0, new_integrator};
       gda_wdata <= {32'd0, golden_update ? new_integrator : golden_integrator};
       ref_wdata <= {1'b0, new_ref_code_integrator};
@@ -690,10 +690,10 @@ module loop_engine #(
     if (event_accept && !event_clear) begin
       event_mask_next[event_index] = 1'b0;
     end
-    if (at_step[5]) begin
+    if (at_step[6]) begin
       event_mask_next[9:0] = event_found;
     end
-    if (at_step[15] && reload) begin
+    if (at_step[16] && reload) begin
       event_mask_next[10] = 1'b1;
     end
   end
@@ -711,15 +711,15 @@ module loop_engine #(
       reload_pulse  <= 1'b0;
     end else begin
       event_mask    <= event_mask_next;
-      uncorrectable <= at_step[5] && read_double != '0;
-      reload_pulse  <= at_step[15] && reload;
+      uncorrectable <= at_step[6] && read_double != '0;
+      reload_pulse  <= at_step[16] && reload;
 
-      if (at_step[4]) begin
+      if (at_step[5]) begin
         first_single <= mem_single;
         first_double <= mem_double;
       end
 
-      if (at_step[5]) begin
+      if (at_step[6]) begin
         event_double  <= read_double;
         event_channel <= channel;
       end

@@ -1,4 +1,4 @@
-// Single-port SRAM macro with its DOUT register, BIST command register and compare slices.
+// Single-port SRAM macro with its command, DOUT and BIST command registers and compare slices.
 module sram_wrapper #(
   parameter int WIDTH = 64  // 64, 32 or 16
 ) (
@@ -39,6 +39,31 @@ module sram_wrapper #(
 
   // Test mode takes rst_n straight through because the scan chain shifts through reset_release.
   assign local_rst_n = test_mode ? rst_n : reset_release;
+
+  // FUNCTIONAL COMMAND REGISTER
+  // The command and write data are registered beside the macro as well. The macro clock runs
+  // ahead of the register tree, and the crossing from state_store did not fit the shortened cycle.
+  logic             command_men;
+  logic             command_wen;
+  logic             command_ren;
+  logic [7:0]       command_addr;
+  logic [WIDTH-1:0] command_din;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      command_men  <= 1'b0;
+      command_wen  <= 1'b0;
+      command_ren  <= 1'b0;
+      command_addr <= 8'd0;
+      command_din  <= '0;
+    end else begin
+      command_men  <= men;
+      command_wen  <= wen;
+      command_ren  <= ren;
+      command_addr <= addr;
+      command_din  <= din;
+    end
+  end
 
   // BIST COMMAND REGISTER
   // The command is registered beside the macro because its broadcast from mbist_ctrl spans the
@@ -83,11 +108,11 @@ module sram_wrapper #(
   if (WIDTH == 64) begin : gen_macro
     RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (men),
-      .A_WEN       (wen),
-      .A_REN       (ren),
-      .A_ADDR      (addr),
-      .A_DIN       (din),
+      .A_MEN       (command_men),
+      .A_WEN       (command_wen),
+      .A_REN       (command_ren),
+      .A_ADDR      (command_addr),
+      .A_DIN       (command_din),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        ({WIDTH{1'b1}}),
@@ -103,11 +128,11 @@ module sram_wrapper #(
   end else if (WIDTH == 32) begin : gen_macro
     RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (men),
-      .A_WEN       (wen),
-      .A_REN       (ren),
-      .A_ADDR      (addr),
-      .A_DIN       (din),
+      .A_MEN       (command_men),
+      .A_WEN       (command_wen),
+      .A_REN       (command_ren),
+      .A_ADDR      (command_addr),
+      .A_DIN       (command_din),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        ({WIDTH{1'b1}}),
@@ -123,11 +148,11 @@ module sram_wrapper #(
   end else begin : gen_macro
     RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (men),
-      .A_WEN       (wen),
-      .A_REN       (ren),
-      .A_ADDR      (addr),
-      .A_DIN       (din),
+      .A_MEN       (command_men),
+      .A_WEN       (command_wen),
+      .A_REN       (command_ren),
+      .A_ADDR      (command_addr),
+      .A_DIN       (command_din),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        ({WIDTH{1'b1}}),
@@ -149,7 +174,7 @@ module sram_wrapper #(
     if (!local_rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= local_en ? (local_men & local_ren) : (men & ren);
+      read_issued <= local_en ? (local_men & local_ren) : (command_men & command_ren);
     end
   end
 

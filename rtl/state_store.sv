@@ -448,12 +448,16 @@ module state_store (
   end
 
   // READ TAGS
-  // A read issued in cycle t has its word in the wrapper register in cycle t+2.
+  // A read issued in cycle t passes the wrapper's command register and has its word in the
+  // wrapper's DOUT register in cycle t+3.
   logic [5:0] engine_read_issue;   // lsa, lsb, gda, gdb, ref, dump
+  logic [5:0] engine_read_command;
   logic [5:0] engine_read_delay;
   logic [5:0] engine_read_data;
+  logic       host_read_command;
   logic       host_read_delay;
   logic       host_read_data;
+  logic       event_read_command;
   logic       event_read_delay;
   logic       event_read_data;
 
@@ -461,24 +465,33 @@ module state_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_read_delay <= '0;
-      engine_read_data  <= '0;
-      host_read_delay   <= 1'b0;
-      host_read_data    <= 1'b0;
-      event_read_delay  <= 1'b0;
-      event_read_data   <= 1'b0;
+      engine_read_command <= '0;
+      engine_read_delay   <= '0;
+      engine_read_data    <= '0;
+      host_read_command   <= 1'b0;
+      host_read_delay     <= 1'b0;
+      host_read_data      <= 1'b0;
+      event_read_command  <= 1'b0;
+      event_read_delay    <= 1'b0;
+      event_read_data     <= 1'b0;
     end else begin
-      engine_read_delay <= engine_read_issue;
-      engine_read_data  <= engine_read_delay;
-      host_read_delay   <= host_issue;
-      host_read_data    <= host_read_delay;
-      event_read_delay  <= ev_sel & ~ev_we;
-      event_read_data   <= event_read_delay;
+      engine_read_command <= engine_read_issue;
+      engine_read_delay   <= engine_read_command;
+      engine_read_data    <= engine_read_delay;
+      host_read_command   <= host_issue;
+      host_read_delay     <= host_read_command;
+      host_read_data      <= host_read_delay;
+      event_read_command  <= ev_sel & ~ev_we;
+      event_read_delay    <= event_read_command;
+      event_read_data     <= event_read_delay;
     end
   end
 
   // SCRUB PIPELINE
   logic       scrub_issue;
+  logic       command_valid;
+  logic [2:0] command_slot;
+  logic [7:0] command_address;
   logic       delay_valid;
   logic [2:0] delay_slot;
   logic [7:0] delay_address;
@@ -684,20 +697,23 @@ module state_store (
       scrub_slot    <= 3'd0;
       scrub_address <= 8'd0;
       scrub_elapsed <= 16'd0;
-      delay_valid   <= 1'b0;
-      delay_slot    <= 3'd0;
-      delay_address <= 8'd0;
-      delay_touched <= 1'b0;
-      data_valid    <= 1'b0;
-      data_slot     <= 3'd0;
-      data_address  <= 8'd0;
-      data_touched  <= 1'b0;
-      check_valid   <= 1'b0;
-      check_slot    <= 3'd0;
-      check_address <= 8'd0;
-      check_touched <= 1'b0;
-      check_single  <= 1'b0;
-      check_double  <= 1'b0;
+      command_valid   <= 1'b0;
+      command_slot    <= 3'd0;
+      command_address <= 8'd0;
+      delay_valid     <= 1'b0;
+      delay_slot      <= 3'd0;
+      delay_address   <= 8'd0;
+      delay_touched   <= 1'b0;
+      data_valid      <= 1'b0;
+      data_slot       <= 3'd0;
+      data_address    <= 8'd0;
+      data_touched    <= 1'b0;
+      check_valid     <= 1'b0;
+      check_slot      <= 3'd0;
+      check_address   <= 8'd0;
+      check_touched   <= 1'b0;
+      check_single    <= 1'b0;
+      check_double    <= 1'b0;
       scrub_fix     <= 1'b0;
       fix_slot      <= 3'd0;
       fix_address   <= 8'd0;
@@ -720,21 +736,24 @@ module state_store (
         scrub_elapsed <= scrub_elapsed + 16'd1;
       end
 
-      // read, wrapper register, decode
-      delay_valid   <= scrub_issue;
-      delay_slot    <= scrub_slot;
-      delay_address <= scrub_address;
-      delay_touched <= 1'b0;
-      data_valid    <= delay_valid && !check_error;
-      data_slot     <= delay_slot;
-      data_address  <= delay_address;
-      data_touched  <= delay_touched || busy_hit(busy_valid, busy_channel, delay_address[7:4]);
-      check_valid   <= data_valid && !check_error;
-      check_slot    <= data_slot;
-      check_address <= data_address;
-      check_touched <= data_touched || busy_hit(busy_valid, busy_channel, data_address[7:4]);
-      check_single  <= (data_slot == 3'd4) ? ref_single : state_single[data_slot[1:0]];
-      check_double  <= (data_slot == 3'd4) ? ref_double : state_double[data_slot[1:0]];
+      // read, command register, macro, DOUT register, decode
+      command_valid   <= scrub_issue;
+      command_slot    <= scrub_slot;
+      command_address <= scrub_address;
+      delay_valid     <= command_valid && !check_error;
+      delay_slot      <= command_slot;
+      delay_address   <= command_address;
+      delay_touched   <= busy_hit(busy_valid, busy_channel, command_address[7:4]);
+      data_valid      <= delay_valid && !check_error;
+      data_slot       <= delay_slot;
+      data_address    <= delay_address;
+      data_touched    <= delay_touched || busy_hit(busy_valid, busy_channel, delay_address[7:4]);
+      check_valid     <= data_valid && !check_error;
+      check_slot      <= data_slot;
+      check_address   <= data_address;
+      check_touched   <= data_touched || busy_hit(busy_valid, busy_channel, data_address[7:4]);
+      check_single    <= (data_slot == 3'd4) ? ref_single : state_single[data_slot[1:0]];
+      check_double    <= (data_slot == 3'd4) ? ref_double : state_double[data_slot[1:0]];
 
       if (scrub_issue || scrub_skip) begin
         scrub_slot    <= scrub_next_slot;
