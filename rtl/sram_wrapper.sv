@@ -38,7 +38,14 @@ module sram_wrapper #(
   end
 
   // Test mode takes rst_n straight through because the scan chain shifts through reset_release.
-  assign local_rst_n = test_mode ? rst_n : reset_release;
+  // The select is a kit mux cell, since synthesis otherwise adds a term reset_release & rst_n
+  // through which the pin reaches the wrapper's clear pins while test_mode is held low.
+  sg13g2_mux2_2 u_test_mux (
+    .A0 (reset_release),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (local_rst_n)
+  );
 
   // FUNCTIONAL COMMAND REGISTER
   // The command and write data are registered beside the macro as well. The macro clock runs
