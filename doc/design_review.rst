@@ -4,6 +4,8 @@ Paprika-TRK design review
 The plan was reviewed against the requirements by working concrete cases through it and
 recomputing its budgets, and each fault below was shown with its failing case and fixed in the
 design. Rows R21 to R25 come from a second reading of the plan after the interface was written.
+Rows R26 to R32 come from the review of the SRAM command stage (commits 1be9f5a and fc07c88),
+checked against the bench at fc07c88. Rows without a fault record what was worked through.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +223,83 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
        in between, the write-back is cancelled and the word is read again later.
      - assertion ``scrub_write_after_update`` and bench run test=scrub. No bench run places a
        scrub read in that window, so the assertion is not exercised on this case
+   * - R26
+     - Command stage, read after write. The engine writes word 0 of channel c in step 17 and a
+       scrub or host read of that word is granted in the next cycle. Every client of a macro
+       (fill, engine, start, gather, measurement writer, event log, host, scrubber) passes the
+       same wrapper register, so the macro performs the grants in grant order one cycle late,
+       and the read returns the new word. The read tags, the engine's capture steps (5 and 6)
+       and the scrub pipeline each moved by exactly one stage.
+     - none
+     - No fix needed.
+     - bench runs test=track, test=workload, test=restart and test=scrubrace (bit-exact records
+       and stored words at fc07c88)
+   * - R27
+     - Scrub exclusion behind the command stage. A scrub read granted in the cycle the engine
+       takes the same channel is marked touched from its command stage on, and its write-back is
+       cancelled. The window in which a read is cancelled grew from four to five cycles before
+       the take. Counters in a copy of the RTL gave 14 to 20 cancelled write-backs per seed in
+       test=scrubrace (seeds 1 to 4, was 6 to 11) and none in test=workload, test=mbist and
+       test=scrub. The covering note of R25 that no run reaches this window no longer holds.
+     - none
+     - No fix needed.
+     - bench run test=scrubrace, assertion ``scrub_write_after_update`` (never fired)
+   * - R28
+     - Update schedule and deadline with the extra read cycle. Every capture step was checked
+       against the three stages of ``mult18`` and the two of ``ref_loop``. An update takes 18
+       cycles (limit 24, six cycles of margin left) and dump to rate load is 21 cycles (limit 32),
+       with or without a reload. With eight channels dumping together the last is taken after
+       126 cycles and gets its rates at cycle 147, before its next dump at 194, and an overrun
+       would need 69 more cycles (was 76). The figures 17 and 20 in R2 and R4 are now 18 and 21.
+     - none
+     - No fix needed.
+     - bench run test=workload (``bench_update_cycles`` 18, ``bench_dump_to_rate_cycles`` 21,
+       ``bench_lost_samples`` 0), bench run test=mbist (``DUMP_TO_RATE`` equal to
+       ``UPDATE_CYCLES`` + 3 for every channel)
+   * - R29
+     - MBIST entry with a functional read granted in the last cycle before ``CORE_RESET`` takes
+       the datapath. The command register carries that read to the macro one cycle later, so
+       ``A_MEN`` is low at three edges before ``A_BIST_EN`` rises, against four before the
+       change and two required. In a copy of the RTL the settle count lowered by one still passed
+       with exactly two quiet edges, and lowered by two it failed the macro model's check. The BIST command,
+       compare and ``mbist_ctrl`` are unchanged. Only the functional term of ``read_issued`` now
+       takes the registered enables.
+     - minor
+     - No fix needed. One spare edge is left, so a further register in front of ``A_MEN``
+       needs a longer settle in ``mbist_ctrl``.
+     - bench run test=mbist with ``+fault_macro`` (reaches this worst case on ``loop_state_a``).
+       All nine macro names pass at fc07c88 and an unknown name fails
+   * - R30
+     - Reset of the command registers. They are cleared by the wrapper's local reset, which
+       follows ``rst_n`` alone, so a write granted in the cycle before ``CORE_RESET`` still
+       reaches its macro during the reset, where the zero fill rewrites it, as the
+       specification states. After ``rst_n`` the local reset ends one cycle after the store's,
+       in time for the first fill word. The kit mux cell of fc07c88 selects the same signal
+       as the old expression.
+     - none
+     - No fix needed.
+     - bench runs test=resets and test=spi (zero fill). The four-state reset check
+       (``make reset_x``), the netlist runs and equivalence were not run on this RTL
+   * - R31
+     - Timing of the change is not measured. The 531 command flops join the wrappers' local
+       reset nets (75 per 64-bit wrapper, next to about 86 before), whose recovery already
+       misses by 1.57 ns, and no layout has been built from this RTL. The setup miss of
+       1.73 ns that the change is meant to clear and the hold repair on the macro inputs are
+       still open. Only ``men``, ``wen`` and ``ren`` need a reset, which would keep the
+       address and data bits off these nets.
+     - moderate
+     - Referred to the RTL owner: drop the reset from the address and write data registers if
+       the four-state check allows it, then measure setup, recovery and hold on a new layout.
+     - none yet. The sign-off slack item stays open until a layout from this RTL is timed
+   * - R32
+     - Radiation tolerance of the command registers. The write data is registered already
+       encoded, so SEC-DED covers an upset in it, and the scrubber is unchanged. The enables
+       and address (11 bits per macro) are not coded. An upset of ``command_wen`` during an
+       engine read can write the engine's last write word, a valid code word, into the word being
+       read, which no check detects. The store's and engine's request flops carry the same
+       risk, so the change adds exposure of this kind and no new kind.
+     - minor
+     - No fix in this change. Parity on the command registers would be the remedy if the
+       exposure is judged too high.
+     - none. A flop upset cannot be made from the pins, and error injection acts only on
+       written data

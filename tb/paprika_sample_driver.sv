@@ -24,7 +24,7 @@ module paprika_sample_driver
 
   logic [15:0] pins = '0;
   logic [15:0] captured;
-  longint      captures;
+  longint      captures = 0;
   int          epochs;
   realtime     last_epoch_time;
   int          since_flag;

@@ -1260,7 +1260,9 @@ module paprika_tb;
   // MEASUREMENT PERIOD
   // Each SAMPLE_RESET pulse gives one flagged sample, so EPOCH_COUNT can be stepped far faster
   // than once per millisecond. Records follow at multiples of 17, and after a change to 18 at
-  // count 35 the next one is at 36.
+  // count 35 the next one is at 36. Last, a period of 1 is written 28 cycles before a flagged
+  // sample is captured. The core takes that sample inside the 40 cycles that a new period may
+  // need, so it makes no record, and the flag after it does.
   task automatic step_epochs(input int target, inout int count);
     while (count < target) begin
       sample_reset_pulse(0, -1.0);
@@ -1286,6 +1288,7 @@ module paprika_tb;
   task automatic check_meas_period();
     logic [31:0] data;
     int count;
+    realtime flag;
     read_reg(REG_EPOCH_COUNT, data);
     count = int'(data);
     check(count < 16, $sformatf("EPOCH_COUNT %0d before the period check", count));
@@ -1302,6 +1305,15 @@ module paprika_tb;
     write_reg(REG_MEAS_PERIOD, 18);
     step_epochs(36, count);
     expect_record(36, 3, "at 36 after the period changed to 18 at 35");
+    write_reg(REG_MEAS_PERIOD, 0);
+
+    flag = next_flag_capture();
+    host.write_at(REG_MEAS_PERIOD, 1, flag - 28.0 * core_period);
+    wait_time(flag + 5.0 * MICROSECOND - $realtime);
+    expect_record(37, 3, "at a flag 28 cycles after a period of 1 was written");
+    count++;
+    step_epochs(38, count);
+    expect_record(38, 4, "at the flag after that");
     write_reg(REG_MEAS_PERIOD, 0);
   endtask
 
@@ -1493,6 +1505,50 @@ module paprika_tb;
                "CODE_RATE after the first update");
   endtask
 
+  // Each dump is written to dump_mem once. An error injected into word 0 of a channel's next dump
+  // must therefore still be stored when the sample clock is stopped right after that dump, and the
+  // update that read the word must log it. Channel 1 integrates over 4,000 samples and the others
+  // over N_min, all from the flag captured at `flag_capture`. Stops of the sample clock shift
+  // the dumps in time, so they are counted in captured samples. The injection is armed 12
+  // samples before the dump, so no earlier dump of the channel can take it.
+  task automatic check_single_dump_write(input realtime flag_capture);
+    logic [63:0] word [2];
+    logic [63:0] flipped;
+    logic [15:0] events [$];
+    logic [15:0] wanted [$];
+    longint      flag_count;
+    longint      taken;
+    longint      dump_index;
+    realtime     edge_time;
+    int          length;
+    int          position;
+    flag_count = samples.captures - longint'($rtoi(($realtime - flag_capture) / SAMPLE_PERIOD));
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      length = (c == 1) ? 4000 : MIN_LENGTH;
+      position = 5 + 7 * c;
+      @(posedge clk_samp);
+      edge_time = $realtime;
+      #(1.0);
+      taken = samples.captures - flag_count;
+      dump_index = length * ((taken + 100) / length + 1) - 1;
+      host.write_at(REG_ERROR_INJECT, {1'b1, 3'b000, 8'(16 * c), 4'(MACRO_DUMP), 8'd0, 2'b00,
+                                       6'(position)},
+                    edge_time + real'(dump_index - taken - 12) * SAMPLE_PERIOD);
+      wait (samples.captures >= flag_count + dump_index + 8);
+      samp_stop = 1'b1;
+      read_window(MACRO_DUMP, 16 * c, word[0]);
+      read_window(MACRO_DUMP, 16 * c + 1, word[1]);
+      samp_stop = 1'b0;
+      flipped = word[0] ^ (64'd1 << position);
+      check(^word[0] == 1'b1 && ^word[1] == 1'b0 && flipped[59:54] == word[1][59:54],
+            $sformatf("channel %0d dump words 0x%016h 0x%016h after an error injected into bit %0d of word 0",
+                      c, word[0], word[1], position));
+      wanted.push_back(event_word(EVENT_UNCORRECTABLE, MACRO_DUMP, 16 * c));
+    end
+    pop_events(events);
+    compare_events(events, wanted);
+  endtask
+
   task automatic run_restart();
     realtime     flag_capture;
     realtime     dump_capture;
@@ -1553,6 +1609,7 @@ module paprika_tb;
     expect_reg(REG_FAULT_STATUS, 0, 32'hFFFF_FFFF, "FAULT_STATUS after the restarts");
     for (int c = 0; c < NUM_CHANNELS; c++)
       expect_reg(channel_address(c, CH_STATUS), 1, 32'h3, $sformatf("channel %0d running", c));
+    check_single_dump_write(flag_capture);
   endtask
 
   // RUN SCRUBRACE
