@@ -19,6 +19,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include ci.mk
 include power.mk
+include fill.mk
 include pictures.mk
 include views.mk
 
@@ -75,6 +76,7 @@ $(SEAL_RING): $(RESULTS)/2_floorplan.def
 
 finish: route $(SEAL_RING)
 	$(FLOW) SEAL_GDS=$(abspath $(SEAL_RING)) finish
+	$(MAKE) --no-print-directory fill
 
 # CLOCK INSERTION AND SKEW
 # Each corner is read alone with its own parasitics from the hand-off views, in the functional
@@ -99,8 +101,8 @@ clock_report:
 
 # SIGN-OFF
 # A full rebuild from an empty build folder, then the sign-off command on its own output folder,
-# then the project's own checks on the routed chip. Every step runs, and the target fails at the
-# end if any of them failed.
+# then the project's own checks on the routed chip, and last the read-back of the views against
+# the sign-off's slack. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT = build/signoff_full
 OWN_CHECKS = scan_shift reset_x final_utilization clock_report ir_em
 
@@ -121,6 +123,9 @@ signoff:
 	  echo "== $$check: $$result (build/checks/$$check.log)"; tail -n 12 build/checks/$$check.log | sed 's/^/   /'; \
 	done; \
 	wait $$signoff_pid; \
+	$(MAKE) --no-print-directory views_check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json > build/checks/views_check.log 2>&1 \
+	  && result=passed || { result=FAILED; failed=1; }; \
+	echo "== views_check: $$result (build/checks/views_check.log)"; tail -n 12 build/checks/views_check.log | sed 's/^/   /'; \
 	echo "== signoff run (build/checks/signoff.log)"; tail -n 80 build/checks/signoff.log; \
 	tail -n 1 build/checks/signoff.log | grep -q "^SIGNOFF PASS" || failed=1; \
 	exit $$failed

@@ -639,11 +639,16 @@ SRAM column
 - The plan counted about 290 nets per corridor. Left as a plain placement guide, a corridor also
   took other logic, and the buffers that timing-driven placement and repair add belong to no
   group. The golden corridor then counted 631 nets (93%). Each corridor is therefore a fence for
-  its wrappers' cells, and a buffer, inverter or delay cell whose every neighbour stands in one
-  corridor joins that corridor before each legalization, so that a net between two cells of a
-  wrapper never leaves through the mouth.
+  its wrappers' cells.
+- Repair legalizes the cells that it adds at once, and a cell outside a fence's group is pushed
+  out of the fence to the nearest free site, which beside the column can be 400 um west. Before
+  each legalization of the flow, every cluster of connected new cells whose grouped neighbours
+  all stand in one corridor joins it, and its cells are put back beside those neighbours. A
+  hold chain between a command register and its macro pin then stays in the corridor, and a
+  repair tree of a wide net that also reaches other logic stays out.
 - The kit's well rule NW.b1 asks for 1.8 um of p-well between the n-wells of different nets. The
-  rows therefore stop 2.4 um short of each macro's east and west edges.
+  rows therefore stop 2.4 um short of each macro on every side. At the north and south edges a
+  row whose boundary lies 2.18 um from the macro left its n-well 1.79 um from the macro's.
 - The measurement banks stand along the north core edge, west of the reserved square, in R0 with
   their pins facing south toward ``meas_writer`` and the host logic.
 

@@ -71,8 +71,11 @@ proc split_sinks {iterms parts} {
          [split_sinks [lrange $sorted $cut end] [expr {$parts - $left_parts}]]
 }
 
-proc build_tree {net iterms} {
-  if {[llength $iterms] <= $::tree_fanout} {
+proc build_tree {net iterms {limit 0}} {
+  if {$limit == 0} {
+    set limit $::tree_fanout
+  }
+  if {[llength $iterms] <= $limit} {
     foreach iterm $iterms {
       $iterm connect $net
     }
@@ -80,7 +83,7 @@ proc build_tree {net iterms} {
   }
   # As few parts as the depth that the sink count needs allows.
   set reach $::tree_fanout
-  while {$reach * $::tree_fanout < [llength $iterms]} {
+  while {$reach * $limit < [llength $iterms]} {
     set reach [expr {$reach * $::tree_fanout}]
   }
   set parts [expr {([llength $iterms] + $reach - 1) / $reach}]
@@ -161,10 +164,13 @@ foreach root $roots {
       [$inverter findITerm A] connect $net
       [$inverter findITerm Y] connect $top
     }
-    build_tree $top $group
+    # The inverted branch hangs on the root net too, so the other branch leaves it one load.
+    set inverted [llength [lmap sink $sinks { expr {[lindex $sink 1] ? 1 : [continue]} }]]
+    build_tree $top $group [expr {$parity == 0 && $inverted ? $::tree_fanout - 1 : $::tree_fanout}]
   }
   if {![llength [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCE" ? 1 : [continue]} }]]} {
-    lappend ::held_roots $net $first $::tree_index
+    set macro_sinks [llength [lmap sink $sinks { expr {[[[[lindex $sink 0] getInst] getMaster] isBlock] ? 1 : [continue]} }]]
+    lappend ::held_roots $net $first $::tree_index $macro_sinks
   }
   utl::info FLW 970 [format "%s: %d sinks, %d buffers and inverters removed, %d tree cells" [$net getName] \
     [llength $sinks] [llength [lsort -unique $buffers]] [expr {$::tree_index - $first}]]
@@ -204,12 +210,37 @@ if {[llength $early_pins]} {
     $enable disconnect
     $enable connect $tap_net
   }
+  # Repair would otherwise rebuffer the pad net and put the rising-edge registers' hold delay
+  # back in front of the tap. The pad's net is kept short, so a buffer beside the tap drives the
+  # tree, and repair works from the tree's first level down.
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_trunk_buffer]
+  set trunk_net [odb::dbNet_create $block scan_enable_trunk]
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $tap} {
+      $iterm disconnect
+      $iterm connect $trunk_net
+    }
+  }
+  [$trunk findITerm A] connect $scan_net
+  [$trunk findITerm X] connect $trunk_net
+  foreach held [list $tap $trunk] {
+    $held setDoNotTouch 1
+  }
+  foreach held [list $tap_net $trunk_net $scan_net] {
+    $held setDoNotTouch 1
+  }
   utl::info FLW 972 "[llength $early_pins] falling-edge SCE pins on scan_enable_early"
 }
 
 # The scan enable trees stay open to repair, since shift hold needs delay cells at their leaves.
-foreach {net first last} $::held_roots {
-  lappend ::tree_nets $net
+# The root net of a tree into macro pins stays open, so that hold repair can put one delay cell
+# ahead of the whole tree for the SRAMs' long hold time.
+foreach {net first last macro_sinks} $::held_roots {
+  if {!$macro_sinks} {
+    lappend ::tree_nets $net
+  }
   for {set index [expr {$first + 1}]} {$index <= $last} {incr index} {
     set branch [$block findNet fanout_tree_net_$index]
     if {$branch ne "NULL"} {

@@ -6,12 +6,30 @@ set skew_limit $::env(CLOCK_SKEW_LIMIT)
 # ROUTED DESIGN
 read_db $::env(CLOCK_DB)
 read_spef $::env(CLOCK_SPEF)
+# The nets from the signal ports to their pad cells have no routed wire, only the bond pad, so
+# the extraction leaves their drivers out. Every other driver must be annotated.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-  puts "CLOCK FAIL $mode $corner: the parasitics do not cover the layout"
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> count listed partial]} {
+  puts "CLOCK FAIL $mode $corner: no parasitic annotation report"
+  exit 1
+}
+set uncovered {}
+set unwired 0
+foreach name [split [string trim $listed] \n] {
+  set name [string trim $name]
+  set port [get_ports -quiet $name]
+  set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+  if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getWire] eq "NULL" && [[sta::sta_to_db_net $net] getSWires] eq ""} {
+    incr unwired
+  } else {
+    lappend uncovered $name
+  }
+}
+puts "parasitics: $count drivers unannotated, $unwired of them on nets without wires, $partial partially annotated"
+if {[llength $uncovered] || $partial > 0} {
+  puts "CLOCK FAIL $mode $corner: the parasitics do not cover the layout ([llength $uncovered] drivers, first [lrange $uncovered 0 2])"
   exit 1
 }
 set ::clock_tree_built 1
@@ -39,13 +57,14 @@ proc arrivals {pins clock offset} {
       set ::failed 1
       continue
     }
-    lappend found [expr {$time - $offset}]
+    lappend found [list [expr {$time - $offset}] [get_full_name $pin]]
   }
   return $found
 }
 
 set failed 0
 set shared 0
+set extremes {}
 set macro_pins [get_pins -quiet {*.u_sram/A_CLK}]
 puts [format "%-6s %-5s %-9s %7s %9s %9s %9s %9s  %s" mode corner clock sinks "min ns" "max ns" "skew ns" "macros ns" verdict]
 foreach clock [all_clocks] {
@@ -69,12 +88,17 @@ foreach clock [all_clocks] {
     set failed 1
     continue
   }
-  set first [tcl::mathfunc::min {*}$late]
-  set last [tcl::mathfunc::max {*}$late]
+  set late [lsort -real -index 0 $late]
+  set first [lindex $late 0 0]
+  set last [lindex $late end 0]
   set skew [expr {$last - $first}]
+  lappend extremes [format "%s %s earliest: %s" $mode $name [join [lmap entry [lrange $late 0 2] {
+    format "%s %.3f" [lindex $entry 1] [lindex $entry 0] }] ", "]]
+  lappend extremes [format "%s %s latest: %s" $mode $name [join [lmap entry [lreverse [lrange $late end-2 end]] {
+    format "%s %.3f" [lindex $entry 1] [lindex $entry 0] }] ", "]]
 
   set macro_text -
-  set macro_late [arrivals $macro_pins $name 0.0]
+  set macro_late [lmap entry [arrivals $macro_pins $name 0.0] { lindex $entry 0 }]
   if {[llength $macro_late]} {
     set macro_text [format "%.3f-%.3f" [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
     set last [expr {max($last, [tcl::mathfunc::max {*}$macro_late])}]
@@ -95,6 +119,7 @@ foreach clock [all_clocks] {
 }
 
 puts "register pins reached by two clocks, left out: $shared"
+puts [join $extremes \n]
 
 # TRUNK RULE
 # The clock root and the nets of the first two levels below it must carry a rule of at least twice

@@ -47,7 +47,7 @@ export DONT_BUFFER_PORTS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH = 140
 export COLUMN_CLEARANCE = 170
-export MACRO_PLACE_HALO = 2.4 0
+export MACRO_PLACE_HALO = 2.4 2.4
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
@@ -72,8 +72,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
 # The tree is built without its own rule, and the trunk gets the double rule afterwards. Liberty's
-# fanout limit of 8 also binds the clock buffers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 4% -apply_ndr none
+# fanout limit of 8 also binds the clock buffers. Left to the buf_1 family, the tree of clk_core
+# took 15 levels and 3.45 ns at the slowest register; with buf_4 to buf_16 it took 13 levels and
+# 3.05 ns on the same placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 4% -apply_ndr none \
+  -root_buf sg13g2_buf_16 -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

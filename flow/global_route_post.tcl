@@ -48,6 +48,15 @@ repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports test_mode]
 join_corridors
 detailed_placement
+
+# The cells that joined a corridor now stand beside their neighbours, with shorter wires, so hold
+# is repaired once more in both modes.
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports test_mode]
+join_corridors
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing
 

@@ -1,6 +1,7 @@
 # MACRO HALO
-# Rows stop short of each macro's east and west edges, because a cell's n-well that ends within
-# 1.8 um of a macro's n-well breaks the kit's well spacing rule NW.b1.
+# Rows stop short of each macro's edges, because a cell's n-well that ends within 1.8 um of a
+# macro's n-well breaks the kit's well spacing rule NW.b1. At a north or south edge a halo of 1 um
+# still left the next row's n-well 1.79 um from the macro's, so the halo is 2.4 um on every side.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
