@@ -290,7 +290,10 @@ checked against the bench at fc07c88. Rows without a fault record what was worke
      - moderate
      - Referred to the RTL owner: drop the reset from the address and write data registers if
        the four-state check allows it, then measure setup, recovery and hold on a new layout.
-     - none yet. The sign-off slack item stays open until a layout from this RTL is timed
+     - release run (``runs/2026-12-23-release-1.0.rst``): recovery and removal pass at every
+       corner with the planned reset trees, hold passes on every macro input, and setup misses
+       by 0.674 ns, partly on the SECDED write data into the new command registers and none on
+       their reset. The resets were kept, and the four-state check passes with them
    * - R32
      - Radiation tolerance of the command registers. The write data is registered already
        encoded, so SEC-DED covers an upset in it, and the scrubber is unchanged. The enables

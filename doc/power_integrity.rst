@@ -7,7 +7,7 @@ finer Metal5 grid over the SRAM strips. The specification (section Power grid) d
 and gives the limits: at most 24 mV static drop per rail at 1.25 times the sustained workload's
 power, and supply current within 60% of the DC limits of the SG13G2 Process Specification, pad
 connections and macro pins included. This note describes how ``make ir_em`` checks both and what
-it found on the routed database of commit 1605dbe.
+it found in the release run (make signoff of commit d549f95).
 
 .. list-table:: Grid as built
    :header-rows: 1
@@ -82,11 +82,11 @@ Sources
 The solver ties each source to the nodes of the net's top layer, TopMetal2, inside the source
 square, or to the nearest such node where the square holds none. The ``VSS`` rails of the pad
 cells end on TopMetal1, so without help the ``VSS`` sources of the north and south pads fall onto
-the nearest TopMetal2 node, which is the core ring itself, and half the ``VSS`` current skips the
-pad ring. The check therefore places a copy of the ring's
-TopVia2 array at every source of such a pad, in its own copy of the database only, and the whole
-``VSS`` current then crosses the ring's outer edge. The earlier check had no such vias and gave
-2.62 mV for ``VSS`` in the workload, against 3.55 mV now. ``VDD`` is not affected.
+the nearest TopMetal2 node, which is the core ring itself, and part of the ``VSS`` current skips
+the pad ring. The check therefore places a copy of the ring's TopVia2 array at every source of such
+a pad, in its own copy of the database only, and the whole ``VSS`` current then crosses the ring's
+outer edge. ``VDD`` is not affected. The release run was checked with these vias only, so its
+reports do not show how much they change the ``VSS`` drop.
 
 Current-density limits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,13 +174,12 @@ grid has no segment of it.
 Results
 -------
 
-The run below checked ``6_final.odb`` of a full layout run of commit 1605dbe:
-
-.. code-block:: sh
-
-   make ir_em NUM_CORES=4 POWER_DB=build/base/results/6_final.odb POWER=build/pwr/final POWER_COMMIT=1605dbe
-
-It took about 6 minutes, most of it in the four simulations. All four loads pass.
+The figures below come from the release run (make signoff of commit d549f95). It rebuilt the chip
+from a clean checkout, and ``make signoff`` then ran the check on the final routed database beside
+the sign-off command, with ``POWER_DB=build/flow/results/6_final.odb`` and the defaults for the
+rest (``POWER=build/power``, ``NUM_CORES=8``, ``POWER_COMMIT`` from the checkout). The check's own
+log is ``build/checks/ir_em.log``. By the times of its files it took about 7 minutes, most of it in
+the simulations. All four loads pass.
 
 .. list-table:: Static drop at 1.25 times, limit 24 mV
    :header-rows: 1
@@ -192,34 +191,37 @@ It took about 6 minutes, most of it in the four simulations. All four loads pass
      - VSS worst (mV)
      - VSS at the SRAM pins (mV)
    * - workload
-     - 49.4
-     - 4.92
-     - 4.37
-     - 3.55
-     - 3.01
-   * - MBIST group 0 (loop state a and b, golden a)
-     - 48.2
-     - 5.17
-     - 4.99
+     - 54.2
+     - 5.30
+     - 4.77
+     - 3.75
      - 3.24
-     - 3.02
-   * - MBIST group 1 (golden b, dump, reference state)
-     - 44.6
+   * - MBIST group 0 (loop state a and b, golden a)
+     - 51.3
      - 5.22
-     - 5.05
-     - 3.82
-     - 3.72
+     - 5.20
+     - 3.25
+     - 3.13
+   * - MBIST group 1 (golden b, dump, reference state)
+     - 47.7
+     - 5.49
+     - 5.32
+     - 3.97
+     - 3.88
    * - MBIST group 2 (measurement banks, event log)
-     - 35.4
-     - 5.05
-     - 4.84
-     - 3.92
-     - 3.65
+     - 38.5
+     - 5.16
+     - 5.09
+     - 4.13
+     - 3.80
 
-The worst drop is 5.22 mV, 22% of the limit. In the workload the drop peaks over the logic north
-of the core's middle, far from the pads. Under MBIST it peaks at the macros under test, and the
-worst of all lies at the reference state macro and the dump memory just south of the reserved
-square, the part of the core farthest from the pads.
+The worst drop is 5.49 mV on ``VDD`` in MBIST group 1, 23% of the limit, and the worst ``VSS``
+drop is 4.13 mV in MBIST group 2. In the workload the drop peaks over the logic north of the core's
+middle, west of the SRAM column and south of the measurement banks, far from the pads. Under MBIST
+it peaks beside the macros under test. In group 0 that is between loop state a and b, in group 1
+just south of the reference state macro and in group 2 just south of the measurement banks. The
+worst of all lies at a clock buffer between the dump memory and the reference state macro,
+southwest of the reserved square, the part of the core farthest from the pads.
 
 .. list-table:: Current density at 1.25 times, worst of all loads, as a share of 60% of the DC limit
    :header-rows: 1
@@ -228,58 +230,62 @@ square, the part of the core farthest from the pads.
      - worst
      - where
    * - pad stubs
-     - 0.060
-     - Metal4 rail in ``u_pad_vdd_4``, 1.15 mA, MBIST group 1
+     - 0.065
+     - Metal4 rail in ``u_pad_vdd_4``, 1.23 mA, MBIST group 1
    * - core ring beside the reserved square
-     - 0.031
-     - TopMetal1, 2.80 mA, MBIST group 2
+     - 0.033
+     - TopMetal1, 2.94 mA, MBIST group 2
    * - core ring elsewhere
-     - 0.070
-     - TopMetal1, 6.27 mA, MBIST group 0
+     - 0.074
+     - TopMetal1, 6.62 mA, MBIST group 0
    * - TopMetal2 straps
-     - 0.100
-     - 3.82 mA, MBIST group 0
+     - 0.106
+     - 4.09 mA, MBIST group 0
    * - TopMetal1 straps
-     - 0.038
-     - 1.36 mA, MBIST group 0
+     - 0.040
+     - 1.45 mA, MBIST group 0
    * - TopVia2 arrays
-     - 0.061
-     - 4 cuts, 1.47 mA
+     - 0.066
+     - 4 cuts, 1.59 mA, MBIST group 0
    * - TopVia1 arrays down to Metal5
-     - 0.059
-     - 4 cuts, 0.20 mA, over ``golden_b``
+     - 0.057
+     - 4 cuts, 0.19 mA on ``VSS`` over ``golden_b``, MBIST group 1
    * - via stacks down to the follow-pins
-     - 0.032
-     - Metal5 landing, 0.024 mA
+     - 0.033
+     - Metal5 landing, 0.025 mA, MBIST group 1
    * - Metal1 follow-pins
-     - 0.102
-     - 0.027 mA, MBIST group 0
+     - 0.123
+     - 0.032 mA on ``VSS``, MBIST group 1
    * - Metal5 straps over the macros
-     - 0.046
-     - 0.11 mA, over ``loop_state_a``
+     - 0.048
+     - 0.12 mA, over ``loop_state_a``, MBIST group 0
    * - Via4 arrays to the macro pins
      - 0.005
      - 24 cuts, 0.028 mA
    * - macro supply pins
      - 0.038
-     - 0.13 mA on a 2.81 um ``VDD!`` stripe
+     - 0.13 mA on a 2.81 um ``VDD!`` stripe, MBIST group 1
 
-The worst element is a follow-pin at 0.102 of the 60% limit, which is 6% of the DC limit.
+The worst element is a ``VSS`` follow-pin at 0.123 of the 60% limit, which is 7% of the DC limit.
 
 Known risks
 ~~~~~~~~~~~
 
 The requirements name two places where current may crowd.
 
-- Pad stubs. The east and west pads carry most of the current and the north and south pads little,
-  because only the east and west edges have stubs. In the workload ``u_pad_vdd_0`` gives 13.9 mA
-  (34% of ``VDD``) and ``u_pad_vdd_2`` 0.04 mA. The busiest pad carries about twice the mean
-  (1.8 to 2.2 times over the loads). The worst stub is at 0.047 (``u_pad_vdd_3``, MBIST group 0)
-  and the worst segment of any pad connection at 0.060, in the pad's own rail, so the crowding
-  costs no margin that matters. It does mean that the south and north pads hardly feed the core.
+- Pad stubs. The east and west pads carry most of the current, because only the east and west
+  edges have stubs. In the workload ``u_pad_vdd_0`` gives 15.04 mA (33.2% of ``VDD``) and
+  ``u_pad_vdd_2`` 0.04 mA. The busiest pad carries about twice the mean, 1.83 to 2.23 times over
+  the loads, and the most is ``u_pad_vss_4`` with 37.2% of ``VSS`` in MBIST group 1. The worst stub
+  is at 0.050 (``u_pad_vdd_3``, MBIST group 0) and the worst segment of any pad connection at
+  0.065, in the own Metal4 rail of ``u_pad_vdd_4`` (MBIST group 1), so the crowding costs no margin
+  that matters. It does mean that the north and south pads feed the core less, each at most 16%
+  of its rail (``u_pad_vdd_5`` in MBIST group 2), and ``u_pad_vdd_2`` hardly at all.
 - The ring beside the reserved square. The straps keep running over the square, so the ring beside
-  it carries at most 2.80 mA in one segment (0.031), against 6.27 mA elsewhere on the ring. No
-  crowding is seen there.
+  it carries at most 2.94 mA in one segment (0.033, MBIST group 2), against 6.62 mA elsewhere on the
+  ring (MBIST group 0). In MBIST group 2 the rest of the ring carries at most 3.23 mA, so in that
+  load the segment beside the square comes close to the busiest of the ring, but at 0.033 it keeps
+  a wide margin. No crowding that matters is seen there.
 
 .. list-table:: Pad currents in the workload at 1.25 times
    :header-rows: 1
@@ -292,109 +298,114 @@ The requirements name two places where current may crowd.
    * - ``u_pad_vdd_0``, ``u_pad_vss_0``
      - west
      - 34, 35
-     - 13.93
      - 15.04
+     - 16.12
    * - ``u_pad_vdd_1``, ``u_pad_vss_1``
      - south
      - none
-     - 5.23
-     - 4.34
+     - 5.64
+     - 4.63
    * - ``u_pad_vdd_2``, ``u_pad_vss_2``
      - south
      - none
      - 0.04
-     - 0.95
+     - 1.07
    * - ``u_pad_vdd_3``, ``u_pad_vss_3``
      - east
      - 6, 8
-     - 5.63
-     - 6.21
+     - 6.35
+     - 7.05
    * - ``u_pad_vdd_4``, ``u_pad_vss_4``
      - east
      - 27, 27
-     - 11.10
-     - 11.21
+     - 12.42
+     - 12.61
    * - ``u_pad_vdd_5``, ``u_pad_vss_5``
      - north
      - none
-     - 5.32
-     - 3.86
+     - 5.81
+     - 4.19
 
 Grid over the SRAM strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The script measures the grid over every macro from the database. Each of the nine macros has ten
 Metal5 straps per rail, 2.00 um wide at a pitch of 12.00 um, under TopMetal1 feeds at 75.6 um per
-rail (ten per rail over a 256x64 macro, three over the 256x16 event log). In MBIST a 256x64 macro
-draws 6.4 mA per rail, close to the 6.0 mA that the plan assumed.
+rail (ten per rail over a 256x64 macro, five or six over a 256x32 macro and three over the 256x16
+event log). In MBIST a 256x64 macro draws 6.40 to 6.45 mA per rail, close to the 6.0 mA that the
+plan assumed.
 
-The drop at the SRAM pins is at most 5.05 mV on ``VDD`` (reference state, MBIST group 1) and
-3.72 mV on ``VSS``. The script also bounds the strip grid's own share of it, from the TopMetal1
-feeds down to the pins, by adding the worst TopVia1 array, the worst Metal5 section between two
-feeds, the worst Via4 array and the worst pin-stripe segment of each macro rail. That bound is at
-most 0.42 mV (``VDD``, MBIST group 0), of which the TopVia1 arrays take up to 0.20 mV and a Metal5
-section up to 0.18 mV. The specification's even-current estimate is 0.09 mV, and the difference
-comes from the macros drawing their current unevenly. At least 4.6 mV of the drop at the SRAM
-pins therefore lies in the TopMetal mesh and the ring.
+The drop at the SRAM pins is at most 5.32 mV on ``VDD`` and 3.88 mV on ``VSS``, both at the
+reference state macro in MBIST group 1. The script also bounds the strip grid's own share of it,
+from the TopMetal1 feeds down to the pins, by adding the worst TopVia1 array, the worst Metal5
+section between two feeds, the worst Via4 array and the worst pin-stripe segment of each macro
+rail. That bound is at most 0.44 mV (``VDD`` over loop state a, MBIST group 0). The reports give
+the bound only as a whole, so how it splits between those four parts is not known for this run.
+The specification's even-current estimate is 0.09 mV. The bound is larger because it adds the
+worst element of each kind and because a macro draws its current unevenly, and the reports do not
+separate the two. At the worst pin the bound is 0.22 mV, so at least 5.1 mV of the 5.32 mV there
+lies in the TopMetal mesh and the ring.
 
 Report excerpts
 ~~~~~~~~~~~~~~~
 
 From ``drop_report.txt``::
 
-   Static drop at 1.25 times per rail and load, database 6_final (commit 1605dbe), limit 24 mV
+   Static drop at 1.25 times per rail and load, database 6_final (commit d549f95), limit 24 mV
 
    load           rail  power mW  worst mV  SRAM pins mV  strip grid mV  verdict
-   workload       VDD      49.35      4.92          4.37          0.285     PASS
-   workload       VSS      49.35      3.55          3.01          0.256     PASS
-   mbist_group0   VDD      48.23      5.17          4.99          0.423     PASS
-   mbist_group1   VDD      44.59      5.22          5.05          0.367     PASS
-   mbist_group1   VSS      44.59      3.82          3.72          0.412     PASS
+   workload       VDD      54.19      5.30          4.77          0.312     PASS
+   workload       VSS      54.19      3.75          3.24          0.261     PASS
+   mbist_group0   VDD      51.29      5.22          5.20          0.440     PASS
+   mbist_group1   VDD      47.66      5.49          5.32          0.379     PASS
+   mbist_group2   VSS      38.48      4.13          3.80          0.311     PASS
 
-From ``current_report.txt`` (the first row of five classes, and two pads)::
+From ``current_report.txt`` (the first row of five classes, the summary per load, and two pads)::
 
-   class                                      load            ratio rail layer     size               mA  limit mA rule
-   pad stubs, pad to core ring                mbist_group1    0.060 VDD  Metal4    w 15.80 um      1.148    18.960 per width
-   core ring beside the reserved square       mbist_group2    0.031 VDD  TopMetal1 w 10.00 um      2.796    90.000 per width
-   TopMetal2 straps                           mbist_group0    0.100 VDD  TopMetal2 w 4.00 um       3.821    38.400 per width
-   Metal1 follow-pins                         mbist_group0    0.102 VDD  Metal1    w 0.44 um       0.027     0.264 per width
-   macro supply pins                          mbist_group1    0.038 VDD  Metal4    w 2.81 um       0.129     3.372 per width, whole pin
+   class                                      load            ratio rail layer     size               mA  limit mA rule                place
+   pad stubs, pad to core ring                mbist_group1    0.065 VDD  Metal4    w 15.80 um      1.230    18.960 per width           in pad u_pad_vdd_4
+   core ring beside the reserved square       mbist_group2    0.033 VDD  TopMetal1 w 10.00 um      2.935    90.000 per width           core ring
+   TopMetal2 straps                           mbist_group0    0.106 VDD  TopMetal2 w 4.00 um       4.088    38.400 per width           core grid
+   Metal1 follow-pins                         mbist_group1    0.123 VSS  Metal1    w 0.44 um       0.032     0.264 per width           core grid
+   macro supply pins                          mbist_group1    0.038 VDD  Metal4    w 2.81 um       0.129     3.372 per width, whole pin  pin u_core.u_dump_mem.gen_macro.u_sram/VDD!
+
+   load            worst  ring by square  pad crowding VDD   VSS
+   workload        0.120           0.030              1.99  2.12
+   mbist_group0    0.108           0.026              1.83  1.86
+   mbist_group1    0.123           0.030              2.03  2.23
+   mbist_group2    0.108           0.033              1.86  1.98
 
    pad          rail      mA  share  stubs   stub  worst  load
-   u_pad_vdd_0  VDD    13.93  33.8%     34  0.027  0.053  workload
+   u_pad_vdd_0  VDD    15.04  33.2%     34  0.029  0.057  workload
    u_pad_vdd_2  VDD     0.05   0.1%      0  0.000  0.000  mbist_group0
 
 Bad input
 ---------
 
 The check was seen to fail on damaged copies of the workload's results, one without the reserved
-square, one without the macros' supply pins and one judged against 0.5% of the DC limits:
+square, one without the macros' supply pins and one judged against 0.5% of the DC limits. Those
+copies were made from the results of an earlier database (commit 1605dbe), not from the release
+run, and they were not made again. The check's files (``power.mk``, ``flow/ir_em.tcl`` and
+``flow/ir_em_report.py``) are the same at d549f95 as in the commit that brought in this note. On
+the release run's results the same three cases read:
 
 .. code-block:: sh
 
    mkdir -p build/pwr/bad
-   cp -r build/pwr/final/workload build/pwr/bad/no_square
+   cp -r build/power/workload build/pwr/bad/no_square
    sed -i '/^reserved,/d' build/pwr/bad/no_square/regions.csv
    python3 flow/ir_em_report.py build/pwr/bad/no_square
-   cp -r build/pwr/final/workload build/pwr/bad/no_pins
+   cp -r build/power/workload build/pwr/bad/no_pins
    sed -i '/^V[DS][DS],pin,/d' build/pwr/bad/no_pins/shapes.csv
    python3 flow/ir_em_report.py build/pwr/bad/no_pins
-   cp -r build/pwr/final/workload build/pwr/bad/low_limit
+   cp -r build/power/workload build/pwr/bad/low_limit
    sed 's/^DERATING = 0.6$/DERATING = 0.005/' flow/ir_em_report.py > build/pwr/bad/ir_em_report_low.py
    python3 build/pwr/bad/ir_em_report_low.py build/pwr/bad/low_limit
 
-::
-
-   MISS 0 placement blockages in the northeast core corner, the reserved square needs exactly one
-   MISS no segment found in class 'core ring beside the reserved square'
-   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
-   MISS no segment found in class 'macro supply pins'
-   MISS 8064 resistors with current not matched to a shape
-   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
-   MISS 37313 elements over 0.5% of the DC limit, worst 9.90 on Metal1 at (1476.7, 1289.0) um
-   ir_em workload FAIL: drop VDD 4.92 mV, VSS 3.55 mV (limit 24), ...
-
-All three exited with 1.
+In the earlier runs the first copy gave a miss for the absent square and for the empty class
+'core ring beside the reserved square', the second for the empty class 'macro supply pins' and
+for current in resistors that matched no shape, and the third for the elements over 0.5% of the
+DC limit. All three exited with 1.
 
 Not checked
 -----------
@@ -407,3 +418,6 @@ Not checked
 - The pad cells' internal metal between the bond pad and the rails, which the cell views do not
   give. The sources sit on the rails at the core side.
 - Lifetimes beyond the table's 11 years at 105 C, other than through the 60%.
+- How the strip grid's bound splits between its four parts, which the release run's reports do
+  not give.
+- The three damaged-input cases on the release run's results (see Bad input).

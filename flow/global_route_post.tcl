@@ -38,25 +38,24 @@ repair_timing_helper -setup
 if {[info exists ::env(GRT_REPAIR_ALL)] && $::env(GRT_REPAIR_ALL)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
 
+# HOLD
 # In shift mode clk_core clocks the sample and SPI registers through the test clock muxes, so the
 # paths between them and the core registers have hold checks that functional timing leaves out.
-# They are repaired with test_mode held at 1 for this step alone.
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 0 [get_ports test_mode]
-join_corridors
-detailed_placement
+# They are repaired with test_mode held at 1 for that step alone.
+proc repair_hold_and_join {} {
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set_case_analysis 0 [get_ports test_mode]
+  join_corridors
+  detailed_placement
+}
+repair_hold_and_join
 
 # The cells that joined a corridor now stand beside their neighbours, with shorter wires, so hold
 # is repaired once more in both modes.
-repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 0 [get_ports test_mode]
-join_corridors
-detailed_placement
+repair_hold_and_join
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing
 

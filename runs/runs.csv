@@ -37,3 +37,13 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-23-release,sign-off of commit 9099661 (stopped in the extra DRC rules),-1.731,-14.3,-1.323,,,1335520,same layout as the release run; extra rules still running after 75 minutes
 2026-12-23-release,global route,-1.33,-13.9,0.07,4302,,,commit c86adcf (flow of f062c1c); routed database identical to the fourth run's (9099661)
 2026-12-23-release,sign-off,-1.731,-14.3,-1.323,,,1335520,see runs/2026-12-23-release.rst; extra DRC rules left out
+2026-12-23-closure,global route (base; 8 threads),-0.76,-7.7,0.02,4143,11,,flow of fc07c88; mouths 95/126/140%; 11 Metal1 shorts at the 256x32 macros' south edges
+2026-12-23-closure,sign-off (base; timing and layout groups),-1.870,-121.0,-0.095,,,,313 setup endpoints; 355 slew and 161 capacitance pins over; drop 3.13% on VDD; crossings pass
+2026-12-23-closure,global route (x24; 8 threads),-0.59,-2.3,0.02,1166,0,,cells joined to the corridor they serve; mouths 57/63/77%
+2026-12-23-closure,sign-off (x24; timing layout logic),-0.528,-5.5,,,,,31 setup endpoints; 20 slew and 10 capacitance pins; 202 NW.b1 items (decks)
+2026-12-23-closure,global route (x25; 4 threads),-1.00,-2.3,0.05,1297,0,,join decided per cluster; mouths 64/69/74%
+2026-12-23-closure,sign-off (x25; timing),-0.712,-10.0,-0.150,,,,shift hold from scan_en at the fast corner; 4 slew and 24 capacitance pins
+2026-12-23-closure,sign-off (x30; all groups but function),-1.152,-27.9,,,,,2.4 um halo; drc passes; lvs passes; recovery -0.226 ns
+2026-12-23-closure,global route (x31; 8 threads),-0.17,-0.17,0.07,1277,0,,scan enable pad buffer; the release layout
+2026-12-23-closure,sign-off (x31; all groups but function),-0.674,-6.3,0.075,,0,1406566,22 slew and 44 capacitance pins; drc and lvs pass; clock report passes
+2026-12-23-closure,ECO on x31 (sign-off timing),-0.829,-10.5,,,,,slew 8 and capacitance 33 pins; not in the flow

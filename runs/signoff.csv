@@ -10,4 +10,5 @@ paprika_trk,period_ns,7.5
 paprika_trk,power_mw,60.3614
 paprika_trk,setup_slack_ns,-0.673817
 paprika_trk,synth_cells,64728
+paprika_trk,timed_endpoints,118658
 paprika_trk,wire_length_um,9.57067e+06
