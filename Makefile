@@ -20,6 +20,7 @@ include tools/checks.mk
 include ci.mk
 include power.mk
 include fill.mk
+include eco.mk
 include pictures.mk
 include views.mk
 

@@ -111,3 +111,15 @@ export USE_FILL = 0
 export FILL_THREADS = 4
 export FILL_METAL_SPACE = 0.5
 export FILL_SEAL_MARGIN = 5.0
+
+# ECO
+# A second round repairs on the routed wires of the first, whose new nets the estimates miss. A
+# third gained nothing, and its reroute took setup from -0.082 to -0.265 ns.
+export ECO_ROUNDS = 2
+# The slow corner's SPEF already carries the sign-off's 12% more capacitance, so the limits are
+# met without a margin. A 12% margin on the router's own extraction added 754 buffers on the
+# SRAM pin nets through the corridor mouths, and that reroute did not close.
+export ECO_SLEW_MARGIN = 0
+export ECO_CAP_MARGIN = 0
+export ECO_SETUP_MARGIN = 0.0  # the extraction matches the sign-off's slack
+export ECO_ANTENNA_ROUNDS = 2  # rerouted long nets can break the antenna rules again
