@@ -79,7 +79,7 @@ proc connections {} {
 # REPAIR ROUND
 # Each round repairs on the extracted wires of the one before, legalises what it changed and
 # routes the touched nets again. The estimates of new and resized nets miss their routes, so a
-# second round repairs on the new wires (-0.662 to -0.020 ns of setup in the trial).
+# second round repairs on the new wires (-0.662 to -0.082 ns of setup in the trial).
 proc repair_round {round} {
   set block [ord::get_db_block]
 
@@ -92,24 +92,27 @@ proc repair_round {round} {
   # The routing layers' adjustments and the corridor mouths are set as for the first global route.
   source $::flow_dir/global_route_pre.tcl
   global_route -start_incremental
-  # The nets of the SRAM outputs are held while slew and capacitance are repaired. Their DOUT
-  # registers stand beyond the 64 fF that a pin may drive, and the buffer chains that repair hung
-  # on them cost up to 1 ns of setup, and 0.9 ns more in each further round, without bringing a
-  # pin under its limit.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
+  # Slew and capacitance are repaired in the first round alone, and the nets of the SRAM outputs
+  # are held meanwhile. Their DOUT registers stand beyond the 64 fF that a pin may drive, and the
+  # buffer chains that repair hung on them cost up to 1 ns of setup without bringing a pin under
+  # its limit. A second repair put in a buffer whose rerouted wire ran 3 mm through a corridor
+  # mouth, and that net then broke the slew limit at every corner.
+  if {$round == 1} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend held $net
+        }
       }
     }
-  }
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  foreach net $held {
-    $net setDoNotTouch 0
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -191,29 +191,39 @@ typical corner where a DOUT register was moved out of reach by its corridor's jo
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scripted ECO stage (``flow/eco.tcl``) repairs slew, capacitance, setup and hold on the
-extracted wires of the routed database, legalizes only new and changed cells, and reroutes the
-nets that it touched. On x31 it gave:
+A scripted ECO stage (``flow/eco.tcl``, ``make eco``) repairs slew, capacitance, setup and hold
+on the extracted wires of the routed database, legalizes only new and changed cells, and
+reroutes the nets that it touched. Two versions were run on the x31 layout, each judged by the
+sign-off on its own output folder:
 
 .. list-table::
    :header-rows: 1
 
    * - sign-off figure, slow corner
      - x31
-     - x31 after the ECO
+     - first version
+     - final version
    * - setup, func
      - -0.674 ns (35 endpoints, 6.3 ns)
      - -0.829 ns (41 endpoints, 10.5 ns)
+     - -0.081 ns (3 endpoints, 0.15 ns)
    * - slew, capacitance pins over
      - 22, 44
      - 8, 33
+     - 3, 17
    * - routing, antennas
      - pass
      - pass
+     - pass
 
-The ECO repairs on the router's own extraction, which reads more slack than the sign-off's, and
-its reroute lengthened some setup paths. It trades setup for slew, so it stays out of the
-release flow. The stage stands in ``eco.mk`` for a later round.
+The first version repaired in one round on the router's own extraction, which read +0.154 ns
+where the sign-off read -0.674 ns. The final version extracts with ``flow/views_spef.tcl``
+(-0.670 ns), repairs slew and capacitance in its first round only, with the SRAM output nets
+held, and repairs setup and hold again in a second round on the new wires. It leaves 14
+``A_DOUT`` pins at up to 155 fF, whose registers stand far from the pins, the held nets of the
+datapath reset tree, and three setup endpoints from ``u_store.fill_active`` into
+``u_golden_b.command_din``. It came after the release run had started, so it is not part of
+release 1.0's flow; ``make eco`` before ``make finish`` applies it.
 
 Clocks
 ------
