@@ -75,7 +75,7 @@ $(SEAL_RING): $(RESULTS)/2_floorplan.def
 	  -rd width=$$side -rd height=$$side -rd output=$(abspath $@) > $(LOGS)/sealring.log 2>&1
 	test -s $@
 
-finish: route $(SEAL_RING)
+finish: eco $(SEAL_RING)
 	$(FLOW) SEAL_GDS=$(abspath $(SEAL_RING)) finish
 	$(MAKE) --no-print-directory fill
 

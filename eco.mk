@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED DATABASE
-# The routed database is repaired once more on its extracted wires, and the result replaces the
-# flow's 5_route.odb, so that a later finish takes it. The stage runs only when asked for. On the
-# release layout it took the slow corner's setup from -0.674 to -0.081 ns and its slew and
-# capacitance misses from 22 and 44 to 3 and 17, with routing and antennas clean. The script gets
-# these settings as the flow's make file resolves them from the platform and flow/config.mk.
+# The routed database is repaired on its extracted wires in rounds, and the best round replaces
+# the flow's 5_route.odb, which the finish stage takes. It is a stage of the flow: finish depends
+# on it. On the layout of trial x33 it took the slow corner's setup from -0.352 ns (its own
+# extraction) to +0.015 ns (the sign-off's), and the pins over a slew or capacitance limit from
+# 40 and 39 to none, with routing and antennas clean. The script gets these settings as the
+# flow's make file resolves them from the platform and flow/config.mk.
 ECO_SETTINGS = PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS FILL_CELLS \
   HOLD_SLACK_MARGIN ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS
 ECO_ODB = $(RESULTS)/5_4_eco.odb
@@ -12,9 +13,9 @@ ECO_ODB = $(RESULTS)/5_4_eco.odb
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl tools/eco_settings.tcl flow/views_spef.tcl flow/corridor_members.tcl
 	eval "$$($(FLOW) $(addprefix print-,$(ECO_SETTINGS)) | sed -n 's/ *$$//; s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p')"; \
-	ECO_INPUT=$(abspath $<) ECO_SDC=$(abspath $(RESULTS))/5_route.sdc ECO_OUTPUT=$(abspath $@) \
+	ECO_TOOL_TCL=$(abspath tools/eco_settings.tcl) ECO_INPUT=$(abspath $<) ECO_SDC=$(abspath $(RESULTS))/5_route.sdc ECO_OUTPUT=$(abspath $@) \
 	  FLOW_CONFIG=flow/config.mk REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(OBJECTS)) \
 	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }

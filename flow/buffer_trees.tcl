@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tree_fanout 8
+set ::tree_root_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set ::tree_index 0
 
 proc is_plain_buffer {inst} {
@@ -146,6 +147,29 @@ foreach root $roots {
     }
   }
   set first $::tree_index
+  set root_net $net
+  # ROOT BUFFER
+  # The trees' first level spreads over the die, and a logic cell at the root, such as a reset
+  # synchroniser's test mux (sg13g2_mux2_2, 0.6 pF at most), drove that net at 625 fF and a 1.85 ns
+  # slew, which made the datapath reset the worst setup path. A strong buffer beside such a driver
+  # takes the net over, and the driver keeps one short net. Pads and registers are left as they
+  # are: the pads' nets have their own taps, and repair may buffer the root net of a register.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isPad] &&
+      ![llength [lmap term [[$driver getInst] getITerms] { expr {[string match *CLK* [[$term getMTerm] getName]] ? 1 : [continue]} }]]} {
+    set name [incr ::tree_index]
+    set root [odb::dbInst_create $block $::tree_root_buffer fanout_tree_$name]
+    set box [[$driver getInst] getBBox]
+    $root setLocation [$box xMin] [$box yMin]
+    $root setPlacementStatus PLACED
+    if {[[$driver getInst] getGroup] ne "NULL"} {
+      [[$driver getInst] getGroup] addInst $root
+    }
+    set trunk [odb::dbNet_create $block fanout_tree_net_$name]
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $trunk
+    set net $trunk
+  }
   foreach parity {0 1} {
     set group [lmap sink $sinks { expr {[lindex $sink 1] == $parity ? [lindex $sink 0] : [continue]} }]
     if {![llength $group]} continue
@@ -170,9 +194,9 @@ foreach root $roots {
   }
   if {![llength [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCE" ? 1 : [continue]} }]]} {
     set macro_sinks [llength [lmap sink $sinks { expr {[[[[lindex $sink 0] getInst] getMaster] isBlock] ? 1 : [continue]} }]]
-    lappend ::held_roots $net $first $::tree_index $macro_sinks
+    lappend ::held_roots $root_net $first $::tree_index $macro_sinks
   }
-  utl::info FLW 970 [format "%s: %d sinks, %d buffers and inverters removed, %d tree cells" [$net getName] \
+  utl::info FLW 970 [format "%s: %d sinks, %d buffers and inverters removed, %d tree cells" [$root_net getName] \
     [llength $sinks] [llength [lsort -unique $buffers]] [expr {$::tree_index - $first}]]
 }
 # EARLY SCAN ENABLE TAP

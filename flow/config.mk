@@ -113,13 +113,16 @@ export FILL_METAL_SPACE = 0.5
 export FILL_SEAL_MARGIN = 5.0
 
 # ECO
-# A second round repairs on the routed wires of the first, whose new nets the estimates miss. A
-# third gained nothing, and its reroute took setup from -0.082 to -0.265 ns.
-export ECO_ROUNDS = 2
+# Each round repairs on the routed wires of the one before, whose new nets the estimates miss.
+# Rounds go on until one is clean, and the best is kept, since a reroute can lose what its repair
+# gained: in one trial a third round took setup from -0.082 to -0.265 ns.
+export ECO_ROUNDS = 4
 # The slow corner's SPEF already carries the sign-off's 12% more capacitance, so the limits are
 # met without a margin. A 12% margin on the router's own extraction added 754 buffers on the
 # SRAM pin nets through the corridor mouths, and that reroute did not close.
 export ECO_SLEW_MARGIN = 0
 export ECO_CAP_MARGIN = 0
-export ECO_SETUP_MARGIN = 0.0  # the extraction matches the sign-off's slack
+# The extraction matches the sign-off's slack, but the reroute after a repair took up to 0.07 ns
+# of what the repair had gained (+0.008 to -0.058 ns in one round), so the repair aims beyond 0.
+export ECO_SETUP_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 2  # rerouted long nets can break the antenna rules again

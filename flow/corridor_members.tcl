@@ -65,7 +65,63 @@ proc place_beside {inst fence} {
   return 1
 }
 
+# SRAM OUTPUT LOADS
+# An SRAM output pin may drive 64 fF, about 150 um of wire. Setup repair remaps the gate behind a
+# DOUT pin into new cells of no group, and slew repair puts buffers on the pin's net; where such a
+# cell also reaches the engine, its cluster touches two guides, joins no corridor and is pushed
+# out of the fence to its west end, up to 480 um from the pin (155 fF at the slow corner). Every
+# cell that an SRAM output drives therefore joins the corridor that the macro faces and, when it
+# stands more than 60 um from its pins, moves beside them, so that the pin drives one short net
+# and the cell drives the long one.
+proc pin_loads_beside_macros {} {
+  set block [ord::get_db_block]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+  set pins [dict create]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set corridor [corridor_of $macro]
+    if {$corridor eq "outside"} continue
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+      set box [$iterm getBBox]
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $macro || ![[$cell getMaster] isCore] || [$cell isFixed]} continue
+        dict lappend pins $cell [list $corridor [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+  set joined 0
+  set moved 0
+  dict for {cell list} $pins {
+    set corridor [lindex $list 0 0]
+    set group [$block findGroup $corridor]
+    set fence [lindex [[$block findRegion $corridor] getBoundaries] 0]
+    if {[$cell getGroup] ne $group} {
+      if {[$cell getGroup] ne "NULL"} {
+        [$cell getGroup] removeInst $cell
+      }
+      $group addInst $cell
+      incr joined
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $list { lindex $pin 1 }]] / double([llength $list]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $list { lindex $pin 2 }]] / double([llength $list]))}]
+    set box [$cell getBBox]
+    if {[inside $cell $fence] && abs([$box xCenter] - $x) + abs([$box yCenter] - $y) <= $reach} continue
+    set x [expr {min(max($x - [$box dx] / 2, [$fence xMin]), [$fence xMax] - [$box dx])}]
+    set y [expr {min(max($y - [$box dy] / 2, [$fence yMin]), [$fence yMax] - [$box dy])}]
+    if {[$cell getPlacementStatus] eq "LOCKED"} {
+      $cell setPlacementStatus PLACED
+    }
+    $cell setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 953 "[dict size $pins] cells on SRAM outputs: $joined joined the macro's corridor, $moved moved beside their pins"
+}
+
 proc join_corridors {} {
+  pin_loads_beside_macros
   set block [ord::get_db_block]
   set seen [dict create]
   set joined 0

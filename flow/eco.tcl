@@ -14,6 +14,9 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(ECO_TOOL_TCL)]} {
+  source $::env(ECO_TOOL_TCL)
+}
 
 # EXTRACTION AND CHECKS
 # Each corner's SPEF comes from the hand-off views' extraction in OpenROAD, run on a DEF of the
@@ -46,15 +49,83 @@ proc violations {kind corner} {
   return $count
 }
 
+# A round's score: pins over a slew, capacitance or fanout limit at any corner, then the worst
+# setup miss and the worst hold miss in ns (0 where met). Lower is better, in that order.
 set ::summary {}
 proc record_checks {stage} {
+  set over 0
+  set setup_miss 0.0
+  set hold_miss 0.0
   foreach scene [sta::scenes] {
     set corner [$scene name]
-    lappend ::summary [format "%-7s %-5s %9.3f %9.3f %6d %6d %6d" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
-      [violations max_slew $corner] [violations max_capacitance $corner] [violations max_fanout $corner]]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set counts [lmap kind {max_slew max_capacitance max_fanout} { violations $kind $corner }]
+    lappend ::summary [format "%-7s %-5s %9.3f %9.3f %6d %6d %6d" $stage $corner $setup $hold {*}$counts]
     utl::info FLW 991 [lindex $::summary end]
+    set over [expr {$over + [tcl::mathop::+ {*}$counts]}]
+    set setup_miss [expr {max($setup_miss, -$setup)}]
+    set hold_miss [expr {max($hold_miss, -$hold)}]
   }
+  list $over [format %.4f $setup_miss] [format %.4f $hold_miss]
+}
+
+proc better {score than} {
+  foreach a $score b $than {
+    if {$a < $b} { return 1 }
+    if {$a > $b} { return 0 }
+  }
+  return 0
+}
+
+# DRIVERS OF PINS OVER A LIMIT
+# A net that repair buffered on its estimate can route round a crowded corridor mouth, and then
+# carry twice its planned load (a sg13g2_buf_2 at 638 fF over 1.3 mm in one trial). On the
+# extracted wires each driver of a pin over its slew or capacitance limit takes the next drive
+# strength of its kind that meets the limit, which keeps its net and its route.
+proc limit_drivers {} {
+  set drivers [dict create]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach kind {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$kind -violators -corner $corner
+      set report [sta::redirect_string_end]
+      foreach line [split $report \n] {
+        if {![string match *VIOLATED* $line] || [regexp {^u_pad_\S+/pad\s} $line]} continue
+        regexp {^(\S+)} $line -> name
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind drive]} continue
+    # Four times the drive where the kit has it, else the largest.
+    set sizes [lmap larger {2 4 8 16} {
+      expr {$larger > $drive && [[ord::get_db] findMaster ${kind}_$larger] ne "NULL" ? $larger : [continue]}
+    }]
+    if {![llength $sizes]} continue
+    set size [lindex $sizes end]
+    foreach larger $sizes {
+      if {$larger >= 4 * $drive} {
+        set size $larger
+        break
+      }
+    }
+    replace_cell $name ${kind}_$size
+    incr resized
+    utl::info FLW 993 "$name: $master to ${kind}_$size for a pin over its slew or capacitance limit"
+  }
+  return $resized
 }
 
 # CELLS AND CONNECTIONS
@@ -113,6 +184,9 @@ proc repair_round {round} {
     foreach net $held {
       $net setDoNotTouch 0
     }
+  }
+  if {$round > 1} {
+    limit_drivers
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -180,28 +254,47 @@ proc repair_round {round} {
   }
 
   extract_routed
-  record_checks round$round
+  return [record_checks round$round]
 }
 
+# ROUNDS
+# Rounds go on until one leaves no pin over a limit and no setup or hold miss, or up to
+# ECO_ROUNDS. A reroute can lose what its repair gained, so each round whose routing closed is
+# written, and the best by its score becomes the result.
 extract_routed
-record_checks before
+set best_score [record_checks before]
+set best_round 0
+set best_file ""
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  repair_round $round
-}
-
-# ROUTING CHECK
-# The database is written only when the last reroute closed.
-set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
-if {$violations} {
-  utl::error FLW 992 "the reroute left $violations violations, listed in 5_4_eco_drc.rpt"
+  set score [repair_round $round]
+  set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
+  if {$violations} {
+    utl::warn FLW 992 "round $round: the reroute left $violations violations, listed in 5_4_eco_drc_round$round.rpt"
+    continue
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_round$round.log
+  check_placement
+  set file $::env(ECO_OUTPUT).round$round
+  write_db $file
+  utl::info FLW 994 "round $round: score $score (pins over a limit, setup miss, hold miss), best so far $best_score"
+  if {$best_file eq "" || [better $score $best_score]} {
+    set best_score $score
+    set best_round $round
+    set best_file $file
+  }
+  if {$score eq {0 0.0000 0.0000}} break
 }
 
 # RESULT
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-check_placement
-write_db $::env(ECO_OUTPUT)
+# No round with a clean reroute is an error, since the routed database then stands unrepaired.
+if {$best_file eq ""} {
+  utl::error FLW 995 "no round of the ECO ended with a clean reroute"
+}
+file copy -force $best_file $::env(ECO_OUTPUT)
+lappend ::summary "result: round $best_round, score $best_score"
 
 puts "ECO SUMMARY"
 puts [format "%-7s %-5s %9s %9s %6s %6s %6s" stage corner setup_ns hold_ns slew cap fanout]
