@@ -5,7 +5,10 @@ paprika_trk,bench_update_cycles,18
 paprika_trk,cell_area_um2,1.40657e+06
 paprika_trk,core_area_um2,3.63852e+06
 paprika_trk,die_area_um2,6.94322e+06
+paprika_trk,excepted_endpoints,24914
+paprika_trk,exceptions,20
 paprika_trk,hold_slack_ns,0.086926
+paprika_trk,max_delays_ns,135
 paprika_trk,period_ns,7.5
 paprika_trk,power_mw,60.898
 paprika_trk,setup_slack_ns,0.015262
