@@ -15,6 +15,7 @@ module paprika_sram_check (
   logic       en_before;
   logic [1:0] enables_before;
   bit         changed_before;
+  int         sessions = 0;
 
   always @(posedge clk) begin
     if ($isunknown(bist_en)) begin
@@ -32,6 +33,9 @@ module paprika_sram_check (
                       men, bist_men, $realtime);
       end
       changed_before = edges >= 2 && bist_en != en_before;
+      // A session starts where a clock edge finds A_BIST_EN high after an edge that found it low.
+      if (edges >= 2 && bist_en === 1'b1 && en_before === 1'b0)
+        sessions++;
       enables_before = {enables_before[0], men !== 1'b0 || bist_men !== 1'b0};
       en_before = bist_en;
       edges++;
@@ -41,9 +45,11 @@ module paprika_sram_check (
   // PLANTED FAULT
   // +fault_macro=NAME selects the macro whose wrapper instance is u_NAME, which keeps its name in
   // the flat netlist. Its cell is stuck from the second MBIST on, while A_BIST_EN is high.
+  // Sessions are counted at clock edges after the first two (above), not at every rise of
+  // A_BIST_EN: with random initial values the net can rise at 0 ns, before reset, and a count of
+  // that rise planted the fault in the first MBIST (final netlist, random start seed 2).
   string macro_name;
   bit    selected;
-  int    sessions;
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -56,9 +62,6 @@ module paprika_sram_check (
     if ($value$plusargs("fault_macro=%s", macro_name))
       selected = contains($sformatf("%m"), {"u_", macro_name, "."});
   end
-
-  always @(posedge bist_en)
-    sessions++;
 
   assign stuck = selected && sessions >= 2 && bist_en === 1'b1;
 
