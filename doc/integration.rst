@@ -280,7 +280,7 @@ rail are the sources. The limits are 24 mV (2%) of static drop per rail and a cu
 within 60% of the DC limits of the SG13G2 Process Specification (section Maximum Current
 Densities), pad connections and macro pins included.
 
-The figures below come from ``make ir_em`` in the release run (``make signoff`` of commit d549f95).
+The figures below come from ``make ir_em`` in the release 1.1 run (make signoff of commit 857de89).
 
 .. list-table::
    :header-rows: 1
@@ -291,28 +291,30 @@ The figures below come from ``make ir_em`` in the release run (``make signoff`` 
      - drop on ``VSS`` (mV)
      - worst current, share of the 60% limit
    * - sustained workload
-     - 54.19
-     - 5.30
-     - 3.75
-     - 0.120
+     - 54.76
+     - 5.37
+     - 3.88
+     - 0.097
    * - MBIST, group 1
-     - 51.29
-     - 5.22
-     - 3.25
-     - 0.108
+     - 51.60
+     - 5.28
+     - 3.36
+     - 0.126
    * - MBIST, group 2
-     - 47.66
-     - 5.49
-     - 3.97
-     - 0.123
+     - 47.95
+     - 5.57
+     - 4.05
+     - 0.101
    * - MBIST, group 3
-     - 38.48
-     - 5.16
-     - 4.13
-     - 0.108
+     - 38.78
+     - 5.21
+     - 4.06
+     - 0.098
 
-The highest current of one core pad at 1.25 times the workload is 16.1 mA (``u_pad_vss_0``), and
-the supply current per rail is 45 mA (54.2 mW at 1.2 V), both from the same run.
+Every load passes both limits, and the worst drop (5.57 mV on ``VDD`` in MBIST group 2) is 23% of
+the limit. The highest current of one core pad at 1.25 times the workload is 16.2 mA
+(``u_pad_vss_0``), and the supply current per rail is 45.6 mA (54.76 mW at 1.2 V), both from the
+same run. The Paprika-TRK power integrity note gives the figures in full.
 
 Reserved area
 -------------
@@ -375,25 +377,50 @@ The read-back holds the views to each other and to the sign-off:
   fast SPEF, the netlist with supply pins (same instances, four more ports) and the three Liberty
   views, whose pins match the netlist's 44 ports.
 
-On a layout with the release run's sign-off figures (DEF checksum 71f45ae0 and on), the
-read-back gave setup -1.7305 ns and hold +0.3221 ns in func at the slow corner, equal to the
-sign-off's figures of that DEF to 0.1 ps. The layout tool's own figures are -1.7389 ns and
-+0.3230 ns. The check was seen to fail on views with the wrong corner's SPEF and an older LEF
-(setup 1,487 ps off, outline 2,631 um), on a truncated Liberty, on an SDC line that matches no
-port and on a missing view.
+In the release 1.1 run the views come from this DEF (``source.sha256``), the same one that the
+sign-off report of that run timed::
+
+   67ef98b81e224c80e17d2fc2e9244585faa8857ecce6c16207562bc87b37125c  6_final.def
+
+The read-back passed. It gave setup +0.0153 ns and hold +0.2547 ns in func at the slow corner,
+equal to the sign-off's figures to 0.1 ps, and the layout tool's own figures on the routed database
+are +0.0134 ns and +0.2549 ns. From ``views_check.log``::
+
+   check      views ns     ref ns    diff ps  verdict
+   setup        0.0153     0.0153        0.0  pass
+   hold         0.2547     0.2547       -0.0  pass
+
+The check was seen to fail on views with the wrong corner's SPEF and an older LEF (setup 1,487 ps
+off, outline 2,631 um), on a truncated Liberty, on an SDC line that matches no port and on a
+missing view. Those cases were run on views of an earlier layout and not repeated on the release
+1.1 views. The scripts that write and read back the views are the same at 857de89 as at d549f95.
 
 Open items
 ----------
 
-The chip is not signed off. The misses that concern integration are these:
+The release 1.1 run ends ``SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, and every check of our own passes in it (scan shift, four-state reset
+simulation, floorplan, clock report, drop and current, views read-back). The make signoff of
+commit b14072c built the same layout and failed one item, the gate-level MBIST run with a stuck
+bit planted in ``golden_b``, which from one random start reported ``golden_b`` failed in the first
+MBIST. That was a fault of the testbench's planted-fault model, which took a rise of
+``A_BIST_EN`` from its random initial value before reset for a session and so planted the fault
+one session early. Commit 857de89 corrects the model, and in the release 1.1 run the item passes
+from all four starts.
 
-- Setup at the slow corner misses by 0.674 ns on 35 endpoints in func and mbist, on registers
-  that take the datapath reset as data, on SECDED write data into the SRAM command registers
-  and on a few DOUT captures. At the typical corner func setup holds 2.23 ns of slack.
-- 22 pins miss the slew limit and 44 the capacitance limit at the slow corner, among them 14
-  SRAM ``A_DOUT`` pins at up to 136 fF against 64.
-- The typical Liberty comes from a session that reads 0.45 ns more setup slack than the
-  sign-off's typical corner, and the cause is not found. Only the slow corner is compared with
-  the sign-off.
+The setup miss and the slew and capacitance misses of release 1.0 are closed, because the
+sign-off's timing and electrical checks now pass in every mode at every corner. What remains for
+integration is this:
+
+- Setup at the slow corner holds by only +0.015 ns, in func and mbist, on the path from
+  ``u_core.u_engine.lsa_en`` to a command register of ``loop_state_a``. At the typical corner
+  func setup holds 1.77 ns of slack. Hold slack is at least +0.087 ns (shift, fast corner).
+- The skew of ``clk_core`` is 0.559 ns in shift at the slow corner against the 0.6 ns limit, by
+  our clock report (0.546 ns in func). The sign-off's own skew figure is 0.533 ns. The insertion
+  delay is at most 2.933 ns against 3.5 ns.
+- The typical Liberty comes from a session that reads 0.038 ns less setup slack (1.735 against
+  1.774 ns) and 0.013 ns less hold slack than the sign-off's typical corner, and the cause is not
+  found. At the fast corner the same session agrees with the sign-off within 0.2 ps and at the
+  slow corner within 2 ps. The read-back compares only the slow corner with the sign-off.
 - The Liberty views leave out exceptions that name ``-through`` or ``-to`` points, so they can
   be tighter than the chip.

@@ -7,7 +7,7 @@ finer Metal5 grid over the SRAM strips. The specification (section Power grid) d
 and gives the limits: at most 24 mV static drop per rail at 1.25 times the sustained workload's
 power, and supply current within 60% of the DC limits of the SG13G2 Process Specification, pad
 connections and macro pins included. This note describes how ``make ir_em`` checks both and what
-it found in the release run (make signoff of commit d549f95).
+it found in the release 1.1 run (make signoff of commit 857de89).
 
 .. list-table:: Grid as built
    :header-rows: 1
@@ -85,7 +85,7 @@ cells end on TopMetal1, so without help the ``VSS`` sources of the north and sou
 the nearest TopMetal2 node, which is the core ring itself, and part of the ``VSS`` current skips
 the pad ring. The check therefore places a copy of the ring's TopVia2 array at every source of such
 a pad, in its own copy of the database only, and the whole ``VSS`` current then crosses the ring's
-outer edge. ``VDD`` is not affected. The release run was checked with these vias only, so its
+outer edge. ``VDD`` is not affected. The release 1.1 run was checked with these vias only, so its
 reports do not show how much they change the ``VSS`` drop.
 
 Current-density limits
@@ -174,12 +174,15 @@ grid has no segment of it.
 Results
 -------
 
-The figures below come from the release run (make signoff of commit d549f95). It rebuilt the chip
-from a clean checkout, and ``make signoff`` then ran the check on the final routed database beside
-the sign-off command, with ``POWER_DB=build/flow/results/6_final.odb`` and the defaults for the
-rest (``POWER=build/power``, ``NUM_CORES=8``, ``POWER_COMMIT`` from the checkout). The check's own
-log is ``build/checks/ir_em.log``. By the times of its files it took about 7 minutes, most of it in
-the simulations. All four loads pass.
+The figures below come from the release 1.1 run (make signoff of commit 857de89). It removed the
+build directories and rebuilt the chip from synthesis, and ``make signoff`` then ran the check on
+the final routed database beside the sign-off command, with
+``POWER_DB=build/flow/results/6_final.odb`` and the defaults for the rest (``POWER=build/power``,
+``NUM_CORES=8``, ``POWER_COMMIT`` from the checkout). The check's own log is
+``build/checks/ir_em.log``. By the times of its files it took about 7 minutes, 6 of them in the
+simulations. All four loads pass. The make signoff of commit b14072c built the same layout (the
+same ``6_final.def`` checksum), and its drop and current reports are the same line for line but
+for the commit named in their headers.
 
 .. list-table:: Static drop at 1.25 times, limit 24 mV
    :header-rows: 1
@@ -191,37 +194,40 @@ the simulations. All four loads pass.
      - VSS worst (mV)
      - VSS at the SRAM pins (mV)
    * - workload
-     - 54.2
-     - 5.30
-     - 4.77
-     - 3.75
-     - 3.24
-   * - MBIST group 0 (loop state a and b, golden a)
-     - 51.3
-     - 5.22
-     - 5.20
-     - 3.25
-     - 3.13
-   * - MBIST group 1 (golden b, dump, reference state)
-     - 47.7
-     - 5.49
-     - 5.32
-     - 3.97
+     - 54.76
+     - 5.37
+     - 4.81
      - 3.88
+     - 3.27
+   * - MBIST group 0 (loop state a and b, golden a)
+     - 51.60
+     - 5.28
+     - 5.23
+     - 3.36
+     - 3.15
+   * - MBIST group 1 (golden b, dump, reference state)
+     - 47.95
+     - 5.57
+     - 5.34
+     - 4.05
+     - 3.89
    * - MBIST group 2 (measurement banks, event log)
-     - 38.5
-     - 5.16
-     - 5.09
-     - 4.13
-     - 3.80
+     - 38.78
+     - 5.21
+     - 5.11
+     - 4.06
+     - 3.82
 
-The worst drop is 5.49 mV on ``VDD`` in MBIST group 1, 23% of the limit, and the worst ``VSS``
-drop is 4.13 mV in MBIST group 2. In the workload the drop peaks over the logic north of the core's
-middle, west of the SRAM column and south of the measurement banks, far from the pads. Under MBIST
-it peaks beside the macros under test. In group 0 that is between loop state a and b, in group 1
-just south of the reference state macro and in group 2 just south of the measurement banks. The
-worst of all lies at a clock buffer between the dump memory and the reference state macro,
-southwest of the reserved square, the part of the core farthest from the pads.
+The worst drop is 5.57 mV on ``VDD`` in MBIST group 1, 23% of the limit, and the worst ``VSS``
+drop is 4.06 mV in MBIST group 2, with 4.05 mV in group 1 close behind. In the workload the drop
+peaks over the logic north of the core's middle, west of the SRAM column and south of the
+measurement banks, far from the pads. Under MBIST it peaks beside the macros under test. In group 0
+that is between loop state a and b, in group 1 over the reference state macro and just north of it
+and in group 2 just south of the measurement banks. The worst of all lies at a clock buffer
+(``clkbuf_9_9_0__000514_``) just north of the reference state macro, between it and measurement
+bank 1 and southwest of the reserved square, the part of the core farthest from the pads. The worst
+``VSS`` point of every MBIST group is one clock buffer (``clkbuf_8_11_0__000514_``) in the same
+area, between the reference state macro and the measurement banks.
 
 .. list-table:: Current density at 1.25 times, worst of all loads, as a share of 60% of the DC limit
    :header-rows: 1
@@ -231,42 +237,43 @@ southwest of the reserved square, the part of the core farthest from the pads.
      - where
    * - pad stubs
      - 0.065
-     - Metal4 rail in ``u_pad_vdd_4``, 1.23 mA, MBIST group 1
+     - Metal4 rail in ``u_pad_vdd_4``, 1.24 mA, MBIST group 1
    * - core ring beside the reserved square
      - 0.033
-     - TopMetal1, 2.94 mA, MBIST group 2
+     - TopMetal1, 2.95 mA, MBIST group 2
    * - core ring elsewhere
      - 0.074
-     - TopMetal1, 6.62 mA, MBIST group 0
+     - TopMetal1, 6.66 mA, MBIST group 0
    * - TopMetal2 straps
-     - 0.106
-     - 4.09 mA, MBIST group 0
+     - 0.107
+     - 4.12 mA, MBIST group 0
    * - TopMetal1 straps
      - 0.040
      - 1.45 mA, MBIST group 0
    * - TopVia2 arrays
-     - 0.066
-     - 4 cuts, 1.59 mA, MBIST group 0
+     - 0.067
+     - 4 cuts, 1.60 mA, MBIST group 0
    * - TopVia1 arrays down to Metal5
      - 0.057
      - 4 cuts, 0.19 mA on ``VSS`` over ``golden_b``, MBIST group 1
    * - via stacks down to the follow-pins
-     - 0.033
-     - Metal5 landing, 0.025 mA, MBIST group 1
+     - 0.039
+     - Metal5 landing, 0.029 mA on ``VSS``, MBIST group 1
    * - Metal1 follow-pins
-     - 0.123
-     - 0.032 mA on ``VSS``, MBIST group 1
+     - 0.126
+     - 0.033 mA on ``VDD``, MBIST group 0
    * - Metal5 straps over the macros
-     - 0.048
+     - 0.049
      - 0.12 mA, over ``loop_state_a``, MBIST group 0
    * - Via4 arrays to the macro pins
      - 0.005
-     - 24 cuts, 0.028 mA
+     - 24 cuts, 0.028 mA, over ``loop_state_b``, MBIST group 0
    * - macro supply pins
      - 0.038
      - 0.13 mA on a 2.81 um ``VDD!`` stripe, MBIST group 1
 
-The worst element is a ``VSS`` follow-pin at 0.123 of the 60% limit, which is 7% of the DC limit.
+The worst element is a ``VDD`` follow-pin in MBIST group 0 at 0.126 of the 60% limit, which is
+7.6% of the DC limit. In the workload the worst element is a ``VSS`` follow-pin at 0.097.
 
 Known risks
 ~~~~~~~~~~~
@@ -274,7 +281,7 @@ Known risks
 The requirements name two places where current may crowd.
 
 - Pad stubs. The east and west pads carry most of the current, because only the east and west
-  edges have stubs. In the workload ``u_pad_vdd_0`` gives 15.04 mA (33.2% of ``VDD``) and
+  edges have stubs. In the workload ``u_pad_vdd_0`` gives 15.17 mA (33.1% of ``VDD``) and
   ``u_pad_vdd_2`` 0.04 mA. The busiest pad carries about twice the mean, 1.83 to 2.23 times over
   the loads, and the most is ``u_pad_vss_4`` with 37.2% of ``VSS`` in MBIST group 1. The worst stub
   is at 0.050 (``u_pad_vdd_3``, MBIST group 0) and the worst segment of any pad connection at
@@ -282,8 +289,8 @@ The requirements name two places where current may crowd.
   that matters. It does mean that the north and south pads feed the core less, each at most 16%
   of its rail (``u_pad_vdd_5`` in MBIST group 2), and ``u_pad_vdd_2`` hardly at all.
 - The ring beside the reserved square. The straps keep running over the square, so the ring beside
-  it carries at most 2.94 mA in one segment (0.033, MBIST group 2), against 6.62 mA elsewhere on the
-  ring (MBIST group 0). In MBIST group 2 the rest of the ring carries at most 3.23 mA, so in that
+  it carries at most 2.95 mA in one segment (0.033, MBIST group 2), against 6.66 mA elsewhere on the
+  ring (MBIST group 0). In MBIST group 2 the rest of the ring carries at most 3.25 mA, so in that
   load the segment beside the square comes close to the busiest of the ring, but at 0.033 it keeps
   a wide margin. No crowding that matters is seen there.
 
@@ -298,33 +305,33 @@ The requirements name two places where current may crowd.
    * - ``u_pad_vdd_0``, ``u_pad_vss_0``
      - west
      - 34, 35
-     - 15.04
-     - 16.12
+     - 15.17
+     - 16.25
    * - ``u_pad_vdd_1``, ``u_pad_vss_1``
      - south
      - none
-     - 5.64
-     - 4.63
+     - 5.69
+     - 4.67
    * - ``u_pad_vdd_2``, ``u_pad_vss_2``
      - south
      - none
      - 0.04
-     - 1.07
+     - 1.09
    * - ``u_pad_vdd_3``, ``u_pad_vss_3``
      - east
      - 6, 8
-     - 6.35
-     - 7.05
+     - 6.44
+     - 7.16
    * - ``u_pad_vdd_4``, ``u_pad_vss_4``
      - east
      - 27, 27
-     - 12.42
-     - 12.61
+     - 12.56
+     - 12.77
    * - ``u_pad_vdd_5``, ``u_pad_vss_5``
      - north
      - none
-     - 5.81
-     - 4.19
+     - 5.86
+     - 4.22
 
 Grid over the SRAM strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,18 +339,19 @@ Grid over the SRAM strips
 The script measures the grid over every macro from the database. Each of the nine macros has ten
 Metal5 straps per rail, 2.00 um wide at a pitch of 12.00 um, under TopMetal1 feeds at 75.6 um per
 rail (ten per rail over a 256x64 macro, five or six over a 256x32 macro and three over the 256x16
-event log). In MBIST a 256x64 macro draws 6.40 to 6.45 mA per rail, close to the 6.0 mA that the
-plan assumed.
+event log). In MBIST a 256x64 macro draws 6.40 to 6.45 mA per rail, as the specification's 6.4 mA
+assumes.
 
-The drop at the SRAM pins is at most 5.32 mV on ``VDD`` and 3.88 mV on ``VSS``, both at the
+The drop at the SRAM pins is at most 5.34 mV on ``VDD`` and 3.89 mV on ``VSS``, both at the
 reference state macro in MBIST group 1. The script also bounds the strip grid's own share of it,
 from the TopMetal1 feeds down to the pins, by adding the worst TopVia1 array, the worst Metal5
 section between two feeds, the worst Via4 array and the worst pin-stripe segment of each macro
-rail. That bound is at most 0.44 mV (``VDD`` over loop state a, MBIST group 0). The reports give
-the bound only as a whole, so how it splits between those four parts is not known for this run.
-The specification's even-current estimate is 0.09 mV. The bound is larger because it adds the
+rail. That bound is at most 0.44 mV (``VDD`` over loop state a, MBIST group 0), and on ``VSS`` at
+most 0.40 mV (over golden b, MBIST group 1). The reports give the bound only as a whole, so how it
+splits between those four parts is not known for this run. The specification's even-current
+estimate is 0.09 mV. The bound is larger because it adds the
 worst element of each kind and because a macro draws its current unevenly, and the reports do not
-separate the two. At the worst pin the bound is 0.22 mV, so at least 5.1 mV of the 5.32 mV there
+separate the two. At the worst pin the bound is 0.22 mV, so at least 5.1 mV of the 5.34 mV there
 lies in the TopMetal mesh and the ring.
 
 Report excerpts
@@ -351,32 +359,35 @@ Report excerpts
 
 From ``drop_report.txt``::
 
-   Static drop at 1.25 times per rail and load, database 6_final (commit d549f95), limit 24 mV
+   Static drop at 1.25 times per rail and load, database 6_final (commit 857de89), limit 24 mV
 
    load           rail  power mW  worst mV  SRAM pins mV  strip grid mV  verdict
-   workload       VDD      54.19      5.30          4.77          0.312     PASS
-   workload       VSS      54.19      3.75          3.24          0.261     PASS
-   mbist_group0   VDD      51.29      5.22          5.20          0.440     PASS
-   mbist_group1   VDD      47.66      5.49          5.32          0.379     PASS
-   mbist_group2   VSS      38.48      4.13          3.80          0.311     PASS
+   workload       VDD      54.76      5.37          4.81          0.316     PASS
+   workload       VSS      54.76      3.88          3.27          0.265     PASS
+   mbist_group0   VDD      51.60      5.28          5.23          0.442     PASS
+   mbist_group0   VSS      51.60      3.36          3.15          0.392     PASS
+   mbist_group1   VDD      47.95      5.57          5.34          0.379     PASS
+   mbist_group1   VSS      47.95      4.05          3.89          0.404     PASS
+   mbist_group2   VDD      38.78      5.21          5.11          0.285     PASS
+   mbist_group2   VSS      38.78      4.06          3.82          0.312     PASS
 
 From ``current_report.txt`` (the first row of five classes, the summary per load, and two pads)::
 
    class                                      load            ratio rail layer     size               mA  limit mA rule                place
-   pad stubs, pad to core ring                mbist_group1    0.065 VDD  Metal4    w 15.80 um      1.230    18.960 per width           in pad u_pad_vdd_4
-   core ring beside the reserved square       mbist_group2    0.033 VDD  TopMetal1 w 10.00 um      2.935    90.000 per width           core ring
-   TopMetal2 straps                           mbist_group0    0.106 VDD  TopMetal2 w 4.00 um       4.088    38.400 per width           core grid
-   Metal1 follow-pins                         mbist_group1    0.123 VSS  Metal1    w 0.44 um       0.032     0.264 per width           core grid
+   pad stubs, pad to core ring                mbist_group1    0.065 VDD  Metal4    w 15.80 um      1.236    18.960 per width           in pad u_pad_vdd_4
+   core ring beside the reserved square       mbist_group2    0.033 VDD  TopMetal1 w 10.00 um      2.951    90.000 per width           core ring
+   TopMetal2 straps                           mbist_group0    0.107 VDD  TopMetal2 w 4.00 um       4.117    38.400 per width           core grid
+   Metal1 follow-pins                         mbist_group0    0.126 VDD  Metal1    w 0.44 um       0.033     0.264 per width           core grid
    macro supply pins                          mbist_group1    0.038 VDD  Metal4    w 2.81 um       0.129     3.372 per width, whole pin  pin u_core.u_dump_mem.gen_macro.u_sram/VDD!
 
    load            worst  ring by square  pad crowding VDD   VSS
-   workload        0.120           0.030              1.99  2.12
-   mbist_group0    0.108           0.026              1.83  1.86
-   mbist_group1    0.123           0.030              2.03  2.23
-   mbist_group2    0.108           0.033              1.86  1.98
+   workload        0.097           0.030              1.99  2.11
+   mbist_group0    0.126           0.026              1.83  1.86
+   mbist_group1    0.101           0.031              2.03  2.23
+   mbist_group2    0.098           0.033              1.86  1.98
 
    pad          rail      mA  share  stubs   stub  worst  load
-   u_pad_vdd_0  VDD    15.04  33.2%     34  0.029  0.057  workload
+   u_pad_vdd_0  VDD    15.17  33.1%     34  0.029  0.057  workload
    u_pad_vdd_2  VDD     0.05   0.1%      0  0.000  0.000  mbist_group0
 
 Bad input
@@ -385,9 +396,10 @@ Bad input
 The check was seen to fail on damaged copies of the workload's results, one without the reserved
 square, one without the macros' supply pins and one judged against 0.5% of the DC limits. Those
 copies were made from the results of an earlier database (commit 1605dbe), not from the release
-run, and they were not made again. The check's files (``power.mk``, ``flow/ir_em.tcl`` and
-``flow/ir_em_report.py``) are the same at d549f95 as in the commit that brought in this note. On
-the release run's results the same three cases read:
+1.1 run, and they were not made again. The check's files (``power.mk``, ``flow/ir_em.tcl`` and
+``flow/ir_em_report.py``) and the activity script (``tools/activity.sh``) are the same at 857de89
+as in the commit that brought in this note. On the release 1.1 run's results the same three cases
+read:
 
 .. code-block:: sh
 
@@ -418,6 +430,6 @@ Not checked
 - The pad cells' internal metal between the bond pad and the rails, which the cell views do not
   give. The sources sit on the rails at the core side.
 - Lifetimes beyond the table's 11 years at 105 C, other than through the 60%.
-- How the strip grid's bound splits between its four parts, which the release run's reports do
-  not give.
-- The three damaged-input cases on the release run's results (see Bad input).
+- How the strip grid's bound splits between its four parts, which the release 1.1 run's reports
+  do not give.
+- The three damaged-input cases on the release 1.1 run's results (see Bad input).

@@ -47,3 +47,7 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-23-closure,global route (x31; 8 threads),-0.17,-0.17,0.07,1277,0,,scan enable pad buffer; the release layout
 2026-12-23-closure,sign-off (x31; all groups but function),-0.674,-6.3,0.075,,0,1406566,22 slew and 44 capacitance pins; drc and lvs pass; clock report passes
 2026-12-23-closure,ECO on x31 (sign-off timing),-0.829,-10.5,,,,,slew 8 and capacitance 33 pins; not in the flow
+2026-12-23-eco-closure,global route (x32; 8 threads),-0.27,-2.28,0.06,1787,0,,SRAM output loads beside their pins; root buffers on logic-driven trees
+2026-12-23-eco-closure,sign-off (x32; timing and routing),-0.057,-0.09,0.087,,0,1412100,ECO of d30af88 in the flow; 1 slew and 1 capacitance pin (2 in shift)
+2026-12-23-eco-closure,sign-off (x33; timing and routing),0.015,0.0,0.087,,0,1412100,ECO of 611fc46 on x32's routed database; no pin over a limit
+2026-12-23-release-1.1,make signoff (857de89; 8 threads),0.015,0.0,0.087,1787,0,1412077,SIGNOFF PASS; 30 checks passed; every own check passed
