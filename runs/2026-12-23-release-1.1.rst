@@ -14,6 +14,15 @@ Verdict
     PASS  gatesim      24 of 24 items passed, 1447 s
     PASS  record       18 of 18 items passed, 0 s
 
+Every check passed, so ``signoff run signoff/paprika_trk.toml --release`` was run next on the
+same build, with its own output folder. It applies the release bars, under which an open item
+fails, and ended the same way (``report.json``: verdict PASS, release true, nothing left unrun):
+
+::
+
+    SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
 A first run of commit b14072c, one commit earlier, built the same layout and ended
 ``SIGNOFF FAIL`` on one item of the gate simulation:
 
