@@ -532,7 +532,7 @@ Clock tree
 ----------
 
 ``clk_core`` enters at its south pad, and a root buffer drives a trunk into the core. The clock
-gates of the channels and the engine come next, with a matching delay for the ungated logic, and
+gates (listed below) come next, with a matching delay for the ungated logic, and
 then four buffer levels and the leaf wires. The first two buffer levels carry the clock out to the
 regions (the channel array, the engine, the state store and gather, the SRAM corridors and the
 host logic). The root, the trunk and these two levels use a double-width, double-spacing rule,
@@ -569,6 +569,178 @@ advance at the SRAMs between 0.17 and 0.42 ns. The register spread of 0.65 ns is
 ``sample_frontend`` and ``spi_target``. In ``shift`` they hang off ``clk_core`` through the muxes
 and are balanced against the core tree in that mode. The slow and fast corners are repaired
 together.
+
+Clock gates
+~~~~~~~~~~~
+
+Most ``clk_core`` flops hold their value in almost every cycle, and a flop on the free clock costs
+about 5.5 uW in the sustained workload against 1.55 uW behind a gate. Register banks are therefore
+gated by the enable that already selected them, through ``clock_gate``. A gated bank has no hold
+multiplexer, so the gate's enable is the only thing that decides a load.
+
+- Every gate takes ``scan_en`` as its test enable, so the gates are transparent during shift and
+  the chains pass through every gated flop.
+- An enable is a register or at most a short decode of registers. The gate latches it while the
+  clock is low and sits ahead of its flops in the tree, so its path is shorter than a flop-to-flop
+  path.
+- A bank keeps the asynchronous reset of its unit, which clears it with the clock stopped. Every
+  new gate is also held open while that reset is asserted (the enables in the table below leave
+  this term out). A simulation that starts with the reset already low sees no edge on it, and a
+  closed bank would then keep its initial value.
+- A register that must also change on another condition (a clear, a sticky bit, a counter or
+  ``CORE_RESET``) is placed in a bank whose enable covers that condition, or stays on the free
+  clock. A bank smaller than about 16 flops, and a register that changes in most cycles, stays on
+  the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 8 32
+
+   * - gate
+     - enable
+     - flops
+     - bank
+   * - ``channel`` ``u_clock_gate``
+     - sample strobe, pipeline stages, dump, start, rate load
+     - per channel
+     - the whole channel (unchanged)
+   * - ``loop_engine`` ``u_clock_gate``
+     - an update or start in progress, or one waiting
+     - datapath
+     - the engine datapath (unchanged)
+   * - ``u_regs`` ``gen_channel[c].u_int_length_gate``
+     - write of channel ``c`` at offset 0x2
+     - 14 x 8
+     - ``INT_LENGTH``
+   * - ``u_regs`` ``gen_channel[c].u_carrier_center_gate``
+     - write of channel ``c`` at offset 0x3
+     - 32 x 8
+     - ``CARRIER_CENTER``
+   * - ``u_regs`` ``gen_channel[c].u_code_center_gate``
+     - write of channel ``c`` at offset 0x4
+     - 32 x 8
+     - ``CODE_CENTER``
+   * - ``u_regs`` ``gen_channel[c].u_code_init_gate``
+     - write of channel ``c`` at offset 0x5
+     - 31 x 8
+     - ``CODE_INIT``
+   * - ``u_regs`` ``u_gain_carrier_1_gate``, ``u_gain_carrier_2_gate``, ``u_gain_code_1_gate``,
+       ``u_gain_code_2_gate``
+     - write of its address
+     - 18 x 4
+     - loop gains
+   * - ``u_regs`` ``u_ref_shift_gate``
+     - write of ``REF_SHIFT``
+     - 20
+     - reference loop shifts
+   * - ``u_regs`` ``u_bound_carrier_gate``, ``u_bound_code_gate``
+     - write of its address
+     - 31 x 2
+     - divergence bounds
+   * - ``u_regs`` ``u_scrub_interval_gate``
+     - write of ``SCRUB_INTERVAL``
+     - 16
+     - scrub interval
+   * - ``u_regs`` ``u_inject_gate``
+     - write of ``ERROR_INJECT``
+     - 24
+     - injection macro, address and bits (the armed bit stays free, since ``inject_done`` clears it)
+   * - ``u_regs`` ``u_agc_gate``
+     - write of ``AGC_LEVEL``
+     - 32
+     - ``agc_level``
+   * - ``u_regs`` ``u_update_count_gate``
+     - ``counter_clear_q`` or ``update_done_q``
+     - 32
+     - ``UPDATE_COUNT``
+   * - ``u_regs`` ``u_overrun_count_gate``
+     - ``counter_clear_q`` or ``overrun_pulse_q``
+     - 64
+     - ``LOST_SAMPLES`` and ``OVERRUN_COUNT``
+   * - ``u_regs`` ``u_reload_count_gate``
+     - ``counter_clear_q`` or ``reload_pulse_q``
+     - 32
+     - ``RELOAD_COUNT``
+   * - ``u_regs`` ``u_read_address_gate``
+     - ``read_plain``
+     - 16
+     - read address stage
+   * - ``u_regs`` ``u_read_group_gate``
+     - ``read_address_valid``
+     - 99
+     - read group stage (group words and global word)
+   * - ``u_regs`` ``u_response_gate``
+     - any answer (the next ``rsp_valid``)
+     - 32
+     - ``rsp_rdata``
+   * - each wrapper ``u_command_gate``
+     - ``men``
+     - 8 + ``WIDTH``
+     - command address and write data
+   * - each wrapper ``u_bist_gate``
+     - ``bist_en`` or its registered copy
+     - 16
+     - BIST command register except the clear
+   * - each wrapper ``u_dout_gate``
+     - ``read_issued``
+     - ``WIDTH``
+     - DOUT register
+   * - ``u_store`` ``gen_state_result[m].u_result_gate``
+     - engine read data or scrub data of macro ``m``
+     - 57 x 4
+     - decoded loop state and golden words
+   * - ``u_store`` ``u_ref_result_gate``
+     - engine read data or scrub data of ``ref_state``
+     - 26
+     - decoded reference word
+   * - ``u_store`` ``u_dump_result_gate``
+     - engine read data of ``dump_mem``
+     - 60
+     - dump word
+   * - ``u_store`` ``u_host_result_gate``, ``u_event_result_gate``
+     - ``host_read_data``, ``event_read_data``
+     - 32, 16
+     - window and event read words
+   * - ``u_store`` ``u_fix_gate``
+     - ``check_error``
+     - 77
+     - the scrubber's failing word, place and flags
+   * - ``u_gather`` ``u_older_gate``
+     - any ``dump_valid``
+     - 28
+     - age order
+   * - ``u_gather`` ``gen_bank[c].u_bank_gate``
+     - ``dump_valid`` or ``lost_pending`` of channel ``c``
+     - 20 x 8
+     - sequence number and held length
+   * - ``u_gather`` ``u_write_gate``
+     - first word on a free writer, second word on a grant
+     - 72
+     - ``dm_addr``, ``dm_wdata`` and the writer's channel
+   * - ``u_ref`` ``u_stage_gate``
+     - ``in_valid``
+     - 114
+     - first stage
+   * - ``u_ref`` ``u_rate_gate``
+     - ``stage_valid``
+     - 114
+     - rates and next integrators
+
+At eight channels this gives 96 new gates over 3,380 flops. The nine wrappers take 1,080 of
+them (504 command, 432 DOUT and 144 BIST flops).
+
+Notes on particular gates:
+
+- The command gate of a wrapper uses ``men``, which ``state_store`` forms in one or two gates from
+  the client enables. The address and data are not used by the macro without ``men``, so their
+  held values are harmless. ``command_men``, ``command_wen`` and ``command_ren`` stay on the free
+  clock because they must fall when ``men`` does.
+- The BIST gate is held open by the registered ``local_en`` for one cycle after ``bist_en`` falls,
+  so the wrapper sees the fall. ``local_clear`` comes while ``bist_en`` is low and stays free.
+- The counter gates open on ``counter_clear_q``, which is high out of reset and on every
+  ``CORE_RESET``, so every clear reaches its bank.
+- The channel control word (enable, front end, PRN and epoch mode, 9 flops) stays free, because
+  ``CORE_RESET`` clears the enable bit outside a write.
 
 Floorplan
 ---------

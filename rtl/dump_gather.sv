@@ -4,6 +4,7 @@ module dump_gather #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [NUM_CHANNELS-1:0]     dump_valid,
   input  logic [108*NUM_CHANNELS-1:0] dump_data,
   input  logic [14*NUM_CHANNELS-1:0]  dump_length,
@@ -35,6 +36,14 @@ module dump_gather #(
   function automatic int pair(int a, int b);
     return a * N - a * (a + 1) / 2 + b - a - 1;
   endfunction
+
+  // GATES IN RESET
+  // Every clock gate stays open while its bank is in reset. The clear needs no clock in silicon,
+  // but a simulation that starts with the reset already low has no edge on it, and a closed bank
+  // would keep its initial value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
 
   // CHANNEL STATE
   logic [N-1:0]     queued;             // dump waits for the engine
@@ -107,7 +116,17 @@ module dump_gather #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only an entry can change the order, and every entry comes with its dump_valid.
+  logic clk_older;
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (in_reset | (|dump_valid)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_older)
+  );
+
+  always_ff @(posedge clk_older or negedge rst_n) begin
     if (!rst_n) begin
       older <= '0;
     end else begin
@@ -166,26 +185,43 @@ module dump_gather #(
 
   assign pick_any = |pick;
 
+  // The word bank loads a first word when a writer slot is free and a second word on a grant.
+  logic write_load;
+  logic clk_write;
+
+  assign write_load = write_free ? pick_any : dm_gnt;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (in_reset | write_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_write)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_req        <= 1'b0;
+      dm_req       <= 1'b0;
+      write_second <= 1'b0;
+    end else if (write_free) begin
+      dm_req       <= pick_any;
+      write_second <= 1'b0;
+    end else if (dm_gnt) begin
+      write_second <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
       dm_addr       <= '0;
       dm_wdata      <= '0;
       write_channel <= '0;
-      write_second  <= 1'b0;
-    end else if (write_free && pick_any) begin
-      dm_req        <= 1'b1;
+    end else if (write_free) begin
       dm_addr       <= {pick_channel, 4'd0};
       dm_wdata      <= first_word[pick_channel];
       write_channel <= pick_channel;
-      write_second  <= 1'b0;
-    end else if (write_free) begin
-      dm_req        <= 1'b0;
-      write_second  <= 1'b0;
-    end else if (dm_gnt) begin
+    end else begin
       dm_addr       <= {write_channel, 4'd1};
       dm_wdata      <= second_word[write_channel];
-      write_second  <= 1'b1;
     end
   end
 
@@ -205,19 +241,6 @@ module dump_gather #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N; c++) begin
-        dump_sequence[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < N; c++) begin
-        if (dump_valid[c]) begin
-          dump_sequence[c] <= dump_sequence[c] + 6'd1;
-        end
-      end
-    end
-  end
 
   // UPDATE REQUEST
   // The head is taken from the next state, so a dump that overruns the head withdraws it at once.
@@ -290,12 +313,32 @@ module dump_gather #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pending <= '0;
-      for (int c = 0; c < N; c++) begin
-        length_held[c] <= '0;
-      end
     end else begin
       lost_pending <= (lost_pending & ~emit) | overrun;
-      for (int c = 0; c < N; c++) begin
+    end
+  end
+
+  // CHANNEL BANKS
+  // The sequence number moves with a dump, and the held length changes only with an entry or
+  // with the report of a loss, so a bank runs with dump_valid or lost_pending of its channel.
+  for (genvar c = 0; c < N; c++) begin : gen_bank
+    logic clk_bank;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (in_reset | dump_valid[c] | lost_pending[c]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_bank)
+    );
+
+    always_ff @(posedge clk_bank or negedge rst_n) begin
+      if (!rst_n) begin
+        dump_sequence[c] <= '0;
+        length_held[c]   <= '0;
+      end else begin
+        if (dump_valid[c]) begin
+          dump_sequence[c] <= dump_sequence[c] + 6'd1;
+        end
         if (!overrun[c] && (enter[c] || emit[c])) begin
           length_held[c] <= dump_length[14*c +: 14];
         end

@@ -4,6 +4,7 @@ module host_regs #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       req_valid,
   input  logic                       req_write,
   input  logic [14:0]                req_addr,
@@ -139,6 +140,14 @@ module host_regs #(
   localparam logic [3:0] OFFSET_CODE_RATE      = 4'h7;
   localparam logic [3:0] OFFSET_STATUS         = 4'h8;
 
+  // GATES IN RESET
+  // Every clock gate stays open while its bank is in reset. The clear needs no clock in silicon,
+  // but a simulation that starts with the reset already low has no edge on it, and a closed bank
+  // would keep its initial value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
   // REQUEST DECODE
   logic        write_request;
   logic        read_request;
@@ -248,80 +257,226 @@ module host_regs #(
   end
 
   // LOOP SETTINGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each wide setting has a gate of its own, opened by the write to its address.
+  logic clk_gain_carrier_1;
+  logic clk_gain_carrier_2;
+  logic clk_gain_code_1;
+  logic clk_gain_code_2;
+  logic clk_ref_shift;
+  logic clk_bound_carrier;
+  logic clk_bound_code;
+  logic clk_scrub_interval;
+
+  clock_gate u_gain_carrier_1_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_GAIN_CARRIER_1)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_gain_carrier_1)
+  );
+
+  clock_gate u_gain_carrier_2_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_GAIN_CARRIER_2)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_gain_carrier_2)
+  );
+
+  clock_gate u_gain_code_1_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_GAIN_CODE_1)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_gain_code_1)
+  );
+
+  clock_gate u_gain_code_2_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_GAIN_CODE_2)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_gain_code_2)
+  );
+
+  clock_gate u_ref_shift_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_REF_SHIFT)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_ref_shift)
+  );
+
+  clock_gate u_bound_carrier_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_BOUND_CARRIER)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bound_carrier)
+  );
+
+  clock_gate u_bound_code_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_BOUND_CODE)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bound_code)
+  );
+
+  clock_gate u_scrub_interval_gate (
+    .clk         (clk),
+    .enable      (in_reset | global_write & (req_addr == ADDR_SCRUB_INTERVAL)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_scrub_interval)
+  );
+
+  always_ff @(posedge clk_gain_carrier_1 or negedge rst_n) begin
     if (!rst_n) begin
-      gain_carrier_1      <= 18'd0;
-      gain_carrier_2      <= 18'd0;
-      gain_code_1         <= 18'd0;
-      gain_code_2         <= 18'd0;
-      disc_shift_carrier  <= 5'd0;
-      disc_shift_code     <= 5'd0;
+      gain_carrier_1 <= 18'd0;
+    end else begin
+      gain_carrier_1 <= req_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_carrier_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_carrier_2 <= 18'd0;
+    end else begin
+      gain_carrier_2 <= req_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_code_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_code_1 <= 18'd0;
+    end else begin
+      gain_code_1 <= req_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_code_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_code_2 <= 18'd0;
+    end else begin
+      gain_code_2 <= req_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_ref_shift or negedge rst_n) begin
+    if (!rst_n) begin
       ref_shift_carrier_1 <= 5'd0;
       ref_shift_carrier_2 <= 5'd0;
       ref_shift_code_1    <= 5'd0;
       ref_shift_code_2    <= 5'd0;
-      bound_carrier       <= 31'h7FFF_FFFF;
-      bound_code          <= 31'h7FFF_FFFF;
-      scrub_interval      <= 16'h0100;
-      meas_period         <= 8'd0;
+    end else begin
+      ref_shift_carrier_1 <= req_wdata[4:0];
+      ref_shift_carrier_2 <= req_wdata[12:8];
+      ref_shift_code_1    <= req_wdata[20:16];
+      ref_shift_code_2    <= req_wdata[28:24];
+    end
+  end
+
+  always_ff @(posedge clk_bound_carrier or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_carrier <= 31'h7FFF_FFFF;
+    end else begin
+      bound_carrier <= req_wdata[30:0];
+    end
+  end
+
+  always_ff @(posedge clk_bound_code or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_code <= 31'h7FFF_FFFF;
+    end else begin
+      bound_code <= req_wdata[30:0];
+    end
+  end
+
+  always_ff @(posedge clk_scrub_interval or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_interval <= 16'h0100;
+    end else begin
+      scrub_interval <= req_wdata[15:0];
+    end
+  end
+
+  // The two narrow settings stay on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disc_shift_carrier <= 5'd0;
+      disc_shift_code    <= 5'd0;
+      meas_period        <= 8'd0;
     end else if (global_write) begin
-      case (req_addr)
-        ADDR_GAIN_CARRIER_1: gain_carrier_1 <= req_wdata[17:0];
-        ADDR_GAIN_CARRIER_2: gain_carrier_2 <= req_wdata[17:0];
-        ADDR_GAIN_CODE_1:    gain_code_1 <= req_wdata[17:0];
-        ADDR_GAIN_CODE_2:    gain_code_2 <= req_wdata[17:0];
-        ADDR_DISC_SHIFT: begin
-          disc_shift_carrier <= req_wdata[4:0];
-          disc_shift_code    <= req_wdata[12:8];
-        end
-        ADDR_REF_SHIFT: begin
-          ref_shift_carrier_1 <= req_wdata[4:0];
-          ref_shift_carrier_2 <= req_wdata[12:8];
-          ref_shift_code_1    <= req_wdata[20:16];
-          ref_shift_code_2    <= req_wdata[28:24];
-        end
-        ADDR_BOUND_CARRIER:  bound_carrier <= req_wdata[30:0];
-        ADDR_BOUND_CODE:     bound_code <= req_wdata[30:0];
-        ADDR_SCRUB_INTERVAL: scrub_interval <= req_wdata[15:0];
-        ADDR_MEAS_PERIOD:    meas_period <= req_wdata[7:0];
-        default: ;
-      endcase
+      if (req_addr == ADDR_DISC_SHIFT) begin
+        disc_shift_carrier <= req_wdata[4:0];
+        disc_shift_code    <= req_wdata[12:8];
+      end
+      if (req_addr == ADDR_MEAS_PERIOD) begin
+        meas_period <= req_wdata[7:0];
+      end
     end
   end
 
   // ERROR INJECTION
-  // A new arming write wins over the completion of the previous injection.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic inject_write;
+  logic clk_inject;
+
+  assign inject_write = global_write & (req_addr == ADDR_ERROR_INJECT);
+
+  clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (in_reset | inject_write),
+    .test_enable (scan_en),
+    .clk_gated   (clk_inject)
+  );
+
+  always_ff @(posedge clk_inject or negedge rst_n) begin
     if (!rst_n) begin
       inject_bit_a  <= 6'd0;
       inject_bit_b  <= 6'd0;
       inject_double <= 1'b0;
       inject_macro  <= 4'd0;
       inject_addr   <= 8'd0;
-      inject_armed  <= 1'b0;
-    end else if (global_write && req_addr == ADDR_ERROR_INJECT) begin
+    end else begin
       inject_bit_a  <= req_wdata[5:0];
       inject_bit_b  <= req_wdata[13:8];
       inject_double <= req_wdata[14];
       inject_macro  <= req_wdata[19:16];
       inject_addr   <= req_wdata[27:20];
-      inject_armed  <= req_wdata[31];
+    end
+  end
+
+  // A new arming write wins over the completion of the previous injection.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b0;
+    end else if (inject_write) begin
+      inject_armed <= req_wdata[31];
     end else if (inject_done) begin
-      inject_armed  <= 1'b0;
+      inject_armed <= 1'b0;
     end
   end
 
   // AGC
   // The levels are sent again whenever the sample domain leaves reset.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic agc_write;
+  logic clk_agc;
+
+  assign agc_write = global_write & (req_addr == ADDR_AGC_LEVEL);
+
+  clock_gate u_agc_gate (
+    .clk         (clk),
+    .enable      (in_reset | agc_write),
+    .test_enable (scan_en),
+    .clk_gated   (clk_agc)
+  );
+
+  always_ff @(posedge clk_agc or negedge rst_n) begin
     if (!rst_n) begin
       agc_level <= 32'd0;
-      agc_send  <= 1'b0;
     end else begin
-      if (global_write && req_addr == ADDR_AGC_LEVEL) begin
-        agc_level <= req_wdata;
-      end
-      agc_send <= (global_write & (req_addr == ADDR_AGC_LEVEL)) | sample_release;
+      agc_level <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      agc_send <= 1'b0;
+    end else begin
+      agc_send <= agc_write | sample_release;
     end
   end
 
@@ -371,37 +526,79 @@ module host_regs #(
     end
   end
 
+  // Every counter bank runs on its own event or on the clear, which comes out of reset high.
+  logic clk_update_count;
+  logic clk_overrun_count;
+  logic clk_reload_count;
+
+  clock_gate u_update_count_gate (
+    .clk         (clk),
+    .enable      (in_reset | counter_clear_q | update_done_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_update_count)
+  );
+
+  clock_gate u_overrun_count_gate (
+    .clk         (clk),
+    .enable      (in_reset | counter_clear_q | overrun_pulse_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_overrun_count)
+  );
+
+  clock_gate u_reload_count_gate (
+    .clk         (clk),
+    .enable      (in_reset | counter_clear_q | reload_pulse_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_reload_count)
+  );
+
+  always_ff @(posedge clk_update_count or negedge rst_n) begin
+    if (!rst_n) begin
+      update_count <= 32'd0;
+    end else if (counter_clear_q) begin
+      update_count <= 32'd0;
+    end else begin
+      update_count <= update_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_overrun_count or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_samples  <= 32'd0;
+      overrun_count <= 32'd0;
+    end else if (counter_clear_q) begin
+      lost_samples  <= 32'd0;
+      overrun_count <= 32'd0;
+    end else begin
+      lost_samples  <= lost_samples + {18'd0, lost_length_q};
+      overrun_count <= overrun_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_reload_count or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_count <= 32'd0;
+    end else if (counter_clear_q) begin
+      reload_count <= 32'd0;
+    end else begin
+      reload_count <= reload_count + 32'd1;
+    end
+  end
+
+  // The maximums see a valid every channel update and stay on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_count      <= 32'd0;
       update_cycles_max <= 8'd0;
       dump_to_rate_max  <= 8'd0;
-      lost_samples      <= 32'd0;
-      overrun_count     <= 32'd0;
-      reload_count      <= 32'd0;
     end else if (counter_clear_q) begin
-      update_count      <= 32'd0;
       update_cycles_max <= 8'd0;
       dump_to_rate_max  <= 8'd0;
-      lost_samples      <= 32'd0;
-      overrun_count     <= 32'd0;
-      reload_count      <= 32'd0;
     end else begin
-      if (update_done_q) begin
-        update_count <= update_count + 32'd1;
-      end
       if (update_cycles_valid_q && update_cycles_q > update_cycles_max) begin
         update_cycles_max <= update_cycles_q;
       end
       if (dump_to_rate_valid_q && dump_to_rate_cycles_q > dump_to_rate_max) begin
         dump_to_rate_max <= dump_to_rate_cycles_q;
-      end
-      if (overrun_pulse_q) begin
-        lost_samples  <= lost_samples + {18'd0, lost_length_q};
-        overrun_count <= overrun_count + 32'd1;
-      end
-      if (reload_pulse_q) begin
-        reload_count <= reload_count + 32'd1;
       end
     end
   end
@@ -436,20 +633,69 @@ module host_regs #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // SETTING BANKS
+    logic clk_int_length;
+    logic clk_carrier_center;
+    logic clk_code_center;
+    logic clk_code_init;
+
+    clock_gate u_int_length_gate (
+      .clk         (clk),
+      .enable      (in_reset | channel_write[c] & (channel_offset == OFFSET_INT_LENGTH)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_int_length)
+    );
+
+    clock_gate u_carrier_center_gate (
+      .clk         (clk),
+      .enable      (in_reset | channel_write[c] & (channel_offset == OFFSET_CARRIER_CENTER)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_carrier_center)
+    );
+
+    clock_gate u_code_center_gate (
+      .clk         (clk),
+      .enable      (in_reset | channel_write[c] & (channel_offset == OFFSET_CODE_CENTER)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_code_center)
+    );
+
+    clock_gate u_code_init_gate (
+      .clk         (clk),
+      .enable      (in_reset | channel_write[c] & (channel_offset == OFFSET_CODE_INIT)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_code_init)
+    );
+
+    always_ff @(posedge clk_int_length or negedge rst_n) begin
       if (!rst_n) begin
-        ch_int_length[14*c +: 14]  <= LENGTH_MIN;
+        ch_int_length[14*c +: 14] <= LENGTH_MIN;
+      end else begin
+        ch_int_length[14*c +: 14] <= length_clamped;
+      end
+    end
+
+    always_ff @(posedge clk_carrier_center or negedge rst_n) begin
+      if (!rst_n) begin
         carrier_center[32*c +: 32] <= 32'd0;
-        code_center[32*c +: 32]    <= 32'd0;
-        ch_code_init[31*c +: 31]   <= 31'd0;
-      end else if (channel_write[c]) begin
-        case (channel_offset)
-          OFFSET_INT_LENGTH:     ch_int_length[14*c +: 14] <= length_clamped;
-          OFFSET_CARRIER_CENTER: carrier_center[32*c +: 32] <= req_wdata;
-          OFFSET_CODE_CENTER:    code_center[32*c +: 32] <= req_wdata;
-          OFFSET_CODE_INIT:      ch_code_init[31*c +: 31] <= req_wdata[30:0];
-          default: ;
-        endcase
+      end else begin
+        carrier_center[32*c +: 32] <= req_wdata;
+      end
+    end
+
+    always_ff @(posedge clk_code_center or negedge rst_n) begin
+      if (!rst_n) begin
+        code_center[32*c +: 32] <= 32'd0;
+      end else begin
+        code_center[32*c +: 32] <= req_wdata;
+      end
+    end
+
+    always_ff @(posedge clk_code_init or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_code_init[31*c +: 31] <= 31'd0;
+      end else begin
+        ch_code_init[31*c +: 31] <= req_wdata[30:0];
       end
     end
 
@@ -474,23 +720,36 @@ module host_regs #(
   logic        read_global_space;
   logic [5:0]  read_global_address;
 
+  logic clk_read_address;
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (in_reset | read_plain),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_address)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_address_valid  <= 1'b0;
+      read_address_valid <= 1'b0;
+    end else begin
+      read_address_valid <= read_plain;
+    end
+  end
+
+  always_ff @(posedge clk_read_address or negedge rst_n) begin
+    if (!rst_n) begin
       read_channel_space  <= 1'b0;
       read_channel_index  <= 4'd0;
       read_channel_offset <= 4'd0;
       read_global_space   <= 1'b0;
       read_global_address <= 6'd0;
     end else begin
-      read_address_valid <= read_plain;
-      if (read_plain) begin
-        read_channel_space  <= channel_space;
-        read_channel_index  <= channel_index;
-        read_channel_offset <= channel_offset;
-        read_global_space   <= (req_addr[14:6] == 9'd0);
-        read_global_address <= req_addr[5:0];
-      end
+      read_channel_space  <= channel_space;
+      read_channel_index  <= channel_index;
+      read_channel_offset <= channel_offset;
+      read_global_space   <= (req_addr[14:6] == 9'd0);
+      read_global_address <= req_addr[5:0];
     end
   end
 
@@ -562,9 +821,25 @@ module host_regs #(
   logic              group_channel_space;
   logic [1:0]        group_select;
 
+  logic clk_read_group;
+
+  clock_gate u_read_group_gate (
+    .clk         (clk),
+    .enable      (in_reset | read_address_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_group)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_group_valid    <= 1'b0;
+      read_group_valid <= 1'b0;
+    end else begin
+      read_group_valid <= read_address_valid;
+    end
+  end
+
+  always_ff @(posedge clk_read_group or negedge rst_n) begin
+    if (!rst_n) begin
       group_channel_space <= 1'b0;
       group_select        <= 2'd0;
       global_word         <= 32'd0;
@@ -572,14 +847,11 @@ module host_regs #(
         group_word[g] <= 32'd0;
       end
     end else begin
-      read_group_valid <= read_address_valid;
-      if (read_address_valid) begin
-        group_channel_space <= read_channel_space;
-        group_select        <= read_channel_index[3:2];
-        global_word         <= read_global_space ? global_read : 32'd0;
-        for (int g = 0; g < GROUPS; g++) begin
-          group_word[g] <= channel_read[4*g + int'(read_channel_index[1:0])];
-        end
+      group_channel_space <= read_channel_space;
+      group_select        <= read_channel_index[3:2];
+      global_word         <= read_global_space ? global_read : 32'd0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_word[g] <= channel_read[4*g + int'(read_channel_index[1:0])];
       end
     end
   end
@@ -612,6 +884,38 @@ module host_regs #(
   // A wait ends with 0 if the datapath drops into reset, because its answer can no longer come.
   assign wait_abort  = (window_wait | pop_wait) & ~rst_dp_n;
 
+  // The response word loads only in a cycle that answers, which is also when rsp_valid rises.
+  logic        response_load;
+  logic [31:0] response_word;
+  logic        clk_response;
+
+  assign response_load = wait_abort
+                       | (window_wait & host_mem_ack)
+                       | (pop_wait & pop_ack)
+                       | write_request
+                       | read_group_valid;
+
+  always_comb begin
+    if (wait_abort) begin
+      response_word = 32'd0;
+    end else if (window_wait && host_mem_ack) begin
+      response_word = host_mem_rdata;
+    end else if (pop_wait && pop_ack) begin
+      response_word = {15'd0, pop_data};
+    end else if (write_request) begin
+      response_word = 32'd0;
+    end else begin
+      response_word = read_data;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (in_reset | response_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_response)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_wait    <= 1'b0;
@@ -622,11 +926,10 @@ module host_regs #(
       host_mem_half  <= 1'b0;
       pop_req        <= 1'b0;
       rsp_valid      <= 1'b0;
-      rsp_rdata      <= 32'd0;
     end else begin
       host_mem_req <= window_read;
       pop_req      <= pop_read;
-      rsp_valid    <= 1'b0;
+      rsp_valid    <= response_load;
       if (window_read) begin
         window_wait    <= 1'b1;
         host_mem_macro <= window_macro;
@@ -639,23 +942,19 @@ module host_regs #(
       if (wait_abort) begin
         window_wait <= 1'b0;
         pop_wait    <= 1'b0;
-        rsp_valid   <= 1'b1;
-        rsp_rdata   <= 32'd0;
       end else if (window_wait && host_mem_ack) begin
         window_wait <= 1'b0;
-        rsp_valid   <= 1'b1;
-        rsp_rdata   <= host_mem_rdata;
       end else if (pop_wait && pop_ack) begin
-        pop_wait  <= 1'b0;
-        rsp_valid <= 1'b1;
-        rsp_rdata <= {15'd0, pop_data};
-      end else if (write_request) begin
-        rsp_valid <= 1'b1;
-        rsp_rdata <= 32'd0;
-      end else if (read_group_valid) begin
-        rsp_valid <= 1'b1;
-        rsp_rdata <= read_data;
+        pop_wait <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_response or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_rdata <= 32'd0;
+    end else begin
+      rsp_rdata <= response_word;
     end
   end
 

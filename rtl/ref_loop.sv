@@ -2,6 +2,7 @@
 module ref_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [17:0] error_carrier,
   input  logic [17:0] error_code,
@@ -52,22 +53,52 @@ module ref_loop (
   assign scaled_code_1    = scale(error_code, shift_code_1);
   assign scaled_code_2    = scale(error_code, shift_code_2);
 
+  // GATES IN RESET
+  // Every clock gate stays open while its bank is in reset. The clear needs no clock in silicon,
+  // but a simulation that starts with the reset already low has no edge on it, and a closed bank
+  // would keep its initial value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  // STAGE GATES
+  logic clk_stage;
+  logic clk_rate;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (in_reset | in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_stage)
+  );
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (in_reset | stage_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_rate)
+  );
+
   // INTEGRATORS AND PROPORTIONAL TERMS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid        <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk_stage or negedge rst_n) begin
+    if (!rst_n) begin
       stage_next_carrier <= '0;
       stage_next_code    <= '0;
       stage_base_carrier <= '0;
       stage_base_code    <= '0;
     end else begin
-      stage_valid <= in_valid;
-      if (in_valid) begin
-        stage_next_carrier <= integrate(integrator_carrier, scaled_carrier_2[48:12]);
-        stage_next_code    <= integrate(integrator_code, scaled_code_2[48:12]);
-        stage_base_carrier <= center_carrier + scaled_carrier_1[47:16];
-        stage_base_code    <= center_code + scaled_code_1[47:16];
-      end
+      stage_next_carrier <= integrate(integrator_carrier, scaled_carrier_2[48:12]);
+      stage_next_code    <= integrate(integrator_code, scaled_code_2[48:12]);
+      stage_base_carrier <= center_carrier + scaled_carrier_1[47:16];
+      stage_base_code    <= center_code + scaled_code_1[47:16];
     end
   end
 
@@ -75,19 +106,23 @@ module ref_loop (
   // The results hold until the next input has passed both stages, so the engine reads them late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk_rate or negedge rst_n) begin
+    if (!rst_n) begin
       rate_carrier <= '0;
       rate_code    <= '0;
       next_carrier <= '0;
       next_code    <= '0;
     end else begin
-      out_valid <= stage_valid;
-      if (stage_valid) begin
-        rate_carrier <= stage_base_carrier + {{11{stage_next_carrier[24]}}, stage_next_carrier[24:4]};
-        rate_code    <= stage_base_code + {{11{stage_next_code[24]}}, stage_next_code[24:4]};
-        next_carrier <= stage_next_carrier;
-        next_code    <= stage_next_code;
-      end
+      rate_carrier <= stage_base_carrier + {{11{stage_next_carrier[24]}}, stage_next_carrier[24:4]};
+      rate_code    <= stage_base_code + {{11{stage_next_code[24]}}, stage_next_code[24:4]};
+      next_carrier <= stage_next_carrier;
+      next_code    <= stage_next_code;
     end
   end
 

@@ -5,6 +5,7 @@ module sram_wrapper #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             men,
   input  logic             wen,
   input  logic             ren,
@@ -47,26 +48,49 @@ module sram_wrapper #(
     .X  (local_rst_n)
   );
 
+  // GATES IN RESET
+  // Every clock gate stays open while its bank is in reset. The clear needs no clock in silicon,
+  // but a simulation that starts with the reset already low has no edge on it, and a closed bank
+  // would keep its initial value.
+  logic in_reset;
+
+  assign in_reset = ~local_rst_n;
+
   // FUNCTIONAL COMMAND REGISTER
   // The command and write data are registered beside the macro as well. The macro clock runs
   // ahead of the register tree, and the crossing from state_store did not fit the shortened cycle.
+  // Address and data load only with men, since the macro ignores them without it.
   logic             command_men;
   logic             command_wen;
   logic             command_ren;
   logic [7:0]       command_addr;
   logic [WIDTH-1:0] command_din;
+  logic             clk_command;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (in_reset | men),
+    .test_enable (scan_en),
+    .clk_gated   (clk_command)
+  );
 
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
-      command_men  <= 1'b0;
-      command_wen  <= 1'b0;
-      command_ren  <= 1'b0;
+      command_men <= 1'b0;
+      command_wen <= 1'b0;
+      command_ren <= 1'b0;
+    end else begin
+      command_men <= men;
+      command_wen <= wen;
+      command_ren <= ren;
+    end
+  end
+
+  always_ff @(posedge clk_command or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       command_addr <= 8'd0;
       command_din  <= '0;
     end else begin
-      command_men  <= men;
-      command_wen  <= wen;
-      command_ren  <= ren;
       command_addr <= addr;
       command_din  <= din;
     end
@@ -75,6 +99,8 @@ module sram_wrapper #(
   // BIST COMMAND REGISTER
   // The command is registered beside the macro because its broadcast from mbist_ctrl spans the
   // whole macro column. The controller allows for the extra cycle.
+  // The bank runs while bist_en or its copy is high, so it also takes the fall of bist_en. The
+  // clear comes while bist_en is low and stays on the free clock.
   logic       local_en;
   logic       local_men;
   logic       local_wen;
@@ -84,8 +110,16 @@ module sram_wrapper #(
   logic       local_check;
   logic       local_expect;
   logic       local_clear;
+  logic       clk_bist;
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (in_reset | bist_en | local_en),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bist)
+  );
+
+  always_ff @(posedge clk_bist or negedge local_rst_n) begin
     if (!local_rst_n) begin
       local_en     <= 1'b0;
       local_men    <= 1'b0;
@@ -95,7 +129,6 @@ module sram_wrapper #(
       local_data   <= 1'b0;
       local_check  <= 1'b0;
       local_expect <= 1'b0;
-      local_clear  <= 1'b0;
     end else begin
       local_en     <= bist_en;
       local_men    <= bist_men;
@@ -105,7 +138,14 @@ module sram_wrapper #(
       local_data   <= bist_data;
       local_check  <= bist_check;
       local_expect <= bist_expect;
-      local_clear  <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      local_clear <= 1'b0;
+    end else begin
+      local_clear <= bist_clear;
     end
   end
 
@@ -185,10 +225,19 @@ module sram_wrapper #(
     end
   end
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  logic clk_dout;
+
+  clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (in_reset | read_issued),
+    .test_enable (scan_en),
+    .clk_gated   (clk_dout)
+  );
+
+  always_ff @(posedge clk_dout or negedge local_rst_n) begin
     if (!local_rst_n) begin
       dout <= '0;
-    end else if (read_issued) begin
+    end else begin
       dout <= macro_dout;
     end
   end

@@ -2,6 +2,7 @@
 module state_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        fill_done,
   input  logic        lsa_en,
   input  logic        lsa_we,
@@ -104,6 +105,14 @@ module state_store (
   localparam int MB0  = 6;
   localparam int MB1  = 7;
   localparam int EVT  = 8;
+
+  // GATES IN RESET
+  // Every clock gate stays open while its bank is in reset. The clear needs no clock in silicon,
+  // but a simulation that starts with the reset already low has no edge on it, and a closed bank
+  // would keep its initial value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
 
   // ZERO FILL
   logic       fill_active;
@@ -565,28 +574,62 @@ module state_store (
   assign gdb_rdata   = state_rdata[3];
 
   for (genvar m = 0; m < 4; m++) begin : gen_state_result
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_result;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (in_reset | engine_read_data[m] | data_on_slot[m]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_result)
+    );
+
+    always_ff @(posedge clk_result or negedge rst_n) begin
       if (!rst_n) begin
         state_rdata[m] <= '0;
-      end else if (engine_read_data[m] || data_on_slot[m]) begin
+      end else begin
         state_rdata[m] <= state_corrected[m];
       end
     end
   end
 
+  logic clk_ref_result;
+  logic clk_dump_result;
+
+  clock_gate u_ref_result_gate (
+    .clk         (clk),
+    .enable      (in_reset | engine_read_data[4] | data_on_slot[4]),
+    .test_enable (scan_en),
+    .clk_gated   (clk_ref_result)
+  );
+
+  clock_gate u_dump_result_gate (
+    .clk         (clk),
+    .enable      (in_reset | engine_read_data[5]),
+    .test_enable (scan_en),
+    .clk_gated   (clk_dump_result)
+  );
+
+  always_ff @(posedge clk_ref_result or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_rdata <= '0;
+    end else begin
+      ref_rdata <= ref_corrected;
+    end
+  end
+
+  always_ff @(posedge clk_dump_result or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_rdata <= '0;
+    end else begin
+      dump_rdata <= mem_dout_dump[59:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_rdata  <= '0;
-      dump_rdata <= '0;
       eng_single <= '0;
       eng_double <= '0;
     end else begin
-      if (engine_read_data[4] || data_on_slot[4]) begin
-        ref_rdata <= ref_corrected;
-      end
-      if (engine_read_data[5]) begin
-        dump_rdata <= mem_dout_dump[59:0];
-      end
       eng_single <= engine_read_data & {1'b0, slot_single};
       eng_double <= engine_read_data & {^mem_dout_dump, slot_double};
     end
@@ -610,21 +653,46 @@ module state_store (
     endcase
   end
 
+  logic clk_host_result;
+  logic clk_event_result;
+
+  clock_gate u_host_result_gate (
+    .clk         (clk),
+    .enable      (in_reset | host_read_data),
+    .test_enable (scan_en),
+    .clk_gated   (clk_host_result)
+  );
+
+  clock_gate u_event_result_gate (
+    .clk         (clk),
+    .enable      (in_reset | event_read_data),
+    .test_enable (scan_en),
+    .clk_gated   (clk_event_result)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_ack   <= 1'b0;
-      host_rdata <= '0;
-      ev_rvalid  <= 1'b0;
-      ev_rdata   <= '0;
+      host_ack  <= 1'b0;
+      ev_rvalid <= 1'b0;
     end else begin
       host_ack  <= host_read_data;
       ev_rvalid <= event_read_data;
-      if (host_read_data) begin
-        host_rdata <= host_half_held ? host_word[63:32] : host_word[31:0];
-      end
-      if (event_read_data) begin
-        ev_rdata <= mem_dout_evt;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_host_result or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
+      host_rdata <= host_half_held ? host_word[63:32] : host_word[31:0];
+    end
+  end
+
+  always_ff @(posedge clk_event_result or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_rdata <= '0;
+    end else begin
+      ev_rdata <= mem_dout_evt;
     end
   end
 
@@ -715,11 +783,6 @@ module state_store (
       check_single    <= 1'b0;
       check_double    <= 1'b0;
       scrub_fix     <= 1'b0;
-      fix_slot      <= 3'd0;
-      fix_address   <= 8'd0;
-      fix_double    <= 1'b0;
-      fix_touched   <= 1'b0;
-      fix_code      <= '0;
       event_valid   <= 1'b0;
       event_data    <= '0;
       uncorrectable <= 1'b0;
@@ -763,11 +826,6 @@ module state_store (
       // an error rewinds the pointer to its word and waits for the write-back
       if (check_error) begin
         scrub_fix     <= 1'b1;
-        fix_slot      <= check_slot;
-        fix_address   <= check_address;
-        fix_double    <= check_double;
-        fix_touched   <= check_touched || busy_hit(busy_valid, busy_channel, check_address[7:4]);
-        fix_code      <= (check_slot == 3'd4) ? {32'd0, fix_ref_code} : fix_state_code;
         scrub_slot    <= check_slot;
         scrub_address <= check_address;
       end
@@ -791,6 +849,33 @@ module state_store (
       end else if (event_valid && event_ready) begin
         event_valid <= 1'b0;
       end
+    end
+  end
+
+  // ERROR HOLD
+  // The failing word and its place are taken only when the check finds an error.
+  logic clk_fix;
+
+  clock_gate u_fix_gate (
+    .clk         (clk),
+    .enable      (in_reset | check_error),
+    .test_enable (scan_en),
+    .clk_gated   (clk_fix)
+  );
+
+  always_ff @(posedge clk_fix or negedge rst_n) begin
+    if (!rst_n) begin
+      fix_slot    <= 3'd0;
+      fix_address <= 8'd0;
+      fix_double  <= 1'b0;
+      fix_touched <= 1'b0;
+      fix_code    <= '0;
+    end else begin
+      fix_slot    <= check_slot;
+      fix_address <= check_address;
+      fix_double  <= check_double;
+      fix_touched <= check_touched || busy_hit(busy_valid, busy_channel, check_address[7:4]);
+      fix_code    <= (check_slot == 3'd4) ? {32'd0, fix_ref_code} : fix_state_code;
     end
   end
 

@@ -200,6 +200,7 @@ module trk_core #(
   ) u_gather (
     .clk                 (clk_core),
     .rst_n               (rst_dp_n),
+    .scan_en             (scan_en),
     .dump_valid          (dump_valid),
     .dump_data           (dump_data),
     .dump_length         (dump_length),
@@ -361,6 +362,7 @@ module trk_core #(
   ref_loop u_ref (
     .clk                (clk_core),
     .rst_n              (rst_dp_n),
+    .scan_en            (scan_en),
     .in_valid           (ref_in_valid),
     .error_carrier      (ref_error_carrier),
     .error_code         (ref_error_code),
@@ -490,6 +492,7 @@ module trk_core #(
   state_store u_store (
     .clk              (clk_core),
     .rst_n            (rst_dp_n),
+    .scan_en          (scan_en),
     .fill_done        (fill_done),
     .lsa_en           (eng_lsa_en),
     .lsa_we           (eng_lsa_we),
@@ -623,7 +626,7 @@ module trk_core #(
 
   // SRAM MACROS
   sram_wrapper #(.WIDTH(64)) u_loop_state_a (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[0]), .wen (mem_wen[0]), .ren (mem_ren[0]), .addr (mem_addr[0*8 +: 8]),
     .din (mem_din_lsa), .dout (mem_dout_lsa),
     .bist_en (bist_en[0]), .bist_men (bist_men[0]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -632,7 +635,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(64)) u_loop_state_b (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[1]), .wen (mem_wen[1]), .ren (mem_ren[1]), .addr (mem_addr[1*8 +: 8]),
     .din (mem_din_lsb), .dout (mem_dout_lsb),
     .bist_en (bist_en[1]), .bist_men (bist_men[1]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -641,7 +644,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(64)) u_golden_a (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[2]), .wen (mem_wen[2]), .ren (mem_ren[2]), .addr (mem_addr[2*8 +: 8]),
     .din (mem_din_gda), .dout (mem_dout_gda),
     .bist_en (bist_en[2]), .bist_men (bist_men[2]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -650,7 +653,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(64)) u_golden_b (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[3]), .wen (mem_wen[3]), .ren (mem_ren[3]), .addr (mem_addr[3*8 +: 8]),
     .din (mem_din_gdb), .dout (mem_dout_gdb),
     .bist_en (bist_en[3]), .bist_men (bist_men[3]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -659,7 +662,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(64)) u_dump_mem (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[4]), .wen (mem_wen[4]), .ren (mem_ren[4]), .addr (mem_addr[4*8 +: 8]),
     .din (mem_din_dump), .dout (mem_dout_dump),
     .bist_en (bist_en[4]), .bist_men (bist_men[4]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -668,7 +671,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(32)) u_ref_state (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[5]), .wen (mem_wen[5]), .ren (mem_ren[5]), .addr (mem_addr[5*8 +: 8]),
     .din (mem_din_ref), .dout (mem_dout_ref),
     .bist_en (bist_en[5]), .bist_men (bist_men[5]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -677,7 +680,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(32)) u_meas_bank0 (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[6]), .wen (mem_wen[6]), .ren (mem_ren[6]), .addr (mem_addr[6*8 +: 8]),
     .din (mem_din_mb0), .dout (mem_dout_mb0),
     .bist_en (bist_en[6]), .bist_men (bist_men[6]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -686,7 +689,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(32)) u_meas_bank1 (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[7]), .wen (mem_wen[7]), .ren (mem_ren[7]), .addr (mem_addr[7*8 +: 8]),
     .din (mem_din_mb1), .dout (mem_dout_mb1),
     .bist_en (bist_en[7]), .bist_men (bist_men[7]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -695,7 +698,7 @@ module trk_core #(
   );
 
   sram_wrapper #(.WIDTH(16)) u_event_log (
-    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
     .men (mem_men[8]), .wen (mem_wen[8]), .ren (mem_ren[8]), .addr (mem_addr[8*8 +: 8]),
     .din (mem_din_evt), .dout (mem_dout_evt),
     .bist_en (bist_en[8]), .bist_men (bist_men[8]), .bist_wen (bist_wen), .bist_ren (bist_ren),
@@ -733,6 +736,7 @@ module trk_core #(
   ) u_regs (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
     .req_valid            (req_valid),
     .req_write            (req_write),
     .req_addr             (req_addr),
