@@ -102,10 +102,12 @@ clock_report:
 
 # SIGN-OFF
 # A full rebuild from an empty build folder, then the sign-off command on its own output folder,
-# then the project's own checks on the routed chip, and last the read-back of the views against
-# the sign-off's slack. Every step runs, and the target fails at the end if any of them failed.
+# then the project's own checks on the routed chip. The drop and current check runs once the
+# sign-off has ended, since it holds its load against the sign-off's power table, and last the
+# views are read back against the sign-off's slack. Every step runs, and the target fails at the
+# end if any of them failed.
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = scan_shift reset_x final_utilization clock_report ir_em
+OWN_CHECKS = scan_shift reset_x final_utilization clock_report
 
 .PHONY: final_utilization
 final_utilization:
@@ -124,6 +126,10 @@ signoff:
 	  echo "== $$check: $$result (build/checks/$$check.log)"; tail -n 12 build/checks/$$check.log | sed 's/^/   /'; \
 	done; \
 	wait $$signoff_pid; \
+	$(MAKE) --no-print-directory ir_em PLACED_ODB=$(abspath $(RESULTS))/6_final.odb POWER_DB=$(RESULTS)/6_final.odb \
+	  POWER_SIGNOFF=$(SIGNOFF_OUT)/power/instances.tsv > build/checks/ir_em.log 2>&1 \
+	  && result=passed || { result=FAILED; failed=1; }; \
+	echo "== ir_em: $$result (build/checks/ir_em.log)"; tail -n 12 build/checks/ir_em.log | sed 's/^/   /'; \
 	$(MAKE) --no-print-directory views_check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json > build/checks/views_check.log 2>&1 \
 	  && result=passed || { result=FAILED; failed=1; }; \
 	echo "== views_check: $$result (build/checks/views_check.log)"; tail -n 12 build/checks/views_check.log | sed 's/^/   /'; \

@@ -34,6 +34,46 @@ foreach library [[ord::get_db] getLibs] {
 }
 read_sdc $::env(IR_SDC)
 
+# CLOCKS AND PARASITICS
+# Clocks are propagated once the tree is built, so that flops see the slews of the tree and clock
+# nets keep their wires. Before that, one unbuffered net would give every flop a slew far beyond
+# its tables, so clocks stay ideal. Clock pins take the simulated activity either way, which is
+# what a gated or stopped clock needs.
+set tree_nets 0
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr tree_nets
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+if {$tree_nets > 0} {
+  set_propagated_clock [all_clocks]
+}
+
+# A routed database is read with the parasitics extracted from it, because without them the nets
+# load their drivers with pin capacitance alone. The placement estimate stands in before routing.
+set spef [expr {[info exists ::env(IR_SPEF)] ? $::env(IR_SPEF) : ""}]
+if {$routed_nets > 0} {
+  if {$spef eq "" || ![file isfile $spef] || [file size $spef] == 0} {
+    utl::error FLW 981 "the database has $routed_nets routed nets and no extracted parasitics ($spef)"
+  }
+  read_spef $spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers]} {
+  utl::error FLW 982 "the parasitic annotation report gives no count of unannotated drivers"
+}
+
 # KIT RESISTANCES
 # The database holds the flow's set_layer_rc values, which are fitted for signal timing. The grid
 # is solved with the sheet and cut resistances of the kit's technology LEF instead.
@@ -107,33 +147,82 @@ if {[string match *.vcd $activity]} {
 }
 report_activity_annotation > $out/activity.txt
 
+# CELL GROUPS
+# The groups are those of the sign-off's power figures. A cell with a clock on an output drives a
+# clock net and belongs to the clock network, whatever else it is.
+set group_of [dict create]
+foreach cell [all_registers -cells] {
+  dict set group_of [get_full_name $cell] sequential
+}
+set clock_drivers [dict create]
+foreach pin [get_pins -hierarchical * -filter {direction == output}] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    dict set clock_drivers [get_full_name [$pin instance]] 1
+  }
+}
+foreach name [dict keys $clock_drivers] {
+  dict set group_of $name clock
+}
+
 # POWER PER INSTANCE
 # Pad cells draw from the pad ring's own supplies and get no share of the core grid. Every other
 # instance is given its power times the scale, so that the solution is the one at 1.25 times.
 report_power > $out/power.txt
 set corner [sta::cmd_corner]
 set table [open $out/instances.tsv w]
-puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tgroup"
+set groups {sequential clock combinational macro pad}
+set sums [dict create]
+foreach group $groups {
+  dict set sums $group {0.0 0.0 0.0 0.0}
+}
 set core_power 0.0
 set macro_power 0.0
 set pad_power 0.0
+set clock_switching 0.0
+set data_switching 0.0
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [[$block findInst $name] getMaster]
   lassign [sta::instance_power $cell $corner] internal switching leakage total
-  puts $table [format "%s\t%s\t%.4e\t%.4e\t%.4e\t%.4e" $name [$master getName] $internal $switching $leakage $total]
   if {[$master isPad]} {
+    set group pad
+  } elseif {[$master isBlock]} {
+    set group macro
+  } elseif {[dict exists $group_of $name]} {
+    set group [dict get $group_of $name]
+  } else {
+    set group combinational
+  }
+  puts $table [format "%s\t%s\t%.4e\t%.4e\t%.4e\t%.4e\t%s" $name [$master getName] $internal $switching $leakage \
+    $total $group]
+  dict set sums $group [lmap sum [dict get $sums $group] part [list $internal $switching $leakage $total] {
+    expr {$sum + $part}
+  }]
+  if {[dict exists $clock_drivers $name]} {
+    set clock_switching [expr {$clock_switching + $switching}]
+  } else {
+    set data_switching [expr {$data_switching + $switching}]
+  }
+  if {$group eq "pad"} {
     set pad_power [expr {$pad_power + $total}]
     set_pdnsim_inst_power -inst $name -power 0.0
     continue
   }
-  if {[$master isBlock]} {
+  if {$group eq "macro"} {
     set macro_power [expr {$macro_power + $total}]
   }
   set core_power [expr {$core_power + $total}]
   set_pdnsim_inst_power -inst $name -power [expr {$scale * $total}]
 }
 close $table
+
+set split [open $out/groups.csv w]
+puts $split "group,internal_w,switching_w,leakage_w,total_w"
+foreach group $groups {
+  puts $split [format "%s,%.6e,%.6e,%.6e,%.6e" $group {*}[dict get $sums $group]]
+}
+close $split
 
 # SUPPLY PINS
 set floating {}
@@ -336,6 +425,13 @@ puts $figures [format "core_power_w,%.6e" $core_power]
 puts $figures [format "macro_power_w,%.6e" $macro_power]
 puts $figures [format "pad_power_w,%.6e" $pad_power]
 puts $figures "macros,$macros"
+puts $figures "parasitics,$parasitics"
+puts $figures "routed_nets,$routed_nets"
+puts $figures "clock_tree_nets,$tree_nets"
+puts $figures "unannotated_drivers,$unannotated_drivers"
+puts $figures [format "clock_net_switching_w,%.6e" $clock_switching]
+puts $figures [format "data_net_switching_w,%.6e" $data_switching]
+puts $figures "signoff_power,[expr {[info exists ::env(IR_SIGNOFF_POWER)] ? $::env(IR_SIGNOFF_POWER) : {}}]"
 puts $figures "activity_nets,$nets"
 puts $figures "unknown_nets,$unknown_nets"
 puts $figures "floating_supply_pins,[llength $floating]"

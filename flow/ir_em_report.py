@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import csv
+import math
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -187,10 +188,106 @@ def pads_extent(pads, ring_box):
             max(box[3] for box in boxes))
 
 
+GROUPS = ["sequential", "clock", "combinational", "macro", "pad"]
+INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+UNANNOTATED_SHARE = 0.01
+
+
+# Every line of a power table must be an instance row with finite powers.
+def read_instances(path, columns):
+    table = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:len(INSTANCE_COLUMNS)] != INSTANCE_COLUMNS or len(header) != columns:
+            raise ValueError(f"{path} has the header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != columns:
+                    raise ValueError
+                powers = [float(value) for value in fields[2:6]]
+                if not all(math.isfinite(value) for value in powers):
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"line {number} of {path} is not an instance row: {line.strip()[:80]}") from None
+            table[fields[0].replace("\\", "")] = (fields[1], powers, fields[6] if columns > 6 else "")
+    if not table:
+        raise ValueError(f"{path} holds no instance")
+    return table
+
+
+# POWER BY GROUP
+# The groups are the sign-off's, so that the two figures can be set side by side. A routed database
+# must have been read with its extracted parasitics.
+def power_groups(out, run, core_mw, scale, say, problems):
+    rows = {row["group"]: row for row in read_rows(out, "groups.csv")}
+    if sorted(rows) != sorted(GROUPS):
+        problems.append(f"groups.csv holds the groups {sorted(rows)}")
+        return
+    routed = int(run["routed_nets"])
+    tree = int(run["clock_tree_nets"])
+    say(f"Parasitics: {run['parasitics']}, clocks {'propagated through the tree' if tree else 'ideal, no tree yet'}, "
+        f"{run['unannotated_drivers']} drivers without parasitics")
+    if routed and run["parasitics"] != "extracted":
+        problems.append(f"the database has {routed} routed nets and was read with the {run['parasitics']}")
+    if routed and int(run["unannotated_drivers"]) > UNANNOTATED_SHARE * routed:
+        problems.append(f"{run['unannotated_drivers']} drivers have no extracted parasitics, over "
+                        f"{UNANNOTATED_SHARE:.0%} of the {routed} routed nets")
+    say(f"{'group':14} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} {'total mW':>9}")
+    for group in GROUPS:
+        row = rows[group]
+        say(f"{group:14} " + " ".join(f"{float(row[key]) * 1e3:{width}.3f}" for key, width in
+                                     (("internal_w", 12), ("switching_w", 13), ("leakage_w", 11), ("total_w", 9))))
+    core_sum = sum(float(rows[group]["total_w"]) for group in GROUPS if group != "pad") * 1e3
+    if abs(core_sum - core_mw) > 1e-3 * max(core_mw, 1e-9):
+        problems.append(f"the groups add up to {core_sum:.3f} mW, the core to {core_mw:.3f} mW")
+    say(f"Switching on clock nets {float(run['clock_net_switching_w']) * 1e3:.3f} mW, on data nets "
+        f"{float(run['data_net_switching_w']) * 1e3:.3f} mW")
+
+    # SIGN-OFF FIGURE
+    # The sign-off's table of the same layout is grouped as this one. Its core power, pads left out
+    # as the grid leaves them out, must lie within the load on the grid.
+    if not run.get("signoff_power"):
+        return
+    try:
+        ours = read_instances(out / "instances.tsv", 7)
+        theirs = read_instances(Path(run["signoff_power"]), 6)
+    except (OSError, ValueError) as error:
+        problems.append(f"no sign-off comparison: {error}")
+        return
+    if ours.keys() != theirs.keys():
+        there = sorted(theirs.keys() - ours.keys())
+        here = sorted(ours.keys() - theirs.keys())
+        problems.append(f"the sign-off's table is of another netlist ({len(there)} instances only there, such as "
+                        f"{there[:3]}, {len(here)} only here, such as {here[:3]})")
+        return
+    theirs_mw = defaultdict(float)
+    ours_mw = defaultdict(float)
+    for name, (_, powers, group) in ours.items():
+        ours_mw[group] += powers[3] * 1e3
+        theirs_mw[group] += theirs[name][1][3] * 1e3
+    say()
+    say(f"Sign-off's power of the workload, {run['signoff_power']}")
+    say(f"{'group':14} {'here mW':>9} {'sign-off mW':>12} {'ratio':>6}")
+    for group in GROUPS:
+        say(f"{group:14} {ours_mw[group]:9.3f} {theirs_mw[group]:12.3f} "
+            f"{ours_mw[group] / theirs_mw[group] if theirs_mw[group] else float('nan'):6.3f}")
+    ours_core = sum(ours_mw[group] for group in GROUPS if group != "pad")
+    theirs_core = sum(theirs_mw[group] for group in GROUPS if group != "pad")
+    say(f"{'core':14} {ours_core:9.3f} {theirs_core:12.3f} {ours_core / theirs_core:6.3f}")
+    say(f"{'all':14} {ours_core + ours_mw['pad']:9.3f} {theirs_core + theirs_mw['pad']:12.3f}")
+    say(f"The grid carries {scale * ours_core:.2f} mW, {scale * ours_core / theirs_core:.3f} times the sign-off's "
+        "core power")
+    if theirs_core > scale * ours_core:
+        problems.append(f"the sign-off puts the core at {theirs_core:.2f} mW, above the {scale * ours_core:.2f} mW "
+                        f"on the grid at {scale:.2f} times")
+
+
 # ONE LOAD
 def check_load(out):
     problems = []
-    needed = ["run.csv", "layers.csv", "regions.csv", "pads.csv", "shapes.csv", "activity.txt"]
+    needed = ["run.csv", "layers.csv", "regions.csv", "pads.csv", "shapes.csv", "activity.txt", "groups.csv",
+              "instances.tsv"]
     needed += [f"{net}.{kind}" for net in ("VDD", "VSS") for kind in ("vsrc", "voltage.csv", "current.csv")]
     missing = [name for name in needed if not (out / name).is_file()]
     if missing:
@@ -348,6 +445,7 @@ def check_load(out):
         f"{run['macros']} macros), {core_mw * scale:.2f} mW on the grid at {scale:.2f} times. "
         f"Pad cells ({float(run['pad_power_w']) * 1e3:.2f} mW) draw on the pad ring and are left out.")
     summary["power_mw"] = core_mw * scale
+    power_groups(out, run, core_mw, scale, say, problems)
 
     counts = {}
     for line in (out / "activity.txt").read_text().splitlines():
@@ -784,6 +882,13 @@ def gather(power, loads):
             drop.append(f"{row['load']:14} {net.upper():4} {float(row['power_mw']):9.2f} "
                         f"{float(row[f'drop_{net}_mv']):9.2f} {float(row[f'strips_{net}_mv']):13.2f} "
                         f"{float(row[f'strip_grid_{net}_mv']):14.3f} {row['verdict']:>8}")
+    drop.append("")
+    drop.append("Power at 1.0 times per group (mW). The pads draw on the pad ring, not on the grid.")
+    drop.append(f"{'load':14} " + " ".join(f"{group:>13}" for group in GROUPS))
+    for load in loads:
+        if (power / load / "groups.csv").is_file():
+            rows = {row["group"]: float(row["total_w"]) * 1e3 for row in read_rows(power / load, "groups.csv")}
+            drop.append(f"{load:14} " + " ".join(f"{rows.get(group, float('nan')):13.3f}" for group in GROUPS))
     drop.append("")
     drop.append("SRAM pins: the worst drop at any macro pin. Strip grid: a bound on the part of it between the")
     drop.append("TopMetal1 feeds and the pins.")

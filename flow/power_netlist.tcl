@@ -10,3 +10,17 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $covers $::env(IR_NETLIST)
+
+# ROUTED LAYOUT
+# The parasitics are extracted from a DEF, as for the hand-off views. A database before routing
+# has nothing to extract and gets no DEF.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  write_def $::env(IR_DEF)
+}
+puts "routed nets: $routed"
