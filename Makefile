@@ -37,7 +37,7 @@ synth: $(RESULTS)/1_2_yosys.v
 	$(FLOW) synth
 
 # The flow tracks its own inputs only, so a change of a hook or a setting restarts the layout.
-LAYOUT_INPUTS := flow/config.mk $(filter-out $(addprefix flow/,check_floorplan.tcl views.tcl eco.tcl clock_report.tcl corner_libraries.tcl check_place.tcl ir_em.tcl power_netlist.tcl),$(wildcard flow/*.tcl)) $(SDC_FILES) \
+LAYOUT_INPUTS := flow/config.mk $(filter-out $(addprefix flow/,check_floorplan.tcl views.tcl eco.tcl clock_balance.tcl clock_report.tcl corner_libraries.tcl check_place.tcl ir_em.tcl power_netlist.tcl),$(wildcard flow/*.tcl)) $(SDC_FILES) \
   tools/layout_settings.tcl
 
 $(RESULTS)/layout_inputs.stamp: $(LAYOUT_INPUTS)

@@ -6,14 +6,15 @@
 # 40 and 39 to none, with routing and antennas clean. The script gets these settings as the
 # flow's make file resolves them from the platform and flow/config.mk.
 ECO_SETTINGS = PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS FILL_CELLS \
-  HOLD_SLACK_MARGIN ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS
+  HOLD_SLACK_MARGIN ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_TARGET ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS
 ECO_ODB = $(RESULTS)/5_4_eco.odb
 
 .PHONY: eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl tools/eco_settings.tcl flow/views_spef.tcl flow/corridor_members.tcl
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_balance.tcl tools/eco_settings.tcl flow/views_spef.tcl \
+  flow/corridor_members.tcl
 	eval "$$($(FLOW) $(addprefix print-,$(ECO_SETTINGS)) | sed -n 's/ *$$//; s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p')"; \
 	ECO_TOOL_TCL=$(abspath tools/eco_settings.tcl) ECO_INPUT=$(abspath $<) ECO_SDC=$(abspath $(RESULTS))/5_route.sdc ECO_OUTPUT=$(abspath $@) \
 	  FLOW_CONFIG=flow/config.mk REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(OBJECTS)) \

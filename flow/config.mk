@@ -71,11 +71,17 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/corridor_members.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
-# The tree is built without its own rule, and the trunk gets the double rule afterwards. Liberty's
-# fanout limit of 8 also binds the clock buffers. Left to the buf_1 family, the tree of clk_core
-# took 15 levels and 3.45 ns at the slowest register; with buf_4 to buf_16 it took 13 levels and
-# 3.05 ns on the same placement.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 4% -apply_ndr none \
+# The trunk, the region roots and the top of the tree are built by the hooks, and the tree builder
+# builds the branches below gates, muxes and region roots (CLOCK_TREE_ARGS, see cts_post.tcl), so
+# the flow's own call only keeps the tree. The tree is built without its own rule, and the trunk
+# gets the double rule afterwards. Liberty's fanout limit of 8 also binds the clock buffers. Left
+# to the buf_1 family, the tree of clk_core took 15 levels and 3.45 ns at the slowest register;
+# with buf_4 to buf_16 it took 13 levels and 3.05 ns on the same placement.
+export CTS_ARGS = -keep_tree -apply_ndr none
+# A gate with up to this many registers joins its region's root (clock_trunk.tcl). With every gate
+# there, or with the tree builder also building the top, the registers came 0.4 to 1.1 ns apart.
+export CLOCK_GATE_REGION_LIMIT = 256
+export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 4% -apply_ndr none \
   -root_buf sg13g2_buf_16 -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -90,6 +96,9 @@ export DOUT_REACH = 200
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair before routing aims 0.2 ns beyond the period, since the routes of the paths into
+# the corridors read up to 1.5 ns slower than their placement estimates.
+export SETUP_SLACK_MARGIN = 0.2
 # Repair on global-route parasitics added 5,096 buffers for slew margin and took the routes from
 # 1.45 to 1.72 million gcell tracks, which overflowed around the corridors. Timing is closed after
 # the clock tree, so that repair is left out.
@@ -123,6 +132,8 @@ export ECO_ROUNDS = 4
 export ECO_SLEW_MARGIN = 0
 export ECO_CAP_MARGIN = 0
 # The extraction matches the sign-off's slack, but the reroute after a repair took up to 0.07 ns
-# of what the repair had gained (+0.008 to -0.058 ns in one round), so the repair aims beyond 0.
-export ECO_SETUP_MARGIN = 0.05
+# of what the repair had gained (+0.008 to -0.058 ns in one round), so the repair aims beyond the
+# release's setup target of +0.10 ns, and a round counts as clean only above that target.
+export ECO_SETUP_TARGET = 0.10
+export ECO_SETUP_MARGIN = 0.16
 export ECO_ANTENNA_ROUNDS = 2  # rerouted long nets can break the antenna rules again

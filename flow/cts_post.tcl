@@ -7,6 +7,30 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# CLOCK TREE
+# The trunk and the region roots (clock_trunk.tcl), then the tree builder on each gate's and test
+# clock mux's net, then on the region roots through those finished branches, which are held while
+# it works, and last the top of the tree (clock_top.tcl). The flow's own call keeps what stands.
+proc hold_clock_tree {flag} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clknet_* [$net getName]]} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+source $::env(FLOW_DIR)/clock_trunk.tcl
+clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets [lmap net $::clock_gate_nets { $net getName }]
+hold_clock_tree 1
+clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets [lmap net $::clock_free_nets { $net getName }]
+hold_clock_tree 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # FALLING-EDGE REGISTERS
 # Every register of the kit takes the rising edge, so one on the falling edge has an inverter of
 # its own, which the tree builder hangs on a leaf like any rising-edge sink. The input pads pass a
@@ -84,18 +108,55 @@ foreach clock [all_clocks] {
     set input [$inverter findITerm A]
     set leaf [$input getNet]
     set mean [register_mean $name]
+    # The inverter is also tried beside each tap's driver at eight times the drive, so that it
+    # drives the long wire to its register itself. Beside the register, fed from the top of the
+    # SPI tree, it left the register 0.43 ns after its clock's mean (trial x45).
+    set home [list [$inverter getLocation] [[$inverter getMaster] getName]]
     set best {}
     foreach tap [branch_taps [$input getNet]] {
-      $input disconnect
-      $input connect $tap
-      estimate_parasitics -placement
-      set miss [expr {abs([get_property $pin arrival_max_rise] - $half - $mean)}]
-      if {![llength $best] || $miss < [lindex $best 1]} {
-        set best [list $tap $miss]
+      foreach place [list $home [list [[[$tap getFirstOutput] getInst] getLocation] sg13g2_inv_8]] {
+        lassign $place location master
+        $inverter setLocation {*}$location
+        $inverter swapMaster [[ord::get_db] findMaster $master]
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
+        set miss [expr {abs([get_property $pin arrival_max_rise] - $half - $mean)}]
+        if {![llength $best] || $miss < [lindex $best 1]} {
+          set best [list $tap $miss $place]
+        }
       }
     }
+    lassign [lindex $best 2] location master
+    $inverter setLocation {*}$location
+    $inverter swapMaster [[ord::get_db] findMaster $master]
     $input disconnect
     $input connect [lindex $best 0]
+    # The pads pass the falling edge 0.7 to 0.8 ns after the rising one, so a register whose
+    # inverter already hangs at the top of its clock's tree can still come last: in trial x48
+    # 0.45 ns after the mean of clk_spi, and 0.89 ns once routed. The rest of that net then moves
+    # behind a sg13g2_buf_4 beside its driver, up to three times, until the register is within
+    # 0.1 ns of its clock's mean.
+    estimate_parasitics -placement
+    set tap [lindex $best 0]
+    for {set stage 0} {$stage < 3} {incr stage} {
+      set late [expr {[get_property $pin arrival_max_rise] - $half - [register_mean $name]}]
+      if {$late <= 0.1} break
+      set source [[$tap getFirstOutput] getInst]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_falling_delay_$stage]
+      $delay setLocation {*}[$source getLocation]
+      $delay setPlacementStatus PLACED
+      set behind [odb::dbNet_create $block clkbuf_falling_delay_$stage]
+      $behind setSigType CLOCK
+      foreach iterm [clock_loads $tap] {
+        if {[$iterm getInst] eq $inverter} continue
+        $iterm disconnect
+        $iterm connect $behind
+      }
+      [$delay findITerm A] connect $tap
+      [$delay findITerm X] connect $behind
+      estimate_parasitics -placement
+    }
     prune_branch $leaf
     set_dont_touch [get_cells [$inverter getName]]
     estimate_parasitics -placement
@@ -103,6 +164,13 @@ foreach clock [all_clocks] {
       [$register getName] $name [[lindex $best 0] getName] [expr {[get_property $pin arrival_max_rise] - $half}] $mean]
   }
 }
+
+# CLOCK TOP
+# The top of clk_core's tree comes after the falling-edge registers, which can add stages to the
+# SPI tree that the top balances in shift.
+source $::env(FLOW_DIR)/clock_top.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # TEST CLOCK MUXES
 # In shift, clk_core reaches the SPI and sample registers through the test clock muxes, which the

@@ -1,4 +1,5 @@
 set ::flow_dir [file dirname [file normalize [info script]]]
+source $::flow_dir/clock_balance.tcl
 
 # LIBRARIES
 define_corners {*}$::env(CORNERS)
@@ -50,7 +51,8 @@ proc violations {kind corner} {
 }
 
 # A round's score: pins over a slew, capacitance or fanout limit at any corner, then the worst
-# setup miss and the worst hold miss in ns (0 where met). Lower is better, in that order.
+# setup miss against ECO_SETUP_TARGET and the worst hold miss in ns (0 where met). Lower is better,
+# in that order.
 set ::summary {}
 proc record_checks {stage} {
   set over 0
@@ -64,7 +66,7 @@ proc record_checks {stage} {
     lappend ::summary [format "%-7s %-5s %9.3f %9.3f %6d %6d %6d" $stage $corner $setup $hold {*}$counts]
     utl::info FLW 991 [lindex $::summary end]
     set over [expr {$over + [tcl::mathop::+ {*}$counts]}]
-    set setup_miss [expr {max($setup_miss, -$setup)}]
+    set setup_miss [expr {max($setup_miss, $::env(ECO_SETUP_TARGET) - $setup)}]
     set hold_miss [expr {max($hold_miss, -$hold)}]
   }
   list $over [format %.4f $setup_miss] [format %.4f $hold_miss]
@@ -113,7 +115,20 @@ proc limit_drivers {} {
     set sizes [lmap larger {2 4 8 16} {
       expr {$larger > $drive && [[ord::get_db] findMaster ${kind}_$larger] ne "NULL" ? $larger : [continue]}
     }]
-    if {![llength $sizes]} continue
+    # A cell that the kit has in one drive only (sg13g2_xnor2_1, sg13g2_a22oi_1 and others) gets a
+    # sg13g2_buf_8 beside it, which takes over its whole net. Such cells drove host to engine
+    # nets at up to 2.75 ns, and the rounds could not move them.
+    if {![llength $sizes]} {
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0]
+      if {$output eq ""} continue
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$output getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive
+      incr resized
+      utl::info FLW 996 "$name: $master gets a sg13g2_buf_8 for a pin over its slew or capacitance limit"
+      continue
+    }
     set size [lindex $sizes end]
     foreach larger $sizes {
       if {$larger >= 4 * $drive} {
@@ -126,6 +141,49 @@ proc limit_drivers {} {
     utl::info FLW 993 "$name: $master to ${kind}_$size for a pin over its slew or capacitance limit"
   }
   return $resized
+}
+
+# WEAK LAST STAGES
+# The paths from the store into the wrappers' command registers end in the SEC-DED encoder, whose
+# last sg13g2_xnor2_1 drives the wire into the corridor: 98 fF at a 1.29 ns slew on trial x50,
+# 1.10 ns of delay and 0.16 ns more setup time at the register, where setup repair strung
+# inverters further up the path instead. Each register data pin reached at over 0.5 ns of slew
+# at the slow corner gets its driver four times as strong where the kit has that size, else a
+# sg13g2_buf_8 beside the driver that takes over the net.
+proc weak_last_stages {} {
+  set drivers [dict create]
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slew_max] eq "" || [get_property $pin slew_max] <= 0.5} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind drive]} continue
+    set size ""
+    foreach larger {4 8 16} {
+      if {$larger >= 4 * $drive && [[ord::get_db] findMaster ${kind}_$larger] ne "NULL"} {
+        set size $larger
+        break
+      }
+    }
+    if {$size ne ""} {
+      replace_cell $name ${kind}_$size
+    } else {
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0]
+      if {$output eq ""} continue
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$output getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_last -net_name eco_last
+    }
+  }
+  utl::info FLW 997 "[dict size $drivers] drivers of register data pins at over 0.5 ns of slew made stronger"
 }
 
 # CELLS AND CONNECTIONS
@@ -185,9 +243,13 @@ proc repair_round {round} {
       $net setDoNotTouch 0
     }
   }
+  if {$round == 1} {
+    balance_clock_top
+  }
   if {$round > 1} {
     limit_drivers
   }
+  weak_last_stages
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
