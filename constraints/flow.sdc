@@ -9,6 +9,16 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
+# SCAN LINKS BETWEEN THE SAMPLE AND SPI DOMAINS
+# No functional path joins clk_samp and clk_spi. The scan chains are stitched by location and may
+# link a flop of one to a flop of the other, and with scan_en free here such a link was timed at
+# the closest edges of the two periods (-1.85 ns). These links shift on clk_core in test mode and
+# are timed in the shift mode's constraints.
+if {[llength [get_clocks -quiet clk_samp]] && [llength [get_clocks -quiet clk_spi]]} {
+  set_false_path -from [get_clocks clk_spi] -to [get_clocks clk_samp]
+  set_false_path -from [get_clocks clk_samp] -to [get_clocks clk_spi]
+}
+
 # SHIFT-MODE HOLD ON THE SAMPLE AND SPI INPUTS
 # In test mode clk_core reaches the sample and SPI registers through the test clock muxes, up to
 # 1.1 ns later than their own clocks do in func, and the tester's hold budget there is 0 ns. The

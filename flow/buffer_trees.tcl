@@ -2,6 +2,7 @@
 # The resets and scan_en reach thousands of flops, and a wrapper's BIST data bit 64 macro pins.
 # Left to repair they grow into chains of slew buffers across the die (40 stages on the datapath
 # reset), so each gets a placed tree of fanout at most eight here, which later repairs leave alone.
+source $::env(FLOW_DIR)/legal_places.tcl
 set block [ord::get_db_block]
 set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tree_fanout 8
@@ -152,19 +153,29 @@ foreach root $roots {
   # The trees' first level spreads over the die, and a logic cell at the root, such as a reset
   # synchroniser's test mux (sg13g2_mux2_2, 0.6 pF at most), drove that net at 625 fF and a 1.85 ns
   # slew, which made the datapath reset the worst setup path. A strong buffer beside such a driver
-  # takes the net over, and the driver keeps one short net. Pads and registers are left as they
-  # are: the pads' nets have their own taps, and repair may buffer the root net of a register.
+  # takes the net over, and the driver keeps one short net. The rst_n pad gets one too, at the
+  # nearest free place of the core, since its first level stood 2.1 mm away and its input slew
+  # broke the limit. The scan_en pad's net has its own taps below, and repair may buffer the root
+  # net of a register, so these are left as they are.
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isPad] &&
+  set scan_tree [llength [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCE" ? 1 : [continue]} }]]
+  if {$driver ne "NULL" && !([[[$driver getInst] getMaster] isPad] && $scan_tree) &&
       ![llength [lmap term [[$driver getInst] getITerms] { expr {[string match *CLK* [[$term getMTerm] getName]] ? 1 : [continue]} }]]} {
     set name [incr ::tree_index]
     set root [odb::dbInst_create $block $::tree_root_buffer fanout_tree_$name]
     set box [[$driver getInst] getBBox]
-    $root setLocation [$box xMin] [$box yMin]
-    $root setPlacementStatus PLACED
-    if {[[$driver getInst] getGroup] ne "NULL"} {
-      [[$driver getInst] getGroup] addInst $root
+    if {[[[$driver getInst] getMaster] isPad]} {
+      set core [$block getCoreArea]
+      $root setLocation {*}[legal_spot [list [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}] \
+        [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]] "*"]
+      join_region $root
+    } else {
+      $root setLocation [$box xMin] [$box yMin]
+      if {[[$driver getInst] getGroup] ne "NULL"} {
+        [[$driver getInst] getGroup] addInst $root
+      }
     }
+    $root setPlacementStatus PLACED
     set trunk [odb::dbNet_create $block fanout_tree_net_$name]
     [$root findITerm A] connect $net
     [$root findITerm X] connect $trunk
@@ -199,6 +210,103 @@ foreach root $roots {
   utl::info FLW 970 [format "%s: %d sinks, %d buffers and inverters removed, %d tree cells" [$root_net getName] \
     [llength $sinks] [llength [lsort -unique $buffers]] [expr {$::tree_index - $first}]]
 }
+# STAGE STRENGTHS
+# A fanout of eight says nothing of the wire: the upper levels of the datapath reset spread over
+# the die, and their sg13g2_buf_8 stages drove 455 to 655 fF once routed, at about 1 ns a stage and
+# a 1.62 ns slew at the RESET_B pins. Each stage of a held tree is therefore sized by the load that
+# placement estimates for its net, and a net over what a sg13g2_buf_16 should drive is split among
+# new buffers, each at the centre of its loads and the driver, so that a long wire to a few loads
+# gets a repeater on its way. The estimate reads routed loads about 1.5 times low, so
+# the limits below stand for about 180 fF on a sg13g2_buf_8 and 380 fF on a sg13g2_buf_16.
+set ::stage_limits {sg13g2_buf_8 120e-15 sg13g2_buf_16 250e-15}
+set ::split_index 0
+set ::split_cells {}
+
+proc tree_net_load {net} {
+  sta::Net_capacitance [get_nets [$net getName]] [sta::cmd_corner] max
+}
+
+proc stage_master {load} {
+  foreach {name limit} $::stage_limits {
+    if {$load <= $limit} {
+      return $name
+    }
+  }
+  return {}
+}
+
+proc split_net {net load} {
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set limit [lindex $::stage_limits end]
+  set parts [expr {min($::tree_fanout, max(2, int(ceil($load / (0.8 * $limit)))))}]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach part [split_sinks $sinks $parts] {
+    if {![llength $part]} continue
+    set name [incr ::split_index]
+    set buffer [odb::dbInst_create $block $master fanout_tree_split_$name]
+    $buffer setLocation {*}[center_of [concat $part [list [$net getFirstOutput]]]]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block fanout_tree_split_net_$name]
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lappend ::split_cells $buffer $branch
+  }
+}
+
+proc held_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {net first last macro_sinks} $::held_roots {
+    lappend nets $net
+    for {set index [expr {$first + 1}]} {$index <= $last} {incr index} {
+      set branch [$block findNet fanout_tree_net_$index]
+      if {$branch ne "NULL"} {
+        lappend nets $branch
+      }
+    }
+  }
+  foreach {buffer branch} $::split_cells {
+    lappend nets $branch
+  }
+  return $nets
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set splits 0
+  foreach net [held_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match fanout_tree_* [$inst getName]]} continue
+    set load [tree_net_load $net]
+    set master [stage_master $load]
+    if {$master eq ""} {
+      split_net $net $load
+      incr splits
+      set load [tree_net_load $net]
+      set master sg13g2_buf_16
+    }
+    if {$master ne [[$inst getMaster] getName] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  utl::info FLW 973 "held trees, round $round: $splits nets split"
+  if {!$splits} break
+}
+set sizes [dict create]
+foreach net [held_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match fanout_tree_* [[$driver getInst] getName]]} continue
+  dict incr sizes [[[$driver getInst] getMaster] getName]
+}
+utl::info FLW 974 "held tree stages: $sizes"
+
 # EARLY SCAN ENABLE TAP
 # A falling-edge register captures scan_en half a shift period after launch, which leaves 4 ns
 # after the 16 ns input delay. Through the tree, behind the hold delay that the rising-edge
@@ -272,6 +380,10 @@ foreach {net first last macro_sinks} $::held_roots {
     }
     [$block findInst fanout_tree_$index] setDoNotTouch 1
   }
+}
+foreach {buffer branch} $::split_cells {
+  $buffer setDoNotTouch 1
+  lappend ::tree_nets $branch
 }
 foreach net $::tree_nets {
   $net setDoNotTouch 1

@@ -72,7 +72,11 @@ proc grow_corridors {rounds} {
   }
 }
 
-# Any other gate joins the guide that most of its nets lead to.
+# Any other gate joins the guide that at least two thirds of its nets' votes lead to. A gate
+# between two guides stays free, so that placement can put it between them: the store's command
+# logic for host accesses, whose nets led to the host registers two to one, was held in the host
+# guide, and its path from the store ran 1.2 mm north and back south to the loop state corridor
+# (0.84 ns on one net of 472 fF at global route).
 proc spread_labels {rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -91,7 +95,11 @@ proc spread_labels {rounds} {
         }
       }
       if {[dict size $votes]} {
-        dict set added $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+        set total [tcl::mathop::+ {*}[dict values $votes]]
+        if {3 * [lindex $ranked 1] >= 2 * $total} {
+          dict set added $inst [lindex $ranked 0]
+        }
       }
     }
     set ::guide_of [dict merge $::guide_of $added]
