@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 recomputing its budgets, and each fault below was shown with its failing case and fixed in the
 design. Rows R21 to R25 come from a second reading of the plan after the interface was written.
 Rows R26 to R32 come from the review of the SRAM command stage (commits 1be9f5a and fc07c88),
-checked against the bench at fc07c88. Rows without a fault record what was worked through.
+checked against the bench at fc07c88. Rows R33 to R40 come from the review of the clock gates on
+the register banks (commit bf991f0), checked at that commit and on a trial layout of it. Rows
+without a fault record what was worked through.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +308,113 @@ checked against the bench at fc07c88. Rows without a fault record what was worke
        exposure is judged too high.
      - none. A flop upset cannot be made from the pins, and error injection acts only on
        written data
+   * - R33
+     - Gated banks against the old enable flops, cycle by cycle. Each gate latches its enable
+       while the clock is low, so its bank loads at the edges at which the old select loaded it.
+       Registers that change on anything else stay on the free clock (``command_men``,
+       ``command_wen``, ``command_ren``, ``local_clear``, ``inject_armed``, ``agc_send``, the
+       counter maxima, the channel control word, ``dm_req``, ``write_second``, ``stage_valid`` and
+       ``out_valid``). The counter banks also open on ``counter_clear_q``, which ``CORE_RESET``
+       holds high through ``rst_dp_n``. The gather's held length opens on ``dump_valid`` or
+       ``lost_pending`` of its channel, which covers ``enter`` and ``emit``. Non-zero reset values
+       (bounds, ``SCRUB_INTERVAL``, ``INT_LENGTH``) still come from the asynchronous clear. The
+       only change seen at a pin is intended: the command address and data, and the BIST command
+       while ``A_BIST_EN`` is low, now hold where they followed their inputs, and the macro
+       ignores them then.
+     - none
+     - No fix needed.
+     - bench at bf991f0 (17 of 17 items), and on the synthesized netlist from three random starts
+       and all ones (12 of 12 tests). Equivalence of the placed netlist with the old RTL (92c6e4c) fails
+       at ``A_ADDR`` of a macro, which now holds while ``A_MEN`` is low, as intended. With the old
+       wrapper changed to hold those pins in the same way, eqcheck found no difference at any port in 1,200 s but gave no proof
+       (exit 2)
+   * - R34
+     - Gate enable timing. The specification says an enable is a register or a short decode, and
+       that its path is shorter than a flop-to-flop path because the gate sits ahead of its flops.
+       Both are wrong. A gate ahead of its flops gets its clock earlier, so its enable has less
+       time. On a trial layout of bf991f0 with the clock scripts in progress (slow corner,
+       placement parasitics) the gate clock pins arrive at 1.31 to 2.26 ns and the flops at 2.40
+       to 2.81 ns, and the timer gives 1.64 ns of setup skew from ``dump_valid`` of channel 5 to
+       ``u_gather.u_write_gate``. That enable passes the write abort and the age pick (12 cells),
+       and ``men`` reaches each ``u_command_gate`` from the scrubber's interval counter through
+       the grant (24 cells, 4.7 ns). Every gating check still passes, the worst by 1.69 ns at
+       ``u_golden_a.u_command_gate``, and the DOUT read stage passes by 1.01 ns.
+     - minor
+     - Correct the specification: name the deep enables (``men`` and the gather's
+       ``write_load``) and state that they are checked against the gate's own early clock. The
+       RTL stays as it is.
+     - sign-off setup and hold timing, in which the timer takes each gate's ``GATE`` pin as a
+       clock gating check of ``clk_core`` (seen on the trial layout). No routed layout of bf991f0
+       has been timed yet
+   * - R35
+     - Upset of a gate's latch. A latch that holds 0 and flips while the clock is high gives its
+       bank an edge, and the bank loads its inputs. For most banks this is harmless: the macro
+       ignores command address and data without ``command_men``, the macro output still holds the
+       word that the DOUT register took, and the reference loop's inputs hold until the next
+       update. The scrubber's error hold is not. An error found in macro ``m`` waits for its
+       write-back while an update runs, and the engine's reads of ``m`` reload ``state_rdata[m]``
+       with a word of the channel in flight. A flip in ``u_fix_gate`` then loads ``fix_code`` with
+       that word, encoded again, and the scrubber writes a valid code word of another channel at
+       ``fix_address``, which SEC-DED cannot detect. In a golden copy it stays until a reload
+       uses it. A host setting bank takes the last request word (``bound_carrier`` from
+       ``req_wdata``) where a flop upset changes one bit.
+     - minor
+     - No fix in this change. An upset of ``fix_address`` already writes a valid word to the wrong
+       place (as in R32), and the latch adds one node of this kind. If the exposure is judged too
+       high, ``u_fix_gate`` can be removed, which leaves 77 flops on the free clock at about
+       0.3 mW.
+     - none. A latch upset cannot be made from the pins. A simulation that forces the latch open
+       while a write-back waits would show the case
+   * - R36
+     - MBIST with the gated BIST command and DOUT registers. ``u_bist_gate`` opens with
+       ``bist_en`` and stays open for one cycle after its fall through ``local_en``, so the macro
+       sees ``A_BIST_EN`` fall, and ``local_clear`` stays on the free clock. During a march the
+       DOUT gate opens on ``read_issued`` of the BIST command, so the compare sees every read. The
+       case analysis of ``mbist.sdc`` on ``A_BIST_EN`` does not reach the gate enables, which stay
+       timed.
+     - none
+     - No fix needed.
+     - bench run test=mbist with ``+fault_macro`` at bf991f0, and the same run on the synthesized
+       netlist with the fault on ``golden_b``. The final netlist, which the exit criterion names,
+       has not been simulated
+   * - R37
+     - Scan through the gates. With ``scan_en`` high every gate is open and the chains shift
+       through all gated flops. In capture ``scan_en`` is low and each gate follows its functional
+       enable, as the old hold multiplexers did. The gates add no flops, so the six chains stay
+       balanced at 1,923 and 1,924. In test mode ``in_reset`` follows the ``rst_n`` pin, which is
+       high through shift, so it cannot hide a gate whose test enable is lost.
+     - none
+     - No fix needed.
+     - scan shift simulation (``make scan_shift``) through all six chains and the four-state reset
+       check (``make reset_x``, six runs), both on a placed netlist of bf991f0. The bench cannot see
+       a test enable, so the surviving mutant with one ``SCE`` stuck at 0 is left to the scan
+       shift simulation, which was not run on that mutant. No check simulates capture
+   * - R38
+     - Clock budget with gates on many banks. The gates per channel and on the loop engine that the
+       requirements name are kept, and each new gate adds one gate delay to its bank, as the
+       channel gates do, so the plan's budget of 0.45 ns for a gate still applies. The small banks
+       need fewer buffer levels behind their gate, so the tree must pad them to the mean. On the
+       trial layout of bf991f0 the flops lie 2.40 to 2.81 ns from the pad (0.42 ns apart), against
+       3.5 ns and 0.6 ns.
+     - none
+     - No fix needed.
+     - trial layout only, on placement parasitics at the slow corner. The sign-off clock check on
+       a routed layout decides it
+   * - R39
+     - Power of the gated banks in the workload. The workload runs the scrubber at
+       ``SCRUB_INTERVAL`` 1, so the command, DOUT and result gates of the state macros open at
+       almost every scrub read, where the reset value of 256 opens them about once in 256 cycles.
+       Host register gates open once per SPI frame in both. The bench's figure therefore stays an
+       upper bound for the mission, and it is the peak that the requirements name.
+     - none
+     - No fix needed.
+     - activity of the workload on the final netlist, which ``make signoff`` takes for the drop
+       and current-density scripts. Not run on bf991f0
+   * - R40
+     - Figures in the specification. A wrapper's BIST bank has 15 flops (enable, three strobes,
+       eight address bits, data, check and expect), not 16, so the wrappers gate 1,071 flops and
+       all new gates 3,371, against 1,080 and 3,380 in the clock gates section. The scan section
+       still gives chains of 1,802 flops, where the placed netlist has 1,923 and 1,924.
+     - minor
+     - Correct the figures.
+     - scan shift simulation (chain lengths). The flop counts come from the RTL

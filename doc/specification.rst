@@ -516,8 +516,8 @@ as its test enable.
 
 - After the floorplan every flop is swapped for its scan equivalent. After global placement the
   flops are stitched into six chains by location, each chain taking a region of the core. The
-  chains are balanced to one flop, 1,802 flops each at eight channels, so a load takes about
-  72 us at 25 MHz.
+  chains are balanced to one flop, 1,923 or 1,924 flops each at eight channels, so a load takes
+  about 77 us at 25 MHz.
 - ``scan_in[5:0]`` and ``scan_out[5:0]`` sit on the north edge, so every chain starts and ends at
   the north side of its region.
 - No chain ends on the first stage of a synchronizer. The last flop of a chain drives the long
@@ -531,18 +531,35 @@ as its test enable.
 Clock tree
 ----------
 
-``clk_core`` enters at its south pad, and a root buffer drives a trunk into the core. The clock
-gates (listed below) come next, with a matching delay for the ungated logic, and
-then four buffer levels and the leaf wires. The first two buffer levels carry the clock out to the
-regions (the channel array, the engine, the state store and gather, the SRAM corridors and the
-host logic). The root, the trunk and these two levels use a double-width, double-spacing rule,
-which keeps their RC and coupling down over the long distances.
+``clk_core`` enters at its south pad, below the loop state macros. A buffer beside the pad, two
+repeaters and a root buffer carry it about 2.1 mm to the centre of its sinks, and the pad's net
+and the first two trunk nets use a double-width, double-spacing rule. The root's net reaches three kinds of branch:
+
+- the gates of the eight channels and of the loop engine, which hold 657 and 1,439 registers;
+- one root for the free registers of each guide region and corridor, and one for each part of at
+  most 160 free registers outside them, which also takes the gates of 256 registers or fewer in
+  that region (the banks of the host registers, the store, the gather, the reference loop and the
+  wrappers);
+- the test clock muxes of ``clk_samp`` and ``clk_spi``, which carry ``clk_core`` only in shift.
+
+The tree builder builds each gate's and each mux's branch on its own, and then each region's
+branch through the finished branches of the gates in it, which it balances against the region's
+free registers. The top of the tree is our own: every branch gets a buffer of its own beside the
+root, fed by splitters there, which drives the wire out to the branch. The latest branch at full
+drive sets the aim, every other branch takes the drive, and where that is not enough up to six
+buffer stages beside the branch, that bring its registers nearest that aim. Once routed, the ECO
+sizes the last stage of each branch again on the extracted wires. A falling-edge register whose
+inverter already hangs at the top of its clock's tree (``u_spi.miso_bit``) still comes late,
+since the pads pass the falling edge 0.7 to 0.8 ns after the rising one, so the rest of that
+tree moves behind up to three buffers. A single tree for all registers, built by the tree
+builder from the pad, took 15 levels and put its root 2 mm from the pad, with 1.2 ns between its
+earliest and latest registers.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - insertion delay (ns)
+     - insertion delay (ns), plan
    * - pad
      - 0.40
    * - root and trunk
@@ -558,12 +575,8 @@ which keeps their RC and coupling down over the long distances.
 
 This is the plan's budget, which leaves 0.4 ns against the 3.5 ns limit from the pad, and skew
 is held to 0.6 ns. Each macro clock pin gets its own buffer, tapped from the tree net whose
-arrival puts the pin about 0.3 ns ahead of the registers' mean.
-
-In the first tree, on placement parasitics at the slow corner, the ``clk_core`` registers lie
-2.36 to 3.01 ns from the pad (mean 2.86 ns) and the SRAM clock pins 2.48 to 2.80 ns, with the
-advance at the SRAMs between 0.17 and 0.42 ns. The register spread of 0.65 ns is above the
-0.6 ns limit and is part of the timing work in progress.
+arrival puts the pin about 0.3 ns ahead of the registers' mean. The figures of the release
+layout are in its run record.
 
 ``clk_samp`` and ``clk_spi`` have small trees of their own behind the test clock muxes, in
 ``sample_frontend`` and ``spi_target``. In ``shift`` they hang off ``clk_core`` through the muxes
@@ -580,9 +593,12 @@ multiplexer, so the gate's enable is the only thing that decides a load.
 
 - Every gate takes ``scan_en`` as its test enable, so the gates are transparent during shift and
   the chains pass through every gated flop.
-- An enable is a register or at most a short decode of registers. The gate latches it while the
-  clock is low and sits ahead of its flops in the tree, so its path is shorter than a flop-to-flop
-  path.
+- The gate latches its enable while the clock is low, and its clock pin sits ahead of its flops
+  in the tree by the latency of its own branch, so an enable has that much less time than a path
+  between flops. Most enables are a register or a short decode, but ``men`` into a wrapper's
+  command gate is formed from the client requests in about 24 cells (4.7 ns at the slow corner),
+  and the gather's write gate takes 12. The gating checks are timed with every other setup check
+  in every mode.
 - A bank keeps the asynchronous reset of its unit, which clears it with the clock stopped. Every
   new gate is also held open while that reset is asserted (the enables in the table below leave
   this term out). A simulation that starts with the reset already low sees no edge on it, and a
@@ -679,7 +695,7 @@ multiplexer, so the gate's enable is the only thing that decides a load.
      - command address and write data
    * - each wrapper ``u_bist_gate``
      - ``bist_en`` or its registered copy
-     - 16
+     - 15
      - BIST command register except the clear
    * - each wrapper ``u_dout_gate``
      - ``read_issued``
@@ -726,8 +742,8 @@ multiplexer, so the gate's enable is the only thing that decides a load.
      - 114
      - rates and next integrators
 
-At eight channels this gives 96 new gates over 3,380 flops. The nine wrappers take 1,080 of
-them (504 command, 432 DOUT and 144 BIST flops).
+At eight channels this gives 96 new gates over 3,371 flops. The nine wrappers take 1,071 of
+them (504 command, 432 DOUT and 135 BIST flops).
 
 Notes on particular gates:
 
