@@ -147,13 +147,17 @@ proc limit_drivers {} {
 # The paths from the store into the wrappers' command registers end in the SEC-DED encoder, whose
 # last sg13g2_xnor2_1 drives the wire into the corridor: 98 fF at a 1.29 ns slew on trial x50,
 # 1.10 ns of delay and 0.16 ns more setup time at the register, where setup repair strung
-# inverters further up the path instead. Each register data pin reached at over 0.5 ns of slew
-# at the slow corner gets its driver four times as strong where the kit has that size, else a
-# sg13g2_buf_8 beside the driver that takes over the net.
+# inverters further up the path instead. Each register data pin whose setup slack is under the
+# repair's aim and which is reached at over 0.5 ns of slew at the slow corner gets its driver four
+# times as strong where the kit has that size, else a sg13g2_buf_8 beside the driver that takes
+# over the net. Taken to every such pin, the first round changed 1,649 drivers, and the reroutes
+# left more pins over a limit in each round than before.
 proc weak_last_stages {} {
   set drivers [dict create]
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin slew_max] eq "" || [get_property $pin slew_max] <= 0.5} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN)} continue
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -183,7 +187,7 @@ proc weak_last_stages {} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_last -net_name eco_last
     }
   }
-  utl::info FLW 997 "[dict size $drivers] drivers of register data pins at over 0.5 ns of slew made stronger"
+  utl::info FLW 997 "[dict size $drivers] drivers of critical register data pins at over 0.5 ns of slew made stronger"
 }
 
 # CELLS AND CONNECTIONS
