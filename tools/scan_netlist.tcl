@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 
 # CHAIN LENGTHS
 # A cell with one signal input and one signal output is a buffer, an inverter or a delay cell,
-# which repair and hold fixing may put into a scan path.
+# which repair and hold fixing may put into a scan path. Hold fixing put nine delay cells between
+# scan_in[0] and its first flop in the release 1.2 layout, one more than the walk once allowed, so
+# it now follows up to 32.
 proc is_repeater {inst} {
   set inputs 0
   set outputs 0
@@ -64,7 +66,7 @@ while {[set pad_in [$block findInst u_pad_scan_in_$chain]] ne "NULL"} {
   set net [[$pad_in findITerm p2c] getNet]
   set length 0
   while 1 {
-    set loads [scan_loads $net 8]
+    set loads [scan_loads $net 32]
     if {[llength $loads] != 1 || $length > $scan_flops} {
       utl::error FLW 930 "scan chain $chain: [llength $loads] scan loads on net [$net getName] after $length flops"
     }
