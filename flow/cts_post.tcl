@@ -146,7 +146,7 @@ foreach clock [all_clocks] {
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_falling_delay_$stage]
       $delay setLocation {*}[$source getLocation]
       $delay setPlacementStatus PLACED
-      set behind [odb::dbNet_create $block clkbuf_falling_delay_$stage]
+      set behind [odb::dbNet_create $block clkbuf_falling_delay_${stage}_net]
       $behind setSigType CLOCK
       foreach iterm [clock_loads $tap] {
         if {[$iterm getInst] eq $inverter} continue

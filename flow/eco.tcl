@@ -124,7 +124,7 @@ proc limit_drivers {} {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$output getNet] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive_net
       incr resized
       utl::info FLW 996 "$name: $master gets a sg13g2_buf_8 for a pin over its slew or capacitance limit"
       continue
@@ -184,7 +184,7 @@ proc weak_last_stages {} {
       if {$output eq ""} continue
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$output getNet] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_last -net_name eco_last
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_last -net_name eco_last_net
     }
   }
   utl::info FLW 997 "[dict size $drivers] drivers of critical register data pins at over 0.5 ns of slew made stronger"
