@@ -280,7 +280,8 @@ rail are the sources. The limits are 24 mV (2%) of static drop per rail and a cu
 within 60% of the DC limits of the SG13G2 Process Specification (section Maximum Current
 Densities), pad connections and macro pins included.
 
-The figures below come from ``make ir_em`` in the release 1.1 run (make signoff of commit 857de89).
+The figures below come from ``make ir_em`` on the release 1.2 layout (commit fa765d2), held
+against the sign-off's power table of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -291,30 +292,31 @@ The figures below come from ``make ir_em`` in the release 1.1 run (make signoff 
      - drop on ``VSS`` (mV)
      - worst current, share of the 60% limit
    * - sustained workload
-     - 54.76
-     - 5.37
-     - 3.88
-     - 0.097
+     - 48.77
+     - 7.31
+     - 5.29
+     - 0.480
    * - MBIST, group 1
-     - 51.60
-     - 5.28
-     - 3.36
-     - 0.126
+     - 49.53
+     - 7.14
+     - 5.05
+     - 0.466
    * - MBIST, group 2
-     - 47.95
-     - 5.57
-     - 4.05
-     - 0.101
+     - 45.75
+     - 7.72
+     - 5.70
+     - 0.476
    * - MBIST, group 3
-     - 38.78
-     - 5.21
-     - 4.06
-     - 0.098
+     - 36.39
+     - 6.97
+     - 5.26
+     - 0.466
 
-Every load passes both limits, and the worst drop (5.57 mV on ``VDD`` in MBIST group 2) is 23% of
-the limit. The highest current of one core pad at 1.25 times the workload is 16.2 mA
-(``u_pad_vss_0``), and the supply current per rail is 45.6 mA (54.76 mW at 1.2 V), both from the
-same run. The Paprika-TRK power integrity note gives the figures in full.
+Every load passes both limits, and the worst drop (7.72 mV on ``VDD`` in MBIST group 2) is 32% of
+the limit. The worst current is a Metal1 follow-pin under the clock tree's root, where the trunk's
+last buffer and the feeds of the tree's branches stand side by side. The highest current of one
+core pad at 1.25 times is 15.0 mA (``u_pad_vss_0``, workload), and the supply current per rail in the workload is
+40.6 mA (48.77 mW at 1.2 V). The Paprika-TRK power integrity note gives the figures in full.
 
 Reserved area
 -------------

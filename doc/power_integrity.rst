@@ -343,7 +343,7 @@ sign-off's core figure of 58.60 mW and above its whole figure with the pads. The
 lowers the activity of the flops' clock pins, and with it the part that the sign-off's timer counts
 twice.
 
-.. list-table:: Release 1.2, to be filled from make signoff and the comparison run after it
+.. list-table:: The check against the sign-off's power table of the same layout
    :header-rows: 1
 
    * - figure
@@ -351,23 +351,67 @@ twice.
      - release 1.2
    * - core power of the check at 1.0 times (mW)
      - 50.30
-     - 
+     - 39.01
    * - sign-off's core power, pads left out (mW)
      - 58.60
-     - 
+     - 39.15
    * - load on the grid over the sign-off's core power
      - 1.073
-     - 
+     - 1.246
    * - sign-off's flop internal power, sign-off's timer over the layout tool's (mW)
      - 36.61 over 20.27
-     - 
+     - not replayed
+
+On release 1.2 the check's core power and the sign-off's lie within 0.4% of each other. Its
+flip-flops read 15.37 mW against the sign-off's 20.24 mW, and its clock network 16.55 mW
+against 14.13 mW: with most banks gated the double count shrinks, and the check's two-epoch
+window is busier on the clock than the whole run.
 
 Results
 -------
 
-The figures below come from the rebuilt release 1.1 layout (commit 92c6e4c, ``6_final.odb``),
-checked with the sign-off's power table of the same layout as ``POWER_SIGNOFF``. The make signoff
-of release 1.2 replaces them. All four loads pass, and on the grid the workload's 50.30 mW at 1.0
+On the release 1.2 layout (``6_final.odb`` of commit fa765d2, checked with the sign-off's power
+table of the same layout) all four loads pass:
+
+.. list-table:: Release 1.2, static drop and current at 1.25 times
+   :header-rows: 1
+
+   * - load
+     - power on the grid (mW)
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - worst current, share of 60% of the DC limit
+   * - workload
+     - 48.77
+     - 7.31
+     - 5.29
+     - 0.480
+   * - MBIST group 0
+     - 49.53
+     - 7.14
+     - 5.05
+     - 0.466
+   * - MBIST group 1
+     - 45.75
+     - 7.72
+     - 5.70
+     - 0.476
+   * - MBIST group 2
+     - 36.39
+     - 6.97
+     - 5.26
+     - 0.466
+
+The worst drop is 7.72 mV, 32% of the limit. The worst current is a ``VDD`` follow-pin at
+(1325.5, 1674.5) um in the workload, at 0.480 of the 60% limit (28.8% of the DC limit). It lies
+under the root of the clock tree, where the trunk's last buffer, the three splitters and the
+feeds of the 17 branches stand side by side as ``sg13g2_buf_16`` cells; every other class stays
+at 0.122 or less. The MBIST loads draw less than the workload on the flops and more on the
+macros, as before.
+
+The tables below come from the rebuilt release 1.1 layout (commit 92c6e4c, ``6_final.odb``),
+checked with the sign-off's power table of the same layout as ``POWER_SIGNOFF``. They show the
+check in full on that layout. All four loads pass, and on the grid the workload's 50.30 mW at 1.0
 times becomes 62.88 mW, 1.073 times the sign-off's core power. On two threads the simulations, the
 extraction and the four grid analyses took about 9 minutes.
 

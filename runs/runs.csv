@@ -51,3 +51,8 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-23-eco-closure,sign-off (x32; timing and routing),-0.057,-0.09,0.087,,0,1412100,ECO of d30af88 in the flow; 1 slew and 1 capacitance pin (2 in shift)
 2026-12-23-eco-closure,sign-off (x33; timing and routing),0.015,0.0,0.087,,0,1412100,ECO of 611fc46 on x32's routed database; no pin over a limit
 2026-12-23-release-1.1,make signoff (857de89; 8 threads),0.015,0.0,0.087,1787,0,1412077,SIGNOFF PASS; 30 checks passed; every own check passed
+2026-12-24-power-recovery,global route (x40; 6 threads),-1.119,-24.6,,1510,,,gated RTL with the release 1.1 flow; tree builder root 2 mm from the pad
+2026-12-24-power-recovery,sign-off (x41; power and timing),0.034,0.0,0.014,1172,0,,41.36 mW; 4 pins over a limit at the rst_n pad
+2026-12-24-power-recovery,global route (x43; 6 threads),-1.224,-27.0,,910,,,bridging gates free of the guides
+2026-12-24-power-recovery,sign-off (x45; power and timing),0.036,0.0,0.096,1071,0,,40.93 mW; 12 slew pins over; clock skew 0.742 ns routed
+2026-12-24-power-recovery,sign-off (x50; power and timing),-0.095,-0.44,0.100,1185,0,,41.51 mW; weak last stage into the golden_b corridor; skew 0.352 ns routed
