@@ -379,50 +379,43 @@ The read-back holds the views to each other and to the sign-off:
   fast SPEF, the netlist with supply pins (same instances, four more ports) and the three Liberty
   views, whose pins match the netlist's 44 ports.
 
-In the release 1.1 run the views come from this DEF (``source.sha256``), the same one that the
-sign-off report of that run timed::
+In the release 1.2 run (``make signoff`` of commit fa765d2) the views come from this DEF
+(``source.sha256``), the same one that the sign-off report of that run timed::
 
-   67ef98b81e224c80e17d2fc2e9244585faa8857ecce6c16207562bc87b37125c  6_final.def
+   e8b2940e47519b085c23b40e9d63dd6e2aa17fea624c5d8120ee452915c70b1e  6_final.def
 
-The read-back passed. It gave setup +0.0153 ns and hold +0.2547 ns in func at the slow corner,
-equal to the sign-off's figures to 0.1 ps, and the layout tool's own figures on the routed database
-are +0.0134 ns and +0.2549 ns. From ``views_check.log``::
+The read-back passed. It gave setup +0.1536 ns and hold +0.2566 ns in func at the slow corner,
+equal to the sign-off's figures to 0.1 ps. From ``views_check.log``::
 
    check      views ns     ref ns    diff ps  verdict
-   setup        0.0153     0.0153        0.0  pass
-   hold         0.2547     0.2547       -0.0  pass
+   setup        0.1536     0.1536        0.0  pass
+   hold         0.2566     0.2566        0.0  pass
 
 The check was seen to fail on views with the wrong corner's SPEF and an older LEF (setup 1,487 ps
 off, outline 2,631 um), on a truncated Liberty, on an SDC line that matches no port and on a
 missing view. Those cases were run on views of an earlier layout and not repeated on the release
-1.1 views. The scripts that write and read back the views are the same at 857de89 as at d549f95.
+1.1 or 1.2 views. The scripts that write and read back the views are the same at fa765d2 as at
+d549f95. Each corner's Liberty is written in a session with that corner alone loaded.
 
 Open items
 ----------
 
-The release 1.1 run ends ``SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt,
+The release 1.2 run ends ``SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt,
 levels, faults``, and every check of our own passes in it (scan shift, four-state reset
-simulation, floorplan, clock report, drop and current, views read-back). The make signoff of
-commit b14072c built the same layout and failed one item, the gate-level MBIST run with a stuck
-bit planted in ``golden_b``, which from one random start reported ``golden_b`` failed in the first
-MBIST. That was a fault of the testbench's planted-fault model, which took a rise of
-``A_BIST_EN`` from its random initial value before reset for a session and so planted the fault
-one session early. Commit 857de89 corrects the model, and in the release 1.1 run the item passes
-from all four starts.
+simulation, floorplan, clock report, drop and current, views read-back). Release 1.2 gates the
+clock of the register banks; the gates are transparent in shift and need nothing from the
+integrator beyond ``test_mode`` and ``scan_en`` as before.
 
-The setup miss and the slew and capacitance misses of release 1.0 are closed, because the
-sign-off's timing and electrical checks now pass in every mode at every corner. What remains for
-integration is this:
+What remains for integration is this:
 
-- Setup at the slow corner holds by only +0.015 ns, in func and mbist, on the path from
-  ``u_core.u_engine.lsa_en`` to a command register of ``loop_state_a``. At the typical corner
-  func setup holds 1.77 ns of slack. Hold slack is at least +0.087 ns (shift, fast corner).
-- The skew of ``clk_core`` is 0.559 ns in shift at the slow corner against the 0.6 ns limit, by
-  our clock report (0.546 ns in func). The sign-off's own skew figure is 0.533 ns. The insertion
-  delay is at most 2.933 ns against 3.5 ns.
-- The typical Liberty comes from a session that reads 0.038 ns less setup slack (1.735 against
-  1.774 ns) and 0.013 ns less hold slack than the sign-off's typical corner, and the cause is not
+- Setup at the slow corner holds by +0.154 ns, in func and mbist, on the path from
+  ``u_core.u_engine.start_step[1]`` to ``u_core.u_engine.lsb_wdata[21]``. At the typical corner
+  func setup holds 1.885 ns of slack. Hold slack is at least +0.079 ns (shift, fast corner).
+- The skew of ``clk_core`` is 0.344 ns in shift and 0.313 ns in func at the slow corner against
+  the 0.6 ns limit, by our clock report. The insertion delay is at most 2.985 ns against 3.5 ns.
+- The typical Liberty comes from a session that reads 0.029 ns less setup slack (1.856 against
+  1.885 ns) and 0.005 ns less hold slack than the sign-off's typical corner, and the cause is not
   found. At the fast corner the same session agrees with the sign-off within 0.2 ps and at the
-  slow corner within 2 ps. The read-back compares only the slow corner with the sign-off.
+  slow corner within 0.1 ps. The read-back compares only the slow corner with the sign-off.
 - The Liberty views leave out exceptions that name ``-through`` or ``-to`` points, so they can
   be tighter than the chip.
