@@ -23,8 +23,11 @@ chains of 1,923 and 1,924 flops), reset_x (six runs), final_utilization (mouths 
 of their tracks), clock_report, ir_em (48.8 mW on the grid, 1.246 times the sign-off's core power,
 7.72 mV worst drop, 0.480 of the current limit) and views_check (setup +0.1536 ns and hold
 +0.2566 ns, as the sign-off's). The make signoff took 77 minutes on eight threads.
-``signoff run --release`` on the same build had not ended when this record was written; its
-result is added below when it ends.
+``signoff run --release -j 7`` on the same build (``build/signoff_release``, 42 minutes) also
+ends ``SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+with ``release`` true in its report, nothing listed as not run, and the same inputs (``6_final.def``
+e8b2940e..., ``6_final.gds`` 21ec8852...) and figures (41.445 mW, setup +0.15358 ns, hold
++0.078527 ns). Its longest checks were lvs (2,497 s), mutants (2,250 s) and drc (1,901 s).
 
 The worst setup path runs inside the loop engine, from ``start_step[1]`` to ``lsb_wdata[21]``
 (+0.154 ns). The paths from the store into the wrappers' command registers, which set the worst
