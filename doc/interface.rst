@@ -153,8 +153,8 @@ Global registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50A7_0000 + NUM_CHANNELS
-     - identification
+     - 0x50A7_0000 + 256 x revision + NUM_CHANNELS
+     - [7:0] NUM_CHANNELS, [15:8] metal revision (0x13 in release 1.3), [31:16] 0x50A7
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -179,7 +179,7 @@ Global registers
      - ``FAULT_STATUS``
      - W1C
      - 0
-     - [0] uncorrectable memory error, [1] MBIST failure, [2] late rate
+     - [0] uncorrectable memory error, [1] MBIST failure, [2] late rate, [3] blocked memory command
    * - 0x0006
      - ``MBIST_CONTROL``
      - W
@@ -310,7 +310,12 @@ Global registers
      - ``COUNTER_CLEAR``
      - W
      -
-     - writing any value clears 0x0020 to 0x0025
+     - writing any value clears 0x0020 to 0x0025 and 0x0027
+   * - 0x0027
+     - ``COMMAND_ERRORS``
+     - RO
+     - 0
+     - [15:0] memory commands blocked by their check, saturating at 65,535
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -628,6 +633,12 @@ Protection
   ``loop_state_b``, ``golden_a`` words 0 and 1, ``golden_b``, ``ref_state`` words 0 and 1,
   ``dump_mem`` words 0 and 1) and the reload event last. Events from different sources are logged
   in the order they occur, which the host must not rely on.
+- Every memory command carries a check from the client that forms it to the macro. A command
+  that fails it is blocked before the macro acts, sets ``FAULT_STATUS`` bit 3 and counts in
+  ``COMMAND_ERRORS``. A blocked write writes nothing. A blocked read returns to the loop engine and
+  the scrubber as an uncorrectable word, which they handle as a double error above. A blocked
+  read of the memory window returns the previous word of that macro. A scrub write-back whose
+  held word did not come from its own address and macro is cancelled and counted in the same way.
 - ``ERROR_INJECT`` flips bit A (and bit B if bit 14 is set) of the next stored word that any
   source writes to that macro and address, then clears bit 31.
 

@@ -209,6 +209,82 @@ The scrubber remembers the last double error it logged and does not log the same
 a double error is logged once however often the scrubber passes it. An update that reads the word
 logs it once more and rewrites it with its own result.
 
+Error handling
+--------------
+
+Stored words are protected by their codes (see Memories), the scrubber and the golden copy. An
+upset on the way from a client to a macro is a different case. It can write a valid code word to
+the wrong address, or the wrong valid word to the right one, and no code sees that afterwards.
+Every SRAM command therefore carries a check from the point where it is formed to the macro pins,
+and the wrapper blocks a command that fails it before the macro acts. One upset in any flop or
+latch on that way is either harmless or blocked and reported.
+
+Command check
+~~~~~~~~~~~~~
+
+- A command is formed where a client turns its own state into an enable, a write flag and an
+  address, that is, at the inputs of its request flops. Each client registers a check bit beside
+  them, the even parity of the next enable, write flag and address, so the bit and the request
+  flops load from the same values. The loop engine keeps one check bit a macro port
+  (``lsa_check`` to ``dump_check``), the gather ``dm_check``, the measurement writer
+  ``mw_check`` (which also covers the bank bit), and the event logger ``ev_check``. ``state_store``
+  keeps ``host_check`` with the held host request (which also covers the macro number) and forms
+  the bit of the fill and of the scrubber from their own state.
+- The arbitration passes the granted client's bit to the macro with the command, corrected for
+  the fields that the grant itself fixes, so that every granted command reaches the wrapper with
+  ``check = ^{wen, addr}``. An idle macro gets 0.
+- The wrapper registers the bit with the address (``command_check``). Every legal command has
+  an even number of ``men``, ``wen`` and ``ren`` set (idle, read, write), and ``A_MEN`` is driven
+  only while that holds and, with ``command_men`` high, ``command_check`` equals the parity of
+  ``command_wen`` and ``command_addr``. Otherwise the command is blocked: ``A_MEN`` stays low for
+  that cycle.
+- A blocked command writes nothing. The wrapper still loads its DOUT register as for a read,
+  with the word that the macro output holds, and sets ``dout_poison`` with it. ``state_store``
+  takes a poisoned word as uncorrectable: the engine and the scrubber then act as for a double
+  error (reload, golden rewrite, or event 3 with ``FAULT_STATUS`` bit 0), and a poisoned dump word
+  counts as a parity error. The host window and the event logger take the word as it stands.
+- Every blocked command sets ``FAULT_STATUS`` bit 3 and counts in ``COMMAND_ERRORS``, which
+  saturates at 65,535.
+
+This covers an upset in a client's request flops, in the held host request, in the wrappers'
+command flops and check bit, and in the address bank's clock gate latch, which only loads an
+address and check while ``command_men`` is low. A single upset that turns a read into a write,
+a write into a read, an idle cycle into an access or one address into another is blocked. An
+upset that drops an enable of a client's request before the grant makes no command at all: the
+access is lost, the macro keeps its last valid word and nothing is reported. The check bit
+carries no information about the write data, which SEC-DED or parity already covers.
+
+Scrubber write-back
+~~~~~~~~~~~~~~~~~~~
+
+The scrubber holds a corrected word for many cycles before its write-back, and its error hold
+(``fix_code``, ``fix_slot``, ``fix_address``) is loaded through ``u_fix_gate``. A flip of that
+gate's latch, or of any flop that enables it, would load a word that the engine has just read for
+another channel. The write-back is therefore bound to the read that produced it:
+
+- Each of the five scrubbed wrappers keeps the address of the read in its DOUT bank
+  (``dout_address``), ``state_store`` keeps it with each result word (``state_raddress``,
+  ``ref_raddress``), and the error hold takes it into ``fix_tag``.
+- The slot of a scrub read travels through the scrub pipeline with its parity, and the error hold
+  keeps that parity as ``fix_slot_parity``.
+- The write-back is made only if ``fix_tag`` equals ``fix_address`` and ``fix_slot`` matches
+  ``fix_slot_parity``. Otherwise it is cancelled as if its channel had been updated, the word is
+  read again on a later pass, and the cancel is reported as a blocked command.
+- ``scrub_fix`` and ``fill_active`` are each held in two flops. A write-back or a fill write needs
+  both copies set, and a disagreement clears both and is reported as a blocked command. A fill
+  that stops this way is restarted by ``CORE_RESET``, and ``STATUS`` bit 0 stays clear until then.
+
+The scrub write-back thus never writes a word that was not read from its own address and macro.
+A hold loaded at the wrong time is found at the write-back and costs one more scrub pass.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID`` bits [15:8] give the metal revision. Each bit comes from its own pair of tie cells (one
+high, one low) placed beside ``host_regs``, with the bit wired to one of them, so a metal-only
+change can rewire any bit. Release 1.3 reads 0x13 there, and a later metal-only release writes
+its own number.
+
 Loop update schedule
 --------------------
 
