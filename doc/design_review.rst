@@ -374,9 +374,9 @@ without a fault record what was worked through.
        timed.
      - none
      - No fix needed.
-     - bench run test=mbist with ``+fault_macro`` at bf991f0, and the same run on the synthesized
-       netlist with the fault on ``golden_b``. The final netlist, which the exit criterion names,
-       has not been simulated
+     - bench run test=mbist with ``+fault_macro`` at bf991f0. The release 1.2 run
+       (``runs/2026-12-24-release-1.2.rst``) ran test=mbist with the fault on ``golden_b`` on the
+       synthesized and on the final netlist, from three random starts and all ones, and it passed
    * - R37
      - Scan through the gates. With ``scan_en`` high every gate is open and the chains shift
        through all gated flops. In capture ``scan_en`` is low and each gate follows its functional
@@ -398,8 +398,9 @@ without a fault record what was worked through.
        3.5 ns and 0.6 ns.
      - none
      - No fix needed.
-     - trial layout only, on placement parasitics at the slow corner. The sign-off clock check on
-       a routed layout decides it
+     - the release 1.2 run's clock check on the routed layout: 11,552 clock pins on built trees,
+       skew 0.313 ns in func and 0.344 ns in shift, insertion at most 2.985 ns (slow corner,
+       ``make clock_report``), and port skew within its limits in every mode and corner
    * - R39
      - Power of the gated banks in the workload. The workload runs the scrubber at
        ``SCRUB_INTERVAL`` 1, so the command, DOUT and result gates of the state macros open at
@@ -408,8 +409,9 @@ without a fault record what was worked through.
        upper bound for the mission, and it is the peak that the requirements name.
      - none
      - No fix needed.
-     - activity of the workload on the final netlist, which ``make signoff`` takes for the drop
-       and current-density scripts. Not run on bf991f0
+     - the release 1.2 run's power check: 41.45 mW on test=workload in func at the typical
+       corner, with 100% of pins annotated from the workload's activity on the final netlist, and
+       the drop and current check on the same activity (``doc/power_integrity.rst``)
    * - R40
      - Figures in the specification. A wrapper's BIST bank has 15 flops (enable, three strobes,
        eight address bits, data, check and expect), not 16, so the wrappers gate 1,071 flops and
