@@ -13,7 +13,7 @@ ECO_ODB = $(RESULTS)/5_4_eco.odb
 eco: route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_balance.tcl tools/eco_settings.tcl flow/views_spef.tcl \
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_balance.tcl flow/sink_helpers.tcl tools/eco_settings.tcl flow/views_spef.tcl \
   flow/corridor_members.tcl
 	eval "$$($(FLOW) $(addprefix print-,$(ECO_SETTINGS)) | sed -n 's/ *$$//; s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p')"; \
 	ECO_TOOL_TCL=$(abspath tools/eco_settings.tcl) ECO_INPUT=$(abspath $<) ECO_SDC=$(abspath $(RESULTS))/5_route.sdc ECO_OUTPUT=$(abspath $@) \

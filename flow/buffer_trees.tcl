@@ -3,6 +3,7 @@
 # Left to repair they grow into chains of slew buffers across the die (40 stages on the datapath
 # reset), so each gets a placed tree of fanout at most eight here, which later repairs leave alone.
 source $::env(FLOW_DIR)/legal_places.tcl
+source $::env(FLOW_DIR)/sink_helpers.tcl
 set block [ord::get_db_block]
 set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tree_fanout 8
@@ -36,41 +37,6 @@ proc tree_sinks {net buffers_name {parity 0}} {
     }
   }
   return $sinks
-}
-
-# A pin's own place counts, since a macro's 64 BIST data pins share one instance location.
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc center_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [pin_location $iterm] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
-}
-
-# Cuts a set of sinks into the given number of parts of equal size, each time across the longer
-# side of the set.
-proc split_sinks {iterms parts} {
-  if {$parts <= 1 || [llength $iterms] <= 1} {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms { lindex [pin_location $iterm] 0 }]
-  set ys [lmap iterm $iterms { lindex [pin_location $iterm] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap iterm $iterms { list [lindex [pin_location $iterm] $axis] $iterm }]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-  set left_parts [expr {$parts / 2}]
-  set cut [expr {round(double([llength $sorted]) * $left_parts / $parts)}]
-  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $left_parts] \
-         [split_sinks [lrange $sorted $cut end] [expr {$parts - $left_parts}]]
 }
 
 proc build_tree {net iterms {limit 0}} {
@@ -236,7 +202,7 @@ proc stage_master {load} {
 }
 
 proc split_net {net load} {
-  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set sinks [input_pins $net]
   set limit [lindex $::stage_limits end]
   set parts [expr {min($::tree_fanout, max(2, int(ceil($load / (0.8 * $limit)))))}]
   set block [ord::get_db_block]

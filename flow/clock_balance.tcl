@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] sink_helpers.tcl]
+
 # CLOCK TOP ON ROUTED WIRES
 # The top of the tree is balanced on placement estimates (clock_top.tcl), but the branches in the
 # corridors route longer than estimated: on trial x45 the wrappers' branches came 0.4 ns after
@@ -5,40 +7,6 @@
 # buffer of the top that drives branches takes again, among five drives, the one that brings its
 # branches' registers nearest the mean of all registers, twice over. The resized buffers' nets
 # are routed again with the round's other changes.
-proc top_branch_registers {inst} {
-  set found {}
-  set queue [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]} }]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
-        lappend queue [[lindex [lmap term [$load getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
-      } elseif {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock] &&
-                ![string match sg13g2_*lgcp_* [[$load getMaster] getName]]} {
-        lappend found [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      } elseif {[string match sg13g2_*lgcp_* [[$load getMaster] getName]]} {
-        lappend queue [[$load findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-proc top_mean {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq ""} continue
-    set sum [expr {$sum + $time}]
-    incr count
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
 proc balance_clock_top {} {
   set block [ord::get_db_block]
   set_case_analysis 0 [get_ports test_mode]
@@ -59,12 +27,12 @@ proc balance_clock_top {} {
   set registers [dict create]
   dict for {name loads} $drivers {
     foreach load $loads {
-      dict set registers [$load getName] [top_branch_registers $load]
+      dict set registers [$load getName] [branch_registers $load]
     }
   }
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   for {set pass 0} {$pass < 2} {incr pass} {
-    set means [lmap {name pins} $registers { top_mean $pins }]
+    set means [lmap {name pins} $registers { mean_arrival $pins }]
     set aim [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
     dict for {name loads} $drivers {
       if {![string match clkbuf_top* $name]} continue
@@ -83,7 +51,7 @@ proc balance_clock_top {} {
         if {$slew > 0.35 && $size ne "sg13g2_buf_16"} continue
         set error 0.0
         foreach load $loads {
-          set error [expr {$error + pow([top_mean [dict get $registers [$load getName]]] - $aim, 2)}]
+          set error [expr {$error + pow([mean_arrival [dict get $registers [$load getName]]] - $aim, 2)}]
         }
         if {![llength $best] || $error < [lindex $best 1]} {
           set best [list $size $error]
@@ -91,7 +59,7 @@ proc balance_clock_top {} {
       }
       $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     }
-    set means [lmap {name pins} $registers { top_mean $pins }]
+    set means [lmap {name pins} $registers { mean_arrival $pins }]
     utl::info FLW 983 [format "clock top on routed wires, pass %d: branch means %.3f to %.3f ns" $pass \
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
   }

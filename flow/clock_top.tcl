@@ -8,38 +8,6 @@
 # feeds are sized again on the routed wires in the ECO (clock_balance.tcl).
 set block [ord::get_db_block]
 
-proc branch_registers {inst} {
-  set found {}
-  set queue [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]} }]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [clock_inputs $net] {
-      set load [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
-        lappend queue [[lindex [lmap term [$load getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
-      } elseif {[string match sg13g2_*lgcp_* [[$load getMaster] getName]]} {
-        lappend queue [[$load findITerm GCLK] getNet]
-      } elseif {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
-        lappend found [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_of {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq ""} continue
-    set sum [expr {$sum + $time}]
-    incr count
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
 proc is_mux {inst} {
   string match sg13g2_mux2_* [[$inst getMaster] getName]
 }
@@ -51,7 +19,7 @@ proc branch_time {branch} {
   if {[is_mux $inst]} {
     set_case_analysis 1 [get_ports test_mode]
   }
-  set time [mean_of $registers]
+  set time [mean_arrival $registers]
   set_case_analysis 0 [get_ports test_mode]
   return $time
 }
@@ -61,7 +29,7 @@ set_case_analysis 0 [get_ports test_mode]
 set root_net [$block findNet $::clock_root_net]
 set root [[$root_net getFirstOutput] getInst]
 set branches {}
-foreach iterm [clock_inputs $root_net] {
+foreach iterm [input_pins $root_net] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*lgcp_* $master] && ![is_mux $inst] &&
@@ -100,7 +68,7 @@ proc chain_of {branch feed} {
   set iterm [lindex $branch 0]
   while {[[[$iterm getNet] getFirstOutput] getInst] ne [lindex $chain end]} {
     set next [[[lindex $chain end] findITerm X] getNet]
-    set stage [[lindex [clock_inputs $next] 0] getInst]
+    set stage [[lindex [input_pins $next] 0] getInst]
     lappend chain $stage
   }
   return $chain
@@ -110,7 +78,7 @@ proc size_chain {branch chain aim} {
   set iterm [lindex $branch 0]
   foreach stage $chain {
     set output [[$stage findITerm X] getNet]
-    set load [lindex [clock_inputs $output] 0]
+    set load [lindex [input_pins $output] 0]
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
     set best {}
     foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
@@ -139,7 +107,7 @@ for {set round 0} {$round < 7} {incr round} {
   foreach branch $branches feed $feeds {
     if {[branch_time $branch] >= $aim - 0.08} continue
     set iterm [lindex $branch 0]
-    lassign [clock_pin_location $iterm] x y
+    lassign [pin_location $iterm] x y
     set stage [clock_buffer [$feed getName]_stage_$round [legal_spot [list $x $y] "*"] sg13g2_buf_4]
     join_region $stage
     set net [$iterm getNet]

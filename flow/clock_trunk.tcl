@@ -8,42 +8,6 @@ set block [ord::get_db_block]
 set ::clock_trunk_step 1000.0
 set ::clock_nets {}
 
-proc clock_inputs {net} {
-  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
-}
-
-proc clock_pin_location {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc clock_center {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [clock_pin_location $iterm] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
-}
-
-proc clock_split {iterms parts} {
-  if {$parts <= 1 || [llength $iterms] <= 1} {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms { lindex [clock_pin_location $iterm] 0 }]
-  set ys [lmap iterm $iterms { lindex [clock_pin_location $iterm] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap iterm $iterms { list [lindex [clock_pin_location $iterm] $axis] $iterm }]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-  set left_parts [expr {$parts / 2}]
-  set cut [expr {round(double([llength $sorted]) * $left_parts / $parts)}]
-  concat [clock_split [lrange $sorted 0 [expr {$cut - 1}]] $left_parts] \
-         [clock_split [lrange $sorted $cut end] [expr {$parts - $left_parts}]]
-}
-
 proc clock_buffer {name location master} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -57,17 +21,18 @@ proc clock_buffer {name location master} {
 }
 
 source $::env(FLOW_DIR)/legal_places.tcl
+source $::env(FLOW_DIR)/sink_helpers.tcl
 
 
 # TRUNK OF CLK_CORE
 set pad [$block findInst u_pad_clk_core]
 set pad_net [[$pad findITerm p2c] getNet]
-set sinks [clock_inputs $pad_net]
+set sinks [input_pins $pad_net]
 set core [$block getCoreArea]
 set pad_box [$pad getBBox]
 set start [legal_spot [list [expr {min(max([$pad_box xCenter], [$core xMin]), [$core xMax])}] \
   [expr {min(max([$pad_box yCenter], [$core yMin]), [$core yMax])}]] "*"]
-set end [legal_spot [clock_center $sinks] "*"]
+set end [legal_spot [center_of $sinks] "*"]
 set dbu [$block getDbUnitsPerMicron]
 set length [expr {(abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])) / double($dbu)}]
 set steps [expr {max(1, int(ceil($length / $::clock_trunk_step)))}]
@@ -96,7 +61,7 @@ foreach iterm $sinks {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set small_gate [expr {[string match sg13g2_*lgcp_* [$master getName]] &&
-                        [llength [clock_inputs [[$inst findITerm GCLK] getNet]]] <= $::env(CLOCK_GATE_REGION_LIMIT)}]
+                        [llength [input_pins [[$inst findITerm GCLK] getNet]]] <= $::env(CLOCK_GATE_REGION_LIMIT)}]
   if {$small_gate || ([$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]])} {
     set group [$inst getGroup]
     dict lappend free [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm
@@ -108,8 +73,8 @@ set ::clock_free_nets {}
 set index 0
 dict for {group iterms} $free {
   set parts [expr {$group eq "" ? ([llength $iterms] + 159) / 160 : 1}]
-  foreach part [clock_split $iterms $parts] {
-    set buffer [clock_buffer clock_free_root_$index [legal_spot [clock_center $part] "*"] sg13g2_buf_16]
+  foreach part [split_sinks $iterms $parts] {
+    set buffer [clock_buffer clock_free_root_$index [legal_spot [center_of $part] "*"] sg13g2_buf_16]
     join_region $buffer
     [$buffer findITerm A] connect $feed
     foreach iterm $part {
