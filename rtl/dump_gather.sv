@@ -10,6 +10,7 @@ module dump_gather #(
   input  logic [14*NUM_CHANNELS-1:0]  dump_length,
   output logic                        dm_req,
   output logic [7:0]                  dm_addr,
+  output logic                        dm_check,
   output logic [59:0]                 dm_wdata,
   input  logic                        dm_gnt,
   output logic                        upd_valid,
@@ -198,14 +199,18 @@ module dump_gather #(
     .clk_gated   (clk_write)
   );
 
+  // The check is the parity of the request and the address that the word bank loads with it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_req       <= 1'b0;
+      dm_check     <= 1'b0;
       write_second <= 1'b0;
     end else if (write_free) begin
       dm_req       <= pick_any;
+      dm_check     <= pick_any ? ^{1'b1, pick_channel, 4'd0} : ^{1'b0, dm_addr};
       write_second <= 1'b0;
     end else if (dm_gnt) begin
+      dm_check     <= ^{1'b1, write_channel, 4'd1};
       write_second <= 1'b1;
     end
   end

@@ -14,6 +14,7 @@ module event_logger (
   output logic        ev_req,
   output logic        ev_we,
   output logic [7:0]  ev_addr,
+  output logic        ev_check,
   output logic [14:0] ev_wdata,
   input  logic        ev_gnt,
   input  logic        ev_rvalid,
@@ -105,6 +106,7 @@ module event_logger (
       ev_req        <= 1'b0;
       ev_we         <= 1'b0;
       ev_addr       <= 8'd0;
+      ev_check      <= 1'b0;
       ev_wdata      <= '0;
       pop_ack       <= 1'b0;
       pop_data      <= '0;
@@ -120,7 +122,8 @@ module event_logger (
 
       // release of the port
       if (ev_req && ev_gnt) begin
-        ev_req <= 1'b0;
+        ev_req   <= 1'b0;
+        ev_check <= ^{1'b0, ev_we, ev_addr};
       end
 
       // pop
@@ -134,6 +137,7 @@ module event_logger (
         ev_req       <= 1'b1;
         ev_we        <= 1'b0;
         ev_addr      <= read_pointer;
+        ev_check     <= ^{1'b1, 1'b0, read_pointer};
         read_pointer <= read_pointer + 8'd1;
         count        <= count - 9'd1;
       end else if (pop_req) begin
@@ -157,6 +161,7 @@ module event_logger (
         ev_req        <= 1'b1;
         ev_we         <= 1'b1;
         ev_addr       <= write_pointer;
+        ev_check      <= ^{1'b1, 1'b1, write_pointer};
         ev_wdata      <= held_data;
         write_pointer <= write_pointer + 8'd1;
         count         <= count + 9'd1;

@@ -40,30 +40,36 @@ module loop_engine #(
   output logic                         lsa_en,
   output logic                         lsa_we,
   output logic [7:0]                   lsa_addr,
+  output logic                         lsa_check,
   output logic [56:0]                  lsa_wdata,
   input  logic [56:0]                  lsa_rdata,
   output logic                         lsb_en,
   output logic                         lsb_we,
   output logic [7:0]                   lsb_addr,
+  output logic                         lsb_check,
   output logic [56:0]                  lsb_wdata,
   input  logic [56:0]                  lsb_rdata,
   output logic                         gda_en,
   output logic                         gda_we,
   output logic [7:0]                   gda_addr,
+  output logic                         gda_check,
   output logic [56:0]                  gda_wdata,
   input  logic [56:0]                  gda_rdata,
   output logic                         gdb_en,
   output logic                         gdb_we,
   output logic [7:0]                   gdb_addr,
+  output logic                         gdb_check,
   output logic [56:0]                  gdb_wdata,
   input  logic [56:0]                  gdb_rdata,
   output logic                         ref_en,
   output logic                         ref_we,
   output logic [7:0]                   ref_addr,
+  output logic                         ref_check,
   output logic [25:0]                  ref_wdata,
   input  logic [25:0]                  ref_rdata,
   output logic                         dump_en,
   output logic [7:0]                   dump_addr,
+  output logic                         dump_check,
   input  logic [59:0]                  dump_rdata,
   input  logic [5:0]                   mem_single,
   input  logic [5:0]                   mem_double,
@@ -279,6 +285,8 @@ module loop_engine #(
   end
 
   // MEMORY PORTS
+  // Each port's check is the parity of the enable, write flag and address that it loads. The dump
+  // port has no write flag.
   logic       port_write;
   logic [7:0] port_address;
 
@@ -292,6 +300,12 @@ module loop_engine #(
       dump_en      <= 1'b0;
       port_write   <= 1'b0;
       port_address <= '0;
+      lsa_check    <= 1'b0;
+      lsb_check    <= 1'b0;
+      gda_check    <= 1'b0;
+      gdb_check    <= 1'b0;
+      ref_check    <= 1'b0;
+      dump_check   <= 1'b0;
     end else if (take_go) begin
       lsa_en       <= 1'b1;
       lsb_en       <= 1'b1;
@@ -301,6 +315,12 @@ module loop_engine #(
       dump_en      <= 1'b1;
       port_write   <= 1'b0;
       port_address <= {upd_channel, 4'd0};
+      lsa_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      lsb_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      gda_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      gdb_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      ref_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      dump_check   <= ^{1'b1, upd_channel, 4'd0};
     end else if (start_go || at_step[16]) begin
       lsa_en       <= 1'b1;
       lsb_en       <= 1'b1;
@@ -310,6 +330,12 @@ module loop_engine #(
       dump_en      <= 1'b0;
       port_write   <= 1'b1;
       port_address <= {start_go ? start_index : channel, 4'd0};
+      lsa_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
+      lsb_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
+      gda_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
+      gdb_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
+      ref_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
+      dump_check   <= ^{1'b0, start_go ? start_index : channel, 4'd0};
     end else if (at_step[1]) begin
       lsa_en       <= 1'b1;
       lsb_en       <= 1'b0;
@@ -318,10 +344,22 @@ module loop_engine #(
       ref_en       <= 1'b1;
       dump_en      <= 1'b1;
       port_address <= {channel, 4'd1};
+      lsa_check    <= ^{1'b1, port_write, channel, 4'd1};
+      lsb_check    <= ^{1'b0, port_write, channel, 4'd1};
+      gda_check    <= ^{1'b1, port_write, channel, 4'd1};
+      gdb_check    <= ^{1'b0, port_write, channel, 4'd1};
+      ref_check    <= ^{1'b1, port_write, channel, 4'd1};
+      dump_check   <= ^{1'b1, channel, 4'd1};
     end else if (at_step[17] || (start_active && start_step == 3'd1)) begin
       lsb_en       <= 1'b0;
       gdb_en       <= 1'b0;
       port_address <= {channel, 4'd1};
+      lsa_check    <= ^{lsa_en, port_write, channel, 4'd1};
+      lsb_check    <= ^{1'b0, port_write, channel, 4'd1};
+      gda_check    <= ^{gda_en, port_write, channel, 4'd1};
+      gdb_check    <= ^{1'b0, port_write, channel, 4'd1};
+      ref_check    <= ^{ref_en, port_write, channel, 4'd1};
+      dump_check   <= ^{dump_en, channel, 4'd1};
     end else begin
       lsa_en     <= 1'b0;
       lsb_en     <= 1'b0;
@@ -330,6 +368,12 @@ module loop_engine #(
       ref_en     <= 1'b0;
       dump_en    <= 1'b0;
       port_write <= 1'b0;
+      lsa_check  <= ^{1'b0, 1'b0, port_address};
+      lsb_check  <= ^{1'b0, 1'b0, port_address};
+      gda_check  <= ^{1'b0, 1'b0, port_address};
+      gdb_check  <= ^{1'b0, 1'b0, port_address};
+      ref_check  <= ^{1'b0, 1'b0, port_address};
+      dump_check <= ^{1'b0, port_address};
     end
   end
 

@@ -12,6 +12,7 @@ module meas_writer #(
   output logic                        mw_req,
   output logic                        mw_bank,
   output logic [7:0]                  mw_addr,
+  output logic                        mw_check,
   output logic [30:0]                 mw_wdata,
   input  logic                        mw_gnt,
   output logic                        meas_done,
@@ -113,11 +114,13 @@ module meas_writer #(
 
   assign next_addr = mw_addr + 8'd1;
 
+  // The check is the parity of the request, bank and address that are loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mw_req      <= 1'b0;
       mw_bank     <= 1'b0;
       mw_addr     <= '0;
+      mw_check    <= 1'b0;
       mw_wdata    <= '0;
       newest_bank <= 1'b0;
       meas_count  <= '0;
@@ -128,18 +131,22 @@ module meas_writer #(
         mw_req   <= 1'b1;
         mw_bank  <= ~newest_bank;
         mw_addr  <= '0;
+        mw_check <= ^{1'b1, ~newest_bank, 8'd0};
         mw_wdata <= snap_words[0];
       end else if (mw_req && mw_gnt) begin
         if (mw_addr == COUNT_WORD) begin
           mw_req      <= 1'b0;
+          mw_check    <= ^{1'b0, mw_bank, mw_addr};
           newest_bank <= mw_bank;
           meas_count  <= meas_count + 24'd1;
           meas_done   <= 1'b1;
         end else if (mw_addr == LAST_WORD) begin
           mw_addr  <= COUNT_WORD;
+          mw_check <= ^{1'b1, mw_bank, COUNT_WORD};
           mw_wdata <= {7'd0, meas_count + 24'd1};
         end else begin
           mw_addr  <= next_addr;
+          mw_check <= ^{1'b1, mw_bank, next_addr};
           mw_wdata <= snap_words[next_addr[5:0]];
         end
       end
