@@ -11,6 +11,7 @@
     "rtl/loop_engine.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/meas_writer.sv",
+    "rtl/metal_revision.sv",
     "rtl/mult18.sv",
     "rtl/paprika_trk.sv",
     "rtl/ref_loop.sv",

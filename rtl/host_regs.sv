@@ -776,11 +776,17 @@ module host_regs #(
   end
 
   // GLOBAL READ DATA
+  // ID bits [15:8] come from tie cells that a metal-only change can rewire.
+  logic [7:0]  revision;
   logic [31:0] global_read;
+
+  metal_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     case (read_global_address)
-      ADDR_ID[5:0]:             global_read = CHIP_ID;
+      ADDR_ID[5:0]:             global_read = {CHIP_ID[31:16], revision, CHIP_ID[7:0]};
       ADDR_CONTROL[5:0]:        global_read = {29'd0, scrub_enable, sample_reset, core_reset};
       ADDR_STATUS[5:0]:         global_read = {28'd0, ~sample_running, ~rst_dp_n, mbist_busy, fill_done};
       ADDR_IRQ_STATUS[5:0]:     global_read = {28'd0, irq_status};
