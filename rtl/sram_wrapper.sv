@@ -1,6 +1,7 @@
 // Single-port SRAM macro with its command, DOUT and BIST command registers and compare slices.
 module sram_wrapper #(
-  parameter int WIDTH = 64  // 64, 32 or 16
+  parameter int WIDTH        = 64,  // 64, 32 or 16
+  parameter bit KEEP_ADDRESS = 0    // keep the address of each DOUT word
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,8 +11,12 @@ module sram_wrapper #(
   input  logic             wen,
   input  logic             ren,
   input  logic [7:0]       addr,
+  input  logic             check,
   input  logic [WIDTH-1:0] din,
   output logic [WIDTH-1:0] dout,
+  output logic             dout_poison,
+  output logic [7:0]       dout_address,
+  output logic             command_error,
   input  logic             bist_en,
   input  logic             bist_men,
   input  logic             bist_wen,
@@ -64,6 +69,7 @@ module sram_wrapper #(
   logic             command_wen;
   logic             command_ren;
   logic [7:0]       command_addr;
+  logic             command_check;
   logic [WIDTH-1:0] command_din;
   logic             clk_command;
 
@@ -88,11 +94,31 @@ module sram_wrapper #(
 
   always_ff @(posedge clk_command or negedge local_rst_n) begin
     if (!local_rst_n) begin
-      command_addr <= 8'd0;
-      command_din  <= '0;
+      command_addr  <= 8'd0;
+      command_check <= 1'b0;
+      command_din   <= '0;
     end else begin
-      command_addr <= addr;
-      command_din  <= din;
+      command_addr  <= addr;
+      command_check <= check;
+      command_din   <= din;
+    end
+  end
+
+  // COMMAND CHECK
+  // Idle, read and write set an even number of men, wen and ren, and a granted command carries
+  // the parity of wen and addr. Anything else keeps A_MEN low for the cycle.
+  logic command_block;
+  logic macro_men;
+
+  assign command_block = (command_men ^ command_wen ^ command_ren)
+                       | (command_men & (command_check != ^{command_wen, command_addr}));
+  assign macro_men     = command_men & ~command_block;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      command_error <= 1'b0;
+    end else begin
+      command_error <= command_block;
     end
   end
 
@@ -155,7 +181,7 @@ module sram_wrapper #(
   if (WIDTH == 64) begin : gen_macro
     RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (command_men),
+      .A_MEN       (macro_men),
       .A_WEN       (command_wen),
       .A_REN       (command_ren),
       .A_ADDR      (command_addr),
@@ -175,7 +201,7 @@ module sram_wrapper #(
   end else if (WIDTH == 32) begin : gen_macro
     RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (command_men),
+      .A_MEN       (macro_men),
       .A_WEN       (command_wen),
       .A_REN       (command_ren),
       .A_ADDR      (command_addr),
@@ -195,7 +221,7 @@ module sram_wrapper #(
   end else begin : gen_macro
     RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
       .A_CLK       (clk),
-      .A_MEN       (command_men),
+      .A_MEN       (macro_men),
       .A_WEN       (command_wen),
       .A_REN       (command_ren),
       .A_ADDR      (command_addr),
@@ -221,7 +247,7 @@ module sram_wrapper #(
     if (!local_rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= local_en ? (local_men & local_ren) : (command_men & command_ren);
+      read_issued <= local_en ? (local_men & local_ren) : ((command_men & command_ren) | command_block);
     end
   end
 
@@ -234,12 +260,40 @@ module sram_wrapper #(
     .clk_gated   (clk_dout)
   );
 
+  // A blocked command loads the word that the macro output still holds, marked as poisoned.
   always_ff @(posedge clk_dout or negedge local_rst_n) begin
     if (!local_rst_n) begin
-      dout <= '0;
+      dout        <= '0;
+      dout_poison <= 1'b0;
     end else begin
-      dout <= macro_dout;
+      dout        <= macro_dout;
+      dout_poison <= command_error;
     end
+  end
+
+  // READ ADDRESS
+  // The address is delayed to the cycle of the macro output, since the command register may
+  // already hold the next command when DOUT loads.
+  if (KEEP_ADDRESS) begin : gen_address
+    logic [7:0] read_address;
+
+    always_ff @(posedge clk or negedge local_rst_n) begin
+      if (!local_rst_n) begin
+        read_address <= 8'd0;
+      end else begin
+        read_address <= command_addr;
+      end
+    end
+
+    always_ff @(posedge clk_dout or negedge local_rst_n) begin
+      if (!local_rst_n) begin
+        dout_address <= 8'd0;
+      end else begin
+        dout_address <= read_address;
+      end
+    end
+  end else begin : gen_no_address
+    assign dout_address = 8'd0;
   end
 
   // BIST COMPARE

@@ -7,30 +7,36 @@ module state_store (
   input  logic        lsa_en,
   input  logic        lsa_we,
   input  logic [7:0]  lsa_addr,
+  input  logic        lsa_check,
   input  logic [56:0] lsa_wdata,
   output logic [56:0] lsa_rdata,
   input  logic        lsb_en,
   input  logic        lsb_we,
   input  logic [7:0]  lsb_addr,
+  input  logic        lsb_check,
   input  logic [56:0] lsb_wdata,
   output logic [56:0] lsb_rdata,
   input  logic        gda_en,
   input  logic        gda_we,
   input  logic [7:0]  gda_addr,
+  input  logic        gda_check,
   input  logic [56:0] gda_wdata,
   output logic [56:0] gda_rdata,
   input  logic        gdb_en,
   input  logic        gdb_we,
   input  logic [7:0]  gdb_addr,
+  input  logic        gdb_check,
   input  logic [56:0] gdb_wdata,
   output logic [56:0] gdb_rdata,
   input  logic        ref_en,
   input  logic        ref_we,
   input  logic [7:0]  ref_addr,
+  input  logic        ref_check,
   input  logic [25:0] ref_wdata,
   output logic [25:0] ref_rdata,
   input  logic        dump_en,
   input  logic [7:0]  dump_addr,
+  input  logic        dump_check,
   output logic [59:0] dump_rdata,
   output logic [5:0]  eng_single,
   output logic [5:0]  eng_double,
@@ -38,16 +44,19 @@ module state_store (
   input  logic [3:0]  busy_channel,
   input  logic        dm_req,
   input  logic [7:0]  dm_addr,
+  input  logic        dm_check,
   input  logic [59:0] dm_wdata,
   output logic        dm_gnt,
   input  logic        mw_req,
   input  logic        mw_bank,
   input  logic [7:0]  mw_addr,
+  input  logic        mw_check,
   input  logic [30:0] mw_wdata,
   output logic        mw_gnt,
   input  logic        ev_req,
   input  logic        ev_we,
   input  logic [7:0]  ev_addr,
+  input  logic        ev_check,
   input  logic [14:0] ev_wdata,
   output logic        ev_gnt,
   output logic        ev_rvalid,
@@ -71,10 +80,12 @@ module state_store (
   output logic [14:0] event_data,
   input  logic        event_ready,
   output logic        uncorrectable,
+  output logic        command_error,
   output logic [8:0]  mem_men,
   output logic [8:0]  mem_wen,
   output logic [8:0]  mem_ren,
   output logic [71:0] mem_addr,
+  output logic [8:0]  mem_check,
   output logic [63:0] mem_din_lsa,
   output logic [63:0] mem_din_lsb,
   output logic [63:0] mem_din_gda,
@@ -92,7 +103,9 @@ module state_store (
   input  logic [31:0] mem_dout_ref,
   input  logic [31:0] mem_dout_mb0,
   input  logic [31:0] mem_dout_mb1,
-  input  logic [15:0] mem_dout_evt
+  input  logic [15:0] mem_dout_evt,
+  input  logic [5:0]  mem_poison,        // lsa, lsb, gda, gdb, ref, dump
+  input  logic [39:0] mem_dout_address   // lsa, lsb, gda, gdb, ref
 );
 
   // macro numbers of the memory window
@@ -115,22 +128,39 @@ module state_store (
   assign in_reset = ~rst_n;
 
   // ZERO FILL
+  // The fill writes every word of all nine macros, so fill_active is held twice and a write needs
+  // both. A disagreement stops the fill until the next reset.
   logic       fill_active;
+  logic       fill_active_copy;
+  logic       fill_stopped;
+  logic       fill_write;
+  logic       fill_disagree;
   logic [7:0] fill_address;
+
+  assign fill_write    = fill_active & fill_active_copy;
+  assign fill_disagree = fill_active ^ fill_active_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_active  <= 1'b0;
-      fill_done    <= 1'b0;
-      fill_address <= 8'd0;
-    end else if (!fill_done) begin
+      fill_active      <= 1'b0;
+      fill_active_copy <= 1'b0;
+      fill_stopped     <= 1'b0;
+      fill_done        <= 1'b0;
+      fill_address     <= 8'd0;
+    end else if (fill_disagree) begin
+      fill_active      <= 1'b0;
+      fill_active_copy <= 1'b0;
+      fill_stopped     <= 1'b1;
+    end else if (!fill_done && !fill_stopped) begin
       if (!fill_active) begin
-        fill_active <= 1'b1;
+        fill_active      <= 1'b1;
+        fill_active_copy <= 1'b1;
       end else begin
         fill_address <= fill_address + 8'd1;
         if (fill_address == 8'd255) begin
-          fill_active <= 1'b0;
-          fill_done   <= 1'b1;
+          fill_active      <= 1'b0;
+          fill_active_copy <= 1'b0;
+          fill_done        <= 1'b1;
         end
       end
     end
@@ -143,6 +173,7 @@ module state_store (
   logic [3:0] host_macro_held;
   logic [7:0] host_addr_held;
   logic       host_half_held;
+  logic       host_check;        // parity of the held macro number and address
   logic       host_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,6 +183,7 @@ module state_store (
       host_macro_held <= 4'd0;
       host_addr_held  <= 8'd0;
       host_half_held  <= 1'b0;
+      host_check      <= 1'b0;
     end else begin
       if (host_req && !host_busy) begin
         host_busy       <= 1'b1;
@@ -159,6 +191,7 @@ module state_store (
         host_macro_held <= host_macro;
         host_addr_held  <= host_addr;
         host_half_held  <= host_half;
+        host_check      <= ^{host_macro, host_addr};
       end else begin
         if (host_issue) begin
           host_pending <= 1'b0;
@@ -173,11 +206,13 @@ module state_store (
   // ENGINE REQUESTS
   logic [3:0]  state_en;
   logic [3:0]  state_we;
+  logic [3:0]  state_check;
   logic [7:0]  state_addr  [4];
   logic [56:0] state_wdata [4];
 
   assign state_en       = {gdb_en, gda_en, lsb_en, lsa_en};
   assign state_we       = {gdb_we, gda_we, lsb_we, lsa_we};
+  assign state_check    = {gdb_check, gda_check, lsb_check, lsa_check};
   assign state_addr[0]  = lsa_addr;
   assign state_addr[1]  = lsb_addr;
   assign state_addr[2]  = gda_addr;
@@ -192,8 +227,14 @@ module state_store (
   logic [7:0]  scrub_address;
   logic [15:0] scrub_elapsed;    // cycles since the last scrub read
   logic        scrub_fix;        // an error waits for its write-back or its event
+  logic        scrub_fix_copy;
+  logic        fix_ready;        // both copies of scrub_fix set
+  logic        fix_disagree;
   logic [2:0]  fix_slot;
+  logic        fix_slot_parity;
   logic [7:0]  fix_address;
+  logic [7:0]  fix_tag;          // address of the word that the hold was loaded from
+  logic        fix_unbound;
   logic        fix_double;
   logic        fix_touched;
   logic [63:0] fix_code;         // corrected word, encoded again
@@ -290,10 +331,10 @@ module state_store (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      state_men[m] = fill_active | engine_state_sel[m] | host_sel[m] | scrub_sel[m];
-      state_wen[m] = fill_active | (engine_state_sel[m] & state_we[m]) | (scrub_sel[m] & scrub_fix);
+      state_men[m] = fill_write | engine_state_sel[m] | host_sel[m] | scrub_sel[m];
+      state_wen[m] = fill_write | (engine_state_sel[m] & state_we[m]) | (scrub_sel[m] & scrub_fix);
       state_ren[m] = (engine_state_sel[m] & ~state_we[m]) | host_sel[m] | (scrub_sel[m] & ~scrub_fix);
-      if (fill_active) begin
+      if (fill_write) begin
         state_pin_address[m] = fill_address;
       end else if (engine_state_sel[m]) begin
         state_pin_address[m] = state_addr[m];
@@ -305,12 +346,12 @@ module state_store (
     end
   end
 
-  assign ref_men = fill_active | engine_ref_sel | host_sel[REF] | scrub_sel[REF];
-  assign ref_wen = fill_active | (engine_ref_sel & ref_we) | (scrub_sel[REF] & scrub_fix);
+  assign ref_men = fill_write | engine_ref_sel | host_sel[REF] | scrub_sel[REF];
+  assign ref_wen = fill_write | (engine_ref_sel & ref_we) | (scrub_sel[REF] & scrub_fix);
   assign ref_ren = (engine_ref_sel & ~ref_we) | host_sel[REF] | (scrub_sel[REF] & ~scrub_fix);
 
   always_comb begin
-    if (fill_active) begin
+    if (fill_write) begin
       ref_pin_address = fill_address;
     end else if (engine_ref_sel) begin
       ref_pin_address = ref_addr;
@@ -321,12 +362,12 @@ module state_store (
     end
   end
 
-  assign dump_men = fill_active | engine_dump_sel | dm_sel | host_sel[DUMP];
-  assign dump_wen = fill_active | dm_sel;
+  assign dump_men = fill_write | engine_dump_sel | dm_sel | host_sel[DUMP];
+  assign dump_wen = fill_write | dm_sel;
   assign dump_ren = engine_dump_sel | host_sel[DUMP];
 
   always_comb begin
-    if (fill_active) begin
+    if (fill_write) begin
       dump_pin_address = fill_address;
     end else if (engine_dump_sel) begin
       dump_pin_address = dump_addr;
@@ -337,21 +378,21 @@ module state_store (
     end
   end
 
-  assign meas_pin_address  = fill_active ? fill_address : (mw_sel ? mw_addr : host_addr_held);
-  assign event_men         = fill_active | ev_sel | host_sel[EVT];
-  assign event_wen         = fill_active | (ev_sel & ev_we);
+  assign meas_pin_address  = fill_write ? fill_address : (mw_sel ? mw_addr : host_addr_held);
+  assign event_men         = fill_write | ev_sel | host_sel[EVT];
+  assign event_wen         = fill_write | (ev_sel & ev_we);
   assign event_ren         = (ev_sel & ~ev_we) | host_sel[EVT];
-  assign event_pin_address = fill_active ? fill_address : (ev_sel ? ev_addr : host_addr_held);
+  assign event_pin_address = fill_write ? fill_address : (ev_sel ? ev_addr : host_addr_held);
 
   assign mem_men = {event_men,
-                    fill_active | (mw_sel & mw_bank) | host_sel[MB1],
-                    fill_active | (mw_sel & ~mw_bank) | host_sel[MB0],
+                    fill_write | (mw_sel & mw_bank) | host_sel[MB1],
+                    fill_write | (mw_sel & ~mw_bank) | host_sel[MB0],
                     ref_men,
                     dump_men,
                     state_men};
   assign mem_wen = {event_wen,
-                    fill_active | (mw_sel & mw_bank),
-                    fill_active | (mw_sel & ~mw_bank),
+                    fill_write | (mw_sel & mw_bank),
+                    fill_write | (mw_sel & ~mw_bank),
                     ref_wen,
                     dump_wen,
                     state_wen};
@@ -370,6 +411,73 @@ module state_store (
                      state_pin_address[2],
                      state_pin_address[1],
                      state_pin_address[0]};
+
+  // COMMAND CHECK
+  // Every granted command reaches its wrapper with check = ^{wen, addr}. The client bits hold the
+  // parity of their enable too, which the grant fixes at 1: the engine and logger bits are inverted
+  // for it, and in the gather and measurement bits it cancels against wen = 1. The host bit holds
+  // the macro number and the writer bit its bank, so each adds the parity of the number or bank
+  // that the macro implies (macros 1, 2, 4, 7 and 8 are odd, bank 1 for MB1).
+  logic       fill_check;
+  logic       scrub_check;
+  logic [3:0] state_pin_check;
+  logic       ref_pin_check;
+  logic       dump_pin_check;
+  logic       mb0_pin_check;
+  logic       mb1_pin_check;
+  logic       event_pin_check;
+
+  assign fill_check  = ^{1'b1, fill_address};
+  assign scrub_check = ^{scrub_fix, scrub_pin_address};
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      if (fill_write) begin
+        state_pin_check[m] = fill_check;
+      end else if (engine_state_sel[m]) begin
+        state_pin_check[m] = ~state_check[m];
+      end else if (host_sel[m]) begin
+        state_pin_check[m] = host_check ^ (^4'(m));
+      end else begin
+        state_pin_check[m] = scrub_sel[m] & scrub_check;
+      end
+    end
+  end
+
+  always_comb begin
+    if (fill_write) begin
+      ref_pin_check = fill_check;
+    end else if (engine_ref_sel) begin
+      ref_pin_check = ~ref_check;
+    end else if (host_sel[REF]) begin
+      ref_pin_check = host_check;
+    end else begin
+      ref_pin_check = scrub_sel[REF] & scrub_check;
+    end
+  end
+
+  always_comb begin
+    if (fill_write) begin
+      dump_pin_check = fill_check;
+    end else if (engine_dump_sel) begin
+      dump_pin_check = ~dump_check;
+    end else if (dm_sel) begin
+      dump_pin_check = dm_check;
+    end else begin
+      dump_pin_check = host_sel[DUMP] & ~host_check;
+    end
+  end
+
+  assign mb0_pin_check   = fill_write ? fill_check : ((mw_sel & ~mw_bank) ? mw_check : (host_sel[MB0] & host_check));
+  assign mb1_pin_check   = fill_write ? fill_check : ((mw_sel & mw_bank) ? ~mw_check : (host_sel[MB1] & ~host_check));
+  assign event_pin_check = fill_write ? fill_check : (ev_sel ? ~ev_check : (host_sel[EVT] & ~host_check));
+
+  assign mem_check = {event_pin_check,
+                      mb1_pin_check,
+                      mb0_pin_check,
+                      ref_pin_check,
+                      dump_pin_check,
+                      state_pin_check};
 
   // WRITE ENCODING
   // The engine data is encoded before the select, and the scrubber keeps its word encoded,
@@ -392,7 +500,7 @@ module state_store (
 
     // zero data encodes to the all-zero word
     always_comb begin
-      if (fill_active) begin
+      if (fill_write) begin
         state_word[m] = '0;
       end else if (engine_state_sel[m]) begin
         state_word[m] = state_code[m];
@@ -409,10 +517,10 @@ module state_store (
     .code (ref_code)
   );
 
-  assign ref_word   = fill_active ? '0 : (engine_ref_sel ? ref_code : fix_code[31:0]);
-  assign dump_word  = fill_active ? '0 : {^dm_wdata, 3'b000, dm_wdata};
-  assign meas_word  = fill_active ? '0 : {^mw_wdata, mw_wdata};
-  assign event_word = fill_active ? '0 : {^ev_wdata, ev_wdata};
+  assign ref_word   = fill_write ? '0 : (engine_ref_sel ? ref_code : fix_code[31:0]);
+  assign dump_word  = fill_write ? '0 : {^dm_wdata, 3'b000, dm_wdata};
+  assign meas_word  = fill_write ? '0 : {^mw_wdata, mw_wdata};
+  assign event_word = fill_write ? '0 : {^ev_wdata, ev_wdata};
 
   // ERROR INJECTION
   logic        inject_spent;
@@ -500,17 +608,21 @@ module state_store (
   logic       scrub_issue;
   logic       command_valid;
   logic [2:0] command_slot;
+  logic       command_slot_parity;
   logic [7:0] command_address;
   logic       delay_valid;
   logic [2:0] delay_slot;
+  logic       delay_slot_parity;
   logic [7:0] delay_address;
   logic       delay_touched;
   logic       data_valid;
   logic [2:0] data_slot;
+  logic       data_slot_parity;
   logic [7:0] data_address;
   logic       data_touched;
   logic       check_valid;
   logic [2:0] check_slot;
+  logic       check_slot_parity;
   logic [7:0] check_address;
   logic       check_touched;
   logic       check_single;
@@ -562,12 +674,15 @@ module state_store (
   );
 
   // READ RESULTS
-  logic [56:0] state_rdata [4];
+  // A poisoned word comes from a blocked command and counts as a double error.
+  logic [56:0] state_rdata    [4];
+  logic [7:0]  state_raddress [4];
+  logic [7:0]  ref_raddress;
   logic [4:0]  slot_single;
   logic [4:0]  slot_double;
 
   assign slot_single = {ref_single, state_single};
-  assign slot_double = {ref_double, state_double};
+  assign slot_double = {ref_double, state_double} | mem_poison[4:0];
   assign lsa_rdata   = state_rdata[0];
   assign lsb_rdata   = state_rdata[1];
   assign gda_rdata   = state_rdata[2];
@@ -585,9 +700,11 @@ module state_store (
 
     always_ff @(posedge clk_result or negedge rst_n) begin
       if (!rst_n) begin
-        state_rdata[m] <= '0;
+        state_rdata[m]    <= '0;
+        state_raddress[m] <= 8'd0;
       end else begin
-        state_rdata[m] <= state_corrected[m];
+        state_rdata[m]    <= state_corrected[m];
+        state_raddress[m] <= mem_dout_address[8*m +: 8];
       end
     end
   end
@@ -611,9 +728,11 @@ module state_store (
 
   always_ff @(posedge clk_ref_result or negedge rst_n) begin
     if (!rst_n) begin
-      ref_rdata <= '0;
+      ref_rdata    <= '0;
+      ref_raddress <= 8'd0;
     end else begin
-      ref_rdata <= ref_corrected;
+      ref_rdata    <= ref_corrected;
+      ref_raddress <= mem_dout_address[32 +: 8];
     end
   end
 
@@ -631,7 +750,7 @@ module state_store (
       eng_double <= '0;
     end else begin
       eng_single <= engine_read_data & {1'b0, slot_single};
-      eng_double <= engine_read_data & {^mem_dout_dump, slot_double};
+      eng_double <= engine_read_data & {(^mem_dout_dump) | mem_poison[5], slot_double};
     end
   end
 
@@ -747,10 +866,14 @@ module state_store (
   assign scrub_skip      = scrub_ready && busy_hit(busy_valid, busy_channel, scrub_address[7:4]);
   assign scrub_read_want = scrub_ready && !busy_hit(busy_valid, busy_channel, scrub_address[7:4]);
 
-  // An update or start of the channel since the read cancels the write-back and the event.
-  assign fix_cancel       = scrub_fix && (fix_touched || busy_hit(busy_valid, busy_channel, fix_address[7:4]));
-  assign scrub_write_want = scrub_fix && !fix_cancel && !fix_double && !event_valid;
-  assign fix_commit       = scrub_fix && !fix_cancel && !event_valid && (fix_double || (|scrub_sel));
+  // An update or start of the channel since the read cancels the write-back and the event, and so
+  // does a hold that did not come from the read of its own address and macro.
+  assign fix_ready        = scrub_fix & scrub_fix_copy;
+  assign fix_disagree     = scrub_fix ^ scrub_fix_copy;
+  assign fix_unbound      = (fix_tag != fix_address) || ((^fix_slot) != fix_slot_parity);
+  assign fix_cancel       = scrub_fix && (fix_touched || busy_hit(busy_valid, busy_channel, fix_address[7:4]) || fix_unbound);
+  assign scrub_write_want = fix_ready && !fix_cancel && !fix_double && !event_valid;
+  assign fix_commit       = fix_ready && !fix_cancel && !event_valid && (fix_double || (|scrub_sel));
 
   // A bad word that the scrubber already logged is passed over quietly until another one is logged.
   assign repeat_double = fix_double && last_double_valid && (last_double_slot == fix_slot) && (last_double_address == fix_address);
@@ -765,27 +888,32 @@ module state_store (
       scrub_slot    <= 3'd0;
       scrub_address <= 8'd0;
       scrub_elapsed <= 16'd0;
-      command_valid   <= 1'b0;
-      command_slot    <= 3'd0;
-      command_address <= 8'd0;
-      delay_valid     <= 1'b0;
-      delay_slot      <= 3'd0;
-      delay_address   <= 8'd0;
-      delay_touched   <= 1'b0;
-      data_valid      <= 1'b0;
-      data_slot       <= 3'd0;
-      data_address    <= 8'd0;
-      data_touched    <= 1'b0;
-      check_valid     <= 1'b0;
-      check_slot      <= 3'd0;
-      check_address   <= 8'd0;
-      check_touched   <= 1'b0;
-      check_single    <= 1'b0;
-      check_double    <= 1'b0;
-      scrub_fix     <= 1'b0;
-      event_valid   <= 1'b0;
-      event_data    <= '0;
-      uncorrectable <= 1'b0;
+      command_valid       <= 1'b0;
+      command_slot        <= 3'd0;
+      command_slot_parity <= 1'b0;
+      command_address     <= 8'd0;
+      delay_valid         <= 1'b0;
+      delay_slot          <= 3'd0;
+      delay_slot_parity   <= 1'b0;
+      delay_address       <= 8'd0;
+      delay_touched       <= 1'b0;
+      data_valid          <= 1'b0;
+      data_slot           <= 3'd0;
+      data_slot_parity    <= 1'b0;
+      data_address        <= 8'd0;
+      data_touched        <= 1'b0;
+      check_valid         <= 1'b0;
+      check_slot          <= 3'd0;
+      check_slot_parity   <= 1'b0;
+      check_address       <= 8'd0;
+      check_touched       <= 1'b0;
+      check_single        <= 1'b0;
+      check_double        <= 1'b0;
+      scrub_fix      <= 1'b0;
+      scrub_fix_copy <= 1'b0;
+      event_valid    <= 1'b0;
+      event_data     <= '0;
+      uncorrectable  <= 1'b0;
       last_double_valid   <= 1'b0;
       last_double_slot    <= 3'd0;
       last_double_address <= 8'd0;
@@ -800,23 +928,27 @@ module state_store (
       end
 
       // read, command register, macro, DOUT register, decode
-      command_valid   <= scrub_issue;
-      command_slot    <= scrub_slot;
-      command_address <= scrub_address;
-      delay_valid     <= command_valid && !check_error;
-      delay_slot      <= command_slot;
-      delay_address   <= command_address;
-      delay_touched   <= busy_hit(busy_valid, busy_channel, command_address[7:4]);
-      data_valid      <= delay_valid && !check_error;
-      data_slot       <= delay_slot;
-      data_address    <= delay_address;
-      data_touched    <= delay_touched || busy_hit(busy_valid, busy_channel, delay_address[7:4]);
-      check_valid     <= data_valid && !check_error;
-      check_slot      <= data_slot;
-      check_address   <= data_address;
-      check_touched   <= data_touched || busy_hit(busy_valid, busy_channel, data_address[7:4]);
-      check_single    <= (data_slot == 3'd4) ? ref_single : state_single[data_slot[1:0]];
-      check_double    <= (data_slot == 3'd4) ? ref_double : state_double[data_slot[1:0]];
+      command_valid       <= scrub_issue;
+      command_slot        <= scrub_slot;
+      command_slot_parity <= ^scrub_slot;
+      command_address     <= scrub_address;
+      delay_valid         <= command_valid && !check_error;
+      delay_slot          <= command_slot;
+      delay_slot_parity   <= command_slot_parity;
+      delay_address       <= command_address;
+      delay_touched       <= busy_hit(busy_valid, busy_channel, command_address[7:4]);
+      data_valid          <= delay_valid && !check_error;
+      data_slot           <= delay_slot;
+      data_slot_parity    <= delay_slot_parity;
+      data_address        <= delay_address;
+      data_touched        <= delay_touched || busy_hit(busy_valid, busy_channel, delay_address[7:4]);
+      check_valid         <= data_valid && !check_error;
+      check_slot          <= data_slot;
+      check_slot_parity   <= data_slot_parity;
+      check_address       <= data_address;
+      check_touched       <= data_touched || busy_hit(busy_valid, busy_channel, data_address[7:4]);
+      check_single        <= (data_slot == 3'd4) ? ref_single : state_single[data_slot[1:0]];
+      check_double        <= (data_slot == 3'd4) ? slot_double[4] : slot_double[{1'b0, data_slot[1:0]}];
 
       if (scrub_issue || scrub_skip) begin
         scrub_slot    <= scrub_next_slot;
@@ -825,22 +957,31 @@ module state_store (
 
       // an error rewinds the pointer to its word and waits for the write-back
       if (check_error) begin
-        scrub_fix     <= 1'b1;
-        scrub_slot    <= check_slot;
-        scrub_address <= check_address;
+        scrub_fix      <= 1'b1;
+        scrub_fix_copy <= 1'b1;
+        scrub_slot     <= check_slot;
+        scrub_address  <= check_address;
       end
 
       if (fix_cancel) begin
-        scrub_fix <= 1'b0;
+        scrub_fix      <= 1'b0;
+        scrub_fix_copy <= 1'b0;
+      end
+
+      // a disagreement drops the error, which the pointer finds again
+      if (fix_disagree) begin
+        scrub_fix      <= 1'b0;
+        scrub_fix_copy <= 1'b0;
       end
 
       if (fix_commit) begin
-        scrub_fix     <= 1'b0;
-        scrub_slot    <= fix_next_slot;
-        scrub_address <= fix_next_address;
-        event_valid   <= !repeat_double;
-        event_data    <= {fix_double ? 3'd3 : 3'd2, slot_macro(fix_slot), fix_address};
-        uncorrectable <= fix_double && !repeat_double;
+        scrub_fix      <= 1'b0;
+        scrub_fix_copy <= 1'b0;
+        scrub_slot     <= fix_next_slot;
+        scrub_address  <= fix_next_address;
+        event_valid    <= !repeat_double;
+        event_data     <= {fix_double ? 3'd3 : 3'd2, slot_macro(fix_slot), fix_address};
+        uncorrectable  <= fix_double && !repeat_double;
         if (fix_double) begin
           last_double_valid   <= 1'b1;
           last_double_slot    <= fix_slot;
@@ -865,17 +1006,32 @@ module state_store (
 
   always_ff @(posedge clk_fix or negedge rst_n) begin
     if (!rst_n) begin
-      fix_slot    <= 3'd0;
-      fix_address <= 8'd0;
-      fix_double  <= 1'b0;
-      fix_touched <= 1'b0;
-      fix_code    <= '0;
+      fix_slot        <= 3'd0;
+      fix_slot_parity <= 1'b0;
+      fix_address     <= 8'd0;
+      fix_tag         <= 8'd0;
+      fix_double      <= 1'b0;
+      fix_touched     <= 1'b0;
+      fix_code        <= '0;
     end else begin
-      fix_slot    <= check_slot;
-      fix_address <= check_address;
-      fix_double  <= check_double;
-      fix_touched <= check_touched || busy_hit(busy_valid, busy_channel, check_address[7:4]);
-      fix_code    <= (check_slot == 3'd4) ? {32'd0, fix_ref_code} : fix_state_code;
+      fix_slot        <= check_slot;
+      fix_slot_parity <= check_slot_parity;
+      fix_address     <= check_address;
+      fix_tag         <= (check_slot == 3'd4) ? ref_raddress : state_raddress[check_slot[1:0]];
+      fix_double      <= check_double;
+      fix_touched     <= check_touched || busy_hit(busy_valid, busy_channel, check_address[7:4]);
+      fix_code        <= (check_slot == 3'd4) ? {32'd0, fix_ref_code} : fix_state_code;
+    end
+  end
+
+  // STORE REPORTS
+  // A write-back cancelled by its bound check and a disagreement of either doubled flag count as
+  // blocked commands.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_error <= 1'b0;
+    end else begin
+      command_error <= (fix_cancel & fix_unbound) | fix_disagree | fill_disagree;
     end
   end
 

@@ -178,6 +178,7 @@ module trk_core #(
   // DUMP GATHER
   logic        dm_req;
   logic [7:0]  dm_addr;
+  logic        dm_check;
   logic [59:0] dm_wdata;
   logic        dm_gnt;
   logic        upd_valid;
@@ -206,6 +207,7 @@ module trk_core #(
     .dump_length         (dump_length),
     .dm_req              (dm_req),
     .dm_addr             (dm_addr),
+    .dm_check            (dm_check),
     .dm_wdata            (dm_wdata),
     .dm_gnt              (dm_gnt),
     .upd_valid           (upd_valid),
@@ -245,6 +247,7 @@ module trk_core #(
   logic        eng_gda_en, eng_gda_we, eng_gdb_en, eng_gdb_we;
   logic        eng_ref_en, eng_ref_we, eng_dump_en;
   logic [7:0]  eng_lsa_addr, eng_lsb_addr, eng_gda_addr, eng_gdb_addr, eng_ref_addr, eng_dump_addr;
+  logic        eng_lsa_check, eng_lsb_check, eng_gda_check, eng_gdb_check, eng_ref_check, eng_dump_check;
   logic [56:0] eng_lsa_wdata, eng_lsb_wdata, eng_gda_wdata, eng_gdb_wdata;
   logic [25:0] eng_ref_wdata;
   logic [56:0] eng_lsa_rdata, eng_lsb_rdata, eng_gda_rdata, eng_gdb_rdata;
@@ -318,30 +321,36 @@ module trk_core #(
     .lsa_en                 (eng_lsa_en),
     .lsa_we                 (eng_lsa_we),
     .lsa_addr               (eng_lsa_addr),
+    .lsa_check              (eng_lsa_check),
     .lsa_wdata              (eng_lsa_wdata),
     .lsa_rdata              (eng_lsa_rdata),
     .lsb_en                 (eng_lsb_en),
     .lsb_we                 (eng_lsb_we),
     .lsb_addr               (eng_lsb_addr),
+    .lsb_check              (eng_lsb_check),
     .lsb_wdata              (eng_lsb_wdata),
     .lsb_rdata              (eng_lsb_rdata),
     .gda_en                 (eng_gda_en),
     .gda_we                 (eng_gda_we),
     .gda_addr               (eng_gda_addr),
+    .gda_check              (eng_gda_check),
     .gda_wdata              (eng_gda_wdata),
     .gda_rdata              (eng_gda_rdata),
     .gdb_en                 (eng_gdb_en),
     .gdb_we                 (eng_gdb_we),
     .gdb_addr               (eng_gdb_addr),
+    .gdb_check              (eng_gdb_check),
     .gdb_wdata              (eng_gdb_wdata),
     .gdb_rdata              (eng_gdb_rdata),
     .ref_en                 (eng_ref_en),
     .ref_we                 (eng_ref_we),
     .ref_addr               (eng_ref_addr),
+    .ref_check              (eng_ref_check),
     .ref_wdata              (eng_ref_wdata),
     .ref_rdata              (eng_ref_rdata),
     .dump_en                (eng_dump_en),
     .dump_addr              (eng_dump_addr),
+    .dump_check             (eng_dump_check),
     .dump_rdata             (eng_dump_rdata),
     .mem_single             (eng_single),
     .mem_double             (eng_double),
@@ -386,6 +395,7 @@ module trk_core #(
   logic        mw_req;
   logic        mw_bank;
   logic [7:0]  mw_addr;
+  logic        mw_check;
   logic [30:0] mw_wdata;
   logic        mw_gnt;
   logic        meas_done;
@@ -406,6 +416,7 @@ module trk_core #(
     .mw_req       (mw_req),
     .mw_bank      (mw_bank),
     .mw_addr      (mw_addr),
+    .mw_check     (mw_check),
     .mw_wdata     (mw_wdata),
     .mw_gnt       (mw_gnt),
     .meas_done    (meas_done),
@@ -418,6 +429,7 @@ module trk_core #(
   logic        ev_req;
   logic        ev_we;
   logic [7:0]  ev_addr;
+  logic        ev_check;
   logic [14:0] ev_wdata;
   logic        ev_gnt;
   logic        ev_rvalid;
@@ -447,6 +459,7 @@ module trk_core #(
     .ev_req        (ev_req),
     .ev_we         (ev_we),
     .ev_addr       (ev_addr),
+    .ev_check      (ev_check),
     .ev_wdata      (ev_wdata),
     .ev_gnt        (ev_gnt),
     .ev_rvalid     (ev_rvalid),
@@ -470,6 +483,7 @@ module trk_core #(
   logic        inject_double;
   logic        inject_done;
   logic        store_uncorrectable;
+  logic [9:0]  command_error;   // the nine wrappers, then state_store
   logic        host_mem_req;
   logic [3:0]  host_mem_macro;
   logic [7:0]  host_mem_addr;
@@ -482,6 +496,9 @@ module trk_core #(
   logic [8:0]  mem_wen;
   logic [8:0]  mem_ren;
   logic [71:0] mem_addr;
+  logic [8:0]  mem_check;
+  logic [8:0]  mem_poison;         // poison and address of each DOUT word
+  logic [71:0] mem_dout_address;
   logic [63:0] mem_din_lsa, mem_din_lsb, mem_din_gda, mem_din_gdb, mem_din_dump;
   logic [31:0] mem_din_ref, mem_din_mb0, mem_din_mb1;
   logic [15:0] mem_din_evt;
@@ -497,30 +514,36 @@ module trk_core #(
     .lsa_en           (eng_lsa_en),
     .lsa_we           (eng_lsa_we),
     .lsa_addr         (eng_lsa_addr),
+    .lsa_check        (eng_lsa_check),
     .lsa_wdata        (eng_lsa_wdata),
     .lsa_rdata        (eng_lsa_rdata),
     .lsb_en           (eng_lsb_en),
     .lsb_we           (eng_lsb_we),
     .lsb_addr         (eng_lsb_addr),
+    .lsb_check        (eng_lsb_check),
     .lsb_wdata        (eng_lsb_wdata),
     .lsb_rdata        (eng_lsb_rdata),
     .gda_en           (eng_gda_en),
     .gda_we           (eng_gda_we),
     .gda_addr         (eng_gda_addr),
+    .gda_check        (eng_gda_check),
     .gda_wdata        (eng_gda_wdata),
     .gda_rdata        (eng_gda_rdata),
     .gdb_en           (eng_gdb_en),
     .gdb_we           (eng_gdb_we),
     .gdb_addr         (eng_gdb_addr),
+    .gdb_check        (eng_gdb_check),
     .gdb_wdata        (eng_gdb_wdata),
     .gdb_rdata        (eng_gdb_rdata),
     .ref_en           (eng_ref_en),
     .ref_we           (eng_ref_we),
     .ref_addr         (eng_ref_addr),
+    .ref_check        (eng_ref_check),
     .ref_wdata        (eng_ref_wdata),
     .ref_rdata        (eng_ref_rdata),
     .dump_en          (eng_dump_en),
     .dump_addr        (eng_dump_addr),
+    .dump_check       (eng_dump_check),
     .dump_rdata       (eng_dump_rdata),
     .eng_single       (eng_single),
     .eng_double       (eng_double),
@@ -528,16 +551,19 @@ module trk_core #(
     .busy_channel     (busy_channel),
     .dm_req           (dm_req),
     .dm_addr          (dm_addr),
+    .dm_check         (dm_check),
     .dm_wdata         (dm_wdata),
     .dm_gnt           (dm_gnt),
     .mw_req           (mw_req),
     .mw_bank          (mw_bank),
     .mw_addr          (mw_addr),
+    .mw_check         (mw_check),
     .mw_wdata         (mw_wdata),
     .mw_gnt           (mw_gnt),
     .ev_req           (ev_req),
     .ev_we            (ev_we),
     .ev_addr          (ev_addr),
+    .ev_check         (ev_check),
     .ev_wdata         (ev_wdata),
     .ev_gnt           (ev_gnt),
     .ev_rvalid        (ev_rvalid),
@@ -561,10 +587,12 @@ module trk_core #(
     .event_data       (store_event_data),
     .event_ready      (store_event_ready),
     .uncorrectable    (store_uncorrectable),
+    .command_error    (command_error[9]),
     .mem_men          (mem_men),
     .mem_wen          (mem_wen),
     .mem_ren          (mem_ren),
     .mem_addr         (mem_addr),
+    .mem_check        (mem_check),
     .mem_din_lsa      (mem_din_lsa),
     .mem_din_lsb      (mem_din_lsb),
     .mem_din_gda      (mem_din_gda),
@@ -582,7 +610,9 @@ module trk_core #(
     .mem_dout_ref     (mem_dout_ref),
     .mem_dout_mb0     (mem_dout_mb0),
     .mem_dout_mb1     (mem_dout_mb1),
-    .mem_dout_evt     (mem_dout_evt)
+    .mem_dout_evt     (mem_dout_evt),
+    .mem_poison       ({mem_poison[4], mem_poison[5], mem_poison[3:0]}),
+    .mem_dout_address ({mem_dout_address[5*8 +: 8], mem_dout_address[0 +: 32]})
   );
 
   // MEMORY BIST
@@ -625,82 +655,91 @@ module trk_core #(
   );
 
   // SRAM MACROS
-  sram_wrapper #(.WIDTH(64)) u_loop_state_a (
+  sram_wrapper #(.WIDTH(64), .KEEP_ADDRESS(1)) u_loop_state_a (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[0]), .wen (mem_wen[0]), .ren (mem_ren[0]), .addr (mem_addr[0*8 +: 8]),
-    .din (mem_din_lsa), .dout (mem_dout_lsa),
+    .men (mem_men[0]), .wen (mem_wen[0]), .ren (mem_ren[0]), .addr (mem_addr[0*8 +: 8]), .check (mem_check[0]),
+    .din (mem_din_lsa), .dout (mem_dout_lsa), .dout_poison (mem_poison[0]),
+    .dout_address (mem_dout_address[0*8 +: 8]), .command_error (command_error[0]),
     .bist_en (bist_en[0]), .bist_men (bist_men[0]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[0])
   );
 
-  sram_wrapper #(.WIDTH(64)) u_loop_state_b (
+  sram_wrapper #(.WIDTH(64), .KEEP_ADDRESS(1)) u_loop_state_b (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[1]), .wen (mem_wen[1]), .ren (mem_ren[1]), .addr (mem_addr[1*8 +: 8]),
-    .din (mem_din_lsb), .dout (mem_dout_lsb),
+    .men (mem_men[1]), .wen (mem_wen[1]), .ren (mem_ren[1]), .addr (mem_addr[1*8 +: 8]), .check (mem_check[1]),
+    .din (mem_din_lsb), .dout (mem_dout_lsb), .dout_poison (mem_poison[1]),
+    .dout_address (mem_dout_address[1*8 +: 8]), .command_error (command_error[1]),
     .bist_en (bist_en[1]), .bist_men (bist_men[1]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[1])
   );
 
-  sram_wrapper #(.WIDTH(64)) u_golden_a (
+  sram_wrapper #(.WIDTH(64), .KEEP_ADDRESS(1)) u_golden_a (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[2]), .wen (mem_wen[2]), .ren (mem_ren[2]), .addr (mem_addr[2*8 +: 8]),
-    .din (mem_din_gda), .dout (mem_dout_gda),
+    .men (mem_men[2]), .wen (mem_wen[2]), .ren (mem_ren[2]), .addr (mem_addr[2*8 +: 8]), .check (mem_check[2]),
+    .din (mem_din_gda), .dout (mem_dout_gda), .dout_poison (mem_poison[2]),
+    .dout_address (mem_dout_address[2*8 +: 8]), .command_error (command_error[2]),
     .bist_en (bist_en[2]), .bist_men (bist_men[2]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[2])
   );
 
-  sram_wrapper #(.WIDTH(64)) u_golden_b (
+  sram_wrapper #(.WIDTH(64), .KEEP_ADDRESS(1)) u_golden_b (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[3]), .wen (mem_wen[3]), .ren (mem_ren[3]), .addr (mem_addr[3*8 +: 8]),
-    .din (mem_din_gdb), .dout (mem_dout_gdb),
+    .men (mem_men[3]), .wen (mem_wen[3]), .ren (mem_ren[3]), .addr (mem_addr[3*8 +: 8]), .check (mem_check[3]),
+    .din (mem_din_gdb), .dout (mem_dout_gdb), .dout_poison (mem_poison[3]),
+    .dout_address (mem_dout_address[3*8 +: 8]), .command_error (command_error[3]),
     .bist_en (bist_en[3]), .bist_men (bist_men[3]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[3])
   );
 
-  sram_wrapper #(.WIDTH(64)) u_dump_mem (
+  sram_wrapper #(.WIDTH(64), .KEEP_ADDRESS(0)) u_dump_mem (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[4]), .wen (mem_wen[4]), .ren (mem_ren[4]), .addr (mem_addr[4*8 +: 8]),
-    .din (mem_din_dump), .dout (mem_dout_dump),
+    .men (mem_men[4]), .wen (mem_wen[4]), .ren (mem_ren[4]), .addr (mem_addr[4*8 +: 8]), .check (mem_check[4]),
+    .din (mem_din_dump), .dout (mem_dout_dump), .dout_poison (mem_poison[4]),
+    .dout_address (mem_dout_address[4*8 +: 8]), .command_error (command_error[4]),
     .bist_en (bist_en[4]), .bist_men (bist_men[4]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[4])
   );
 
-  sram_wrapper #(.WIDTH(32)) u_ref_state (
+  sram_wrapper #(.WIDTH(32), .KEEP_ADDRESS(1)) u_ref_state (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[5]), .wen (mem_wen[5]), .ren (mem_ren[5]), .addr (mem_addr[5*8 +: 8]),
-    .din (mem_din_ref), .dout (mem_dout_ref),
+    .men (mem_men[5]), .wen (mem_wen[5]), .ren (mem_ren[5]), .addr (mem_addr[5*8 +: 8]), .check (mem_check[5]),
+    .din (mem_din_ref), .dout (mem_dout_ref), .dout_poison (mem_poison[5]),
+    .dout_address (mem_dout_address[5*8 +: 8]), .command_error (command_error[5]),
     .bist_en (bist_en[5]), .bist_men (bist_men[5]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[5])
   );
 
-  sram_wrapper #(.WIDTH(32)) u_meas_bank0 (
+  sram_wrapper #(.WIDTH(32), .KEEP_ADDRESS(0)) u_meas_bank0 (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[6]), .wen (mem_wen[6]), .ren (mem_ren[6]), .addr (mem_addr[6*8 +: 8]),
-    .din (mem_din_mb0), .dout (mem_dout_mb0),
+    .men (mem_men[6]), .wen (mem_wen[6]), .ren (mem_ren[6]), .addr (mem_addr[6*8 +: 8]), .check (mem_check[6]),
+    .din (mem_din_mb0), .dout (mem_dout_mb0), .dout_poison (mem_poison[6]),
+    .dout_address (mem_dout_address[6*8 +: 8]), .command_error (command_error[6]),
     .bist_en (bist_en[6]), .bist_men (bist_men[6]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[6])
   );
 
-  sram_wrapper #(.WIDTH(32)) u_meas_bank1 (
+  sram_wrapper #(.WIDTH(32), .KEEP_ADDRESS(0)) u_meas_bank1 (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[7]), .wen (mem_wen[7]), .ren (mem_ren[7]), .addr (mem_addr[7*8 +: 8]),
-    .din (mem_din_mb1), .dout (mem_dout_mb1),
+    .men (mem_men[7]), .wen (mem_wen[7]), .ren (mem_ren[7]), .addr (mem_addr[7*8 +: 8]), .check (mem_check[7]),
+    .din (mem_din_mb1), .dout (mem_dout_mb1), .dout_poison (mem_poison[7]),
+    .dout_address (mem_dout_address[7*8 +: 8]), .command_error (command_error[7]),
     .bist_en (bist_en[7]), .bist_men (bist_men[7]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[7])
   );
 
-  sram_wrapper #(.WIDTH(16)) u_event_log (
+  sram_wrapper #(.WIDTH(16), .KEEP_ADDRESS(0)) u_event_log (
     .clk (clk_core), .rst_n (rst_core_n), .test_mode (test_mode), .scan_en (scan_en),
-    .men (mem_men[8]), .wen (mem_wen[8]), .ren (mem_ren[8]), .addr (mem_addr[8*8 +: 8]),
-    .din (mem_din_evt), .dout (mem_dout_evt),
+    .men (mem_men[8]), .wen (mem_wen[8]), .ren (mem_ren[8]), .addr (mem_addr[8*8 +: 8]), .check (mem_check[8]),
+    .din (mem_din_evt), .dout (mem_dout_evt), .dout_poison (mem_poison[8]),
+    .dout_address (mem_dout_address[8*8 +: 8]), .command_error (command_error[8]),
     .bist_en (bist_en[8]), .bist_men (bist_men[8]), .bist_wen (bist_wen), .bist_ren (bist_ren),
     .bist_addr (bist_addr), .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect),
     .bist_clear (bist_clear), .bist_fail (bist_fail[8])
