@@ -86,6 +86,7 @@ module host_regs #(
   input  logic                       reload_pulse,
   input  logic                       uncorrectable,
   input  logic                       rate_late,
+  input  logic [9:0]                 command_error,
   output logic                       irq,
   output logic                       fault
 );
@@ -129,6 +130,7 @@ module host_regs #(
   localparam logic [14:0] ADDR_OVERRUN_COUNT  = 15'h0024;
   localparam logic [14:0] ADDR_RELOAD_COUNT   = 15'h0025;
   localparam logic [14:0] ADDR_COUNTER_CLEAR  = 15'h0026;
+  localparam logic [14:0] ADDR_COMMAND_ERRORS = 15'h0027;
 
   localparam logic [3:0] OFFSET_CONTROL        = 4'h0;
   localparam logic [3:0] OFFSET_START          = 4'h1;
@@ -214,24 +216,25 @@ module host_regs #(
   // IRQ AND FAULT STATUS
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
-  logic [2:0] fault_status;
+  logic [3:0] fault_status;
   logic [3:0] irq_set;
-  logic [2:0] fault_set;
+  logic [3:0] fault_set;
   logic [3:0] irq_clear;
-  logic [2:0] fault_clear;
+  logic [3:0] fault_clear;
   logic       fill_done_last;
+  logic [9:0] command_error_q;
 
   assign irq_set     = {fill_done & ~fill_done_last, mbist_finished, event_logged, meas_done};
-  assign fault_set   = {rate_late, mbist_finished & (|mbist_fail), uncorrectable};
+  assign fault_set   = {|command_error_q, rate_late, mbist_finished & (|mbist_fail), uncorrectable};
   assign irq_clear   = (global_write && req_addr == ADDR_IRQ_STATUS) ? req_wdata[3:0] : 4'd0;
-  assign fault_clear = (global_write && req_addr == ADDR_FAULT_STATUS) ? req_wdata[2:0] : 3'd0;
+  assign fault_clear = (global_write && req_addr == ADDR_FAULT_STATUS) ? req_wdata[3:0] : 4'd0;
 
   // A status bit set in the same cycle as its clear stays set, so no event is missed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_done_last <= 1'b0;
       irq_status     <= 4'd0;
-      fault_status   <= 3'd0;
+      fault_status   <= 4'd0;
       irq_enable     <= 4'd0;
       irq            <= 1'b0;
       fault          <= 1'b0;
@@ -489,6 +492,7 @@ module host_regs #(
   logic [31:0] lost_samples;
   logic [31:0] overrun_count;
   logic [31:0] reload_count;
+  logic [15:0] command_errors;
 
   assign counter_clear = ~rst_dp_n | (global_write & (req_addr == ADDR_COUNTER_CLEAR));
 
@@ -504,6 +508,7 @@ module host_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      command_error_q       <= 10'd0;
       counter_clear_q       <= 1'b1;
       update_done_q         <= 1'b0;
       update_cycles_valid_q <= 1'b0;
@@ -514,6 +519,7 @@ module host_regs #(
       lost_length_q         <= 14'd0;
       reload_pulse_q        <= 1'b0;
     end else begin
+      command_error_q       <= command_error;
       counter_clear_q       <= counter_clear;
       update_done_q         <= update_done;
       update_cycles_valid_q <= update_cycles_valid;
@@ -582,6 +588,30 @@ module host_regs #(
       reload_count <= 32'd0;
     end else begin
       reload_count <= reload_count + 32'd1;
+    end
+  end
+
+  // BLOCKED COMMANDS
+  // Several wrappers can block in one cycle, so the count adds them all and saturates.
+  logic [3:0]  command_error_sum;
+  logic [16:0] command_errors_next;
+
+  always_comb begin
+    command_error_sum = 4'd0;
+    for (int i = 0; i < 10; i++) begin
+      command_error_sum = command_error_sum + 4'(command_error_q[i]);
+    end
+  end
+
+  assign command_errors_next = {1'b0, command_errors} + {13'd0, command_error_sum};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_errors <= 16'd0;
+    end else if (counter_clear_q) begin
+      command_errors <= 16'd0;
+    end else if (command_error_q != 10'd0) begin
+      command_errors <= command_errors_next[16] ? 16'hFFFF : command_errors_next[15:0];
     end
   end
 
@@ -791,7 +821,7 @@ module host_regs #(
       ADDR_STATUS[5:0]:         global_read = {28'd0, ~sample_running, ~rst_dp_n, mbist_busy, fill_done};
       ADDR_IRQ_STATUS[5:0]:     global_read = {28'd0, irq_status};
       ADDR_IRQ_ENABLE[5:0]:     global_read = {28'd0, irq_enable};
-      ADDR_FAULT_STATUS[5:0]:   global_read = {29'd0, fault_status};
+      ADDR_FAULT_STATUS[5:0]:   global_read = {28'd0, fault_status};
       ADDR_MBIST_STATUS[5:0]:   global_read = {mbist_busy, 6'd0, mbist_fail & mbist_done, 7'd0, mbist_done};
       ADDR_GAIN_CARRIER_1[5:0]: global_read = {14'd0, gain_carrier_1};
       ADDR_GAIN_CARRIER_2[5:0]: global_read = {14'd0, gain_carrier_2};
@@ -816,6 +846,7 @@ module host_regs #(
       ADDR_LOST_SAMPLES[5:0]:   global_read = lost_samples;
       ADDR_OVERRUN_COUNT[5:0]:  global_read = overrun_count;
       ADDR_RELOAD_COUNT[5:0]:   global_read = reload_count;
+      ADDR_COMMAND_ERRORS[5:0]: global_read = {16'd0, command_errors};
       default:                  global_read = 32'd0;
     endcase
   end

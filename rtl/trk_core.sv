@@ -857,6 +857,7 @@ module trk_core #(
     .reload_pulse         (reload_pulse),
     .uncorrectable        (eng_uncorrectable | store_uncorrectable),
     .rate_late            (|rate_late),
+    .command_error        (command_error),
     .irq                  (irq),
     .fault                (fault)
   );
