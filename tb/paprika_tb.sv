@@ -36,7 +36,7 @@ module paprika_tb;
   end
 
   // DEVICE UNDER TEST
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
   wire  [3:0] fe_i_sign;
   wire  [3:0] fe_i_mag;
@@ -120,14 +120,17 @@ module paprika_tb;
 
   // PIN MONITORS
   // Outputs must be known once reset has acted, held low while rst_n is low, and spi_miso must
-  // stay low while spi_cs_n is high.
+  // stay low while spi_cs_n is high. Nothing is judged in the first 50 ns. From a random start
+  // a register whose reset was already low at time 0 sees no edge on it and keeps its value
+  // until the first edge of its clock, and clk_samp first rises at 48 ns.
+  localparam realtime POWER_UP = 50.0;
   bit    reset_seen;
 
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
   always @(posedge clk_core) begin
-    if (reset_seen) begin
+    if (reset_seen && $realtime > POWER_UP) begin
       if ($isunknown({fe_agc, epoch, spi_miso, irq, fault})) begin
         pin_errors++;
         if (pin_errors == 1)
@@ -180,6 +183,17 @@ module paprika_tb;
   endtask
 
   // RESET AND FILL
+  // The first fall of rst_n comes with test_mode high, so that it also clears the SPI shifter.
+  // The shifter's reset is low from time 0 while spi_cs_n is high, so a random start would
+  // otherwise see no edge on it. In silicon that reset is level-sensitive and needs no edge.
+  task automatic power_up();
+    test_mode = 1'b1;
+    #(0.2);
+    rst_n = 1'b0;
+    #(0.3);
+    test_mode = 1'b0;
+  endtask
+
   // Asserts rst_n for `length` ns and keeps spi_cs_n high for 100 ns after the release.
   task automatic chip_reset(input realtime length);
     samples.expect_restart();
@@ -1791,6 +1805,7 @@ module paprika_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "track";
+    power_up();
     case (test)
       "track", "workload", "wronggain", "upset", "scrub", "overflow":
         replay_case(test);
