@@ -38,6 +38,7 @@ module paprika_tb;
   // DEVICE UNDER TEST
   logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
   wire  [3:0] fe_i_sign;
   wire  [3:0] fe_i_mag;
   wire  [3:0] fe_q_sign;
@@ -69,7 +70,7 @@ module paprika_tb;
     .irq       (irq),
     .fault     (fault),
     .test_mode (test_mode),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .scan_in   (6'b000000),
     .scan_out  (scan_out)
   );
@@ -1624,6 +1625,109 @@ module paprika_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       expect_reg(channel_address(c, CH_STATUS), 1, 32'h3, $sformatf("channel %0d running", c));
     check_single_dump_write(flag_capture);
+    check_reference_inputs();
+  endtask
+
+  // REFERENCE LOOP INPUTS
+  // The reference loop takes its inputs once per update, in the cycle of in_valid, and the engine
+  // reads the four results over the next six cycles. Channel 0 runs alone with REF_SHIFT at a
+  // setting X whose integrator shifts differ from the gains, and Y, which matches them, is
+  // written to land near the cycle in which the reference loop takes its inputs. An update
+  // that took X fails with reference integrators apart from the loop's, and one that took Y
+  // passes with them equal. A failed update whose stored reference integrators still equal the
+  // loop's took Y for its results but X for its check. The aim steps one cycle at a time across
+  // the cycle that decides between X and Y, and both outcomes must be seen.
+  localparam logic [31:0] SHIFTS_MATCHED = 32'h0C10_0C10;
+  localparam logic [31:0] SHIFTS_APART = 32'h1010_1010;
+  localparam int REFERENCE_LENGTH = 120;
+
+  // On the RTL of release 1.2 an aim of 18 cycles after the dump's capture still gives Y and 19
+  // gives X. The sweep covers six cycles on each side, so a few cycles of change in the engine's
+  // or the SPI path's timing keep the decision inside it.
+  localparam int REFERENCE_AIM = 19;
+
+  function automatic logic [25:0] secded32_data(logic [31:0] word);
+    logic [25:0] data;
+    int next;
+    data = '0;
+    next = 0;
+    for (int position = 3; position < 32; position++)
+      if ((position & (position - 1)) != 0) begin
+        data[next] = word[position];
+        next++;
+      end
+    return data;
+  endfunction
+
+  task automatic check_reference_inputs();
+    int          aim_first;
+    int          aim_last;
+    int          passes;
+    int          failures_seen;
+    realtime     flag_capture;
+    realtime     dump_capture;
+    longint      flag_count;
+    logic [31:0] half;
+    logic [56:0] data;
+    logic [1:0]  count;
+    logic [24:0] integrator;
+    logic [24:0] code_integrator;
+    logic [24:0] ref_integrator;
+    logic [24:0] ref_code_integrator;
+    bit          equal;
+    aim_first = REFERENCE_AIM - 6;
+    aim_last = REFERENCE_AIM + 6;
+    passes = 0;
+    failures_seen = 0;
+
+    for (int c = 1; c < NUM_CHANNELS; c++)
+      write_reg(channel_address(c, CH_CONTROL), control_word[c] & ~32'h1);
+    write_reg(REG_DISC_SHIFT, 0);
+    write_reg(channel_address(0, CH_INT_LENGTH), REFERENCE_LENGTH);
+
+    for (int aim = aim_first; aim <= aim_last; aim++) begin
+      write_reg(channel_address(0, CH_START), 1);
+      write_reg(REG_REF_SHIFT, SHIFTS_APART);
+      samp_stop = 1'b0;
+      sample_reset_pulse(0, -1.0);
+      flag_capture = samples.last_epoch_time - SAMPLE_PERIOD / 2.0;
+      flag_count = samples.captures - longint'($rtoi(($realtime - flag_capture) / SAMPLE_PERIOD));
+      dump_capture = flag_capture + (REFERENCE_LENGTH - 1) * SAMPLE_PERIOD;
+      host.write_at(REG_REF_SHIFT, SHIFTS_MATCHED, dump_capture + aim * core_period);
+      wait (samples.captures >= flag_count + REFERENCE_LENGTH + 8);
+      samp_stop = 1'b1;
+
+      read_reg(window_address(MACRO_LOOP_STATE_A, 0, 1), half);
+      data = secded64_data({half, 32'h0});
+      count = data[33:32];
+      read_reg(window_address(MACRO_LOOP_STATE_A, 1, 0), half);
+      data = secded64_data({32'h0, half});
+      integrator = data[24:0];
+      read_reg(window_address(MACRO_LOOP_STATE_B, 0, 1), half);
+      data = secded64_data({half, 32'h0});
+      code_integrator = data[56:32];
+      read_reg(window_address(MACRO_REF_STATE, 0, 0), half);
+      ref_integrator = 25'(secded32_data(half));
+      read_reg(window_address(MACRO_REF_STATE, 1, 0), half);
+      ref_code_integrator = 25'(secded32_data(half));
+      equal = ref_integrator == integrator && ref_code_integrator == code_integrator;
+      $display("reference aim %0d: count %0d, integrators 0x%07h 0x%07h, reference 0x%07h 0x%07h",
+               aim, count, integrator, code_integrator, ref_integrator, ref_code_integrator);
+      if (count == 2'd0) begin
+        passes++;
+        check(equal, $sformatf("update passed at aim %0d with reference integrators 0x%07h 0x%07h, loop 0x%07h 0x%07h",
+                               aim, ref_integrator, ref_code_integrator, integrator, code_integrator));
+      end else begin
+        failures_seen++;
+        check(count == 2'd1 && !equal,
+              $sformatf("update failed at aim %0d (count %0d) with reference integrators equal to the loop's, so its check and its results took different REF_SHIFT values",
+                        aim, count));
+      end
+    end
+    check(passes > 0 && failures_seen > 0,
+          $sformatf("%0d passes and %0d failures over aims %0d to %0d, so the sweep missed the reference loop's input cycle",
+                    passes, failures_seen, aim_first, aim_last));
+    samp_stop = 1'b0;
   endtask
 
   // RUN SCRUBRACE
@@ -1798,7 +1902,83 @@ module paprika_tb;
     check(fe_agc == 4'b0000, "fe_agc high in test mode with the reset levels");
     test_mode = 1'b0;
     chip_reset(300.0);
+    check_gates_in_shift();
     samp_stop = 1'b0;
+  endtask
+
+  // CLOCK GATES IN SHIFT
+  // With test_mode and scan_en high every clock gate must pass clk_core. The setting and counter
+  // banks of the register file load without a hold term of their own, so for SHIFT_EDGES edges
+  // each setting takes the write data of the last frame and each counter counts. Those banks
+  // are written with other values first and read back afterwards in use. The other gated banks
+  // hold or reload their contents under terms of their own, so a closed gate there shows only
+  // in scan shift.
+  localparam int SHIFT_EDGES = 4;
+  localparam logic [31:0] SHIFT_PATTERN = 32'hA5C3_5A3C;
+
+  register_t gated_settings [$] = '{
+    '{REG_GAIN_CARRIER_1, 32'h0003_FFFF, "GAIN_CARRIER_1"},
+    '{REG_GAIN_CARRIER_2, 32'h0003_FFFF, "GAIN_CARRIER_2"},
+    '{REG_GAIN_CODE_1,    32'h0003_FFFF, "GAIN_CODE_1"},
+    '{REG_GAIN_CODE_2,    32'h0003_FFFF, "GAIN_CODE_2"},
+    '{REG_REF_SHIFT,      32'h1F1F_1F1F, "REF_SHIFT"},
+    '{REG_BOUND_CARRIER,  32'h7FFF_FFFF, "BOUND_CARRIER"},
+    '{REG_BOUND_CODE,     32'h7FFF_FFFF, "BOUND_CODE"},
+    '{REG_SCRUB_INTERVAL, 32'h0000_FFFF, "SCRUB_INTERVAL"},
+    '{REG_ERROR_INJECT,   32'h0FFF_7F3F, "ERROR_INJECT"},
+    '{REG_AGC_LEVEL,      32'hFFFF_FFFF, "AGC_LEVEL"}
+  };
+
+  function automatic logic [31:0] clamped_length(logic [31:0] written);
+    if (written < 32'(MIN_LENGTH))
+      return MIN_LENGTH;
+    if (written > 32'(EPOCH_SAMPLES))
+      return EPOCH_SAMPLES;
+    return written;
+  endfunction
+
+  task automatic check_gates_in_shift();
+    logic [3:0] channel_offsets [4] = '{CH_INT_LENGTH, CH_CARRIER_CENTER, CH_CODE_CENTER,
+                                        CH_CODE_INIT};
+    logic [31:0] channel_masks [4] = '{32'h0000_3FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                       32'h7FFF_FFFF};
+    logic [31:0] value;
+    wait_fill("before the shift check");
+
+    // other values first, then the pattern as the last frame's write data
+    foreach (gated_settings[i])
+      write_reg(gated_settings[i].address, ~SHIFT_PATTERN & gated_settings[i].mask);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      for (int k = 0; k < 4; k++)
+        write_reg(channel_address(c, channel_offsets[k]), 32'(100 + 16 * c + k));
+    write_reg(15'h001A, SHIFT_PATTERN);
+
+    // scan_en changes only while clk_core is low, so the gates pass exactly SHIFT_EDGES edges
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (2)
+      @(negedge clk_core);
+    scan_en = 1'b1;
+    repeat (SHIFT_EDGES)
+      @(negedge clk_core);
+    scan_en = 1'b0;
+    repeat (2)
+      @(negedge clk_core);
+    test_mode = 1'b0;
+    host.last_rise = $realtime;
+
+    foreach (gated_settings[i])
+      expect_reg(gated_settings[i].address, SHIFT_PATTERN & gated_settings[i].mask,
+                 32'hFFFF_FFFF, {gated_settings[i].name, " after scan_en"});
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      for (int k = 0; k < 4; k++) begin
+        value = (k == 0) ? clamped_length(SHIFT_PATTERN) : SHIFT_PATTERN & channel_masks[k];
+        expect_reg(channel_address(c, channel_offsets[k]), value, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d register %0d after scan_en", c, channel_offsets[k]));
+      end
+    expect_reg(REG_UPDATE_COUNT, SHIFT_EDGES, 32'hFFFF_FFFF, "UPDATE_COUNT after scan_en");
+    expect_reg(REG_OVERRUN_COUNT, SHIFT_EDGES, 32'hFFFF_FFFF, "OVERRUN_COUNT after scan_en");
+    expect_reg(REG_RELOAD_COUNT, SHIFT_EDGES, 32'hFFFF_FFFF, "RELOAD_COUNT after scan_en");
   endtask
 
   // RUN SELECTION
