@@ -106,7 +106,14 @@ module paprika_tb;
     end
   endtask
 
+  bit    upset_run;   // a run that blocks memory commands on purpose
+
   task automatic finish_run();
+    logic [31:0] blocked;
+    if (!upset_run) begin
+      host.read(REG_COMMAND_ERRORS, blocked);
+      check(blocked == 0, $sformatf("COMMAND_ERRORS %0d at the end of the run", blocked));
+    end
     check(host.miso_errors == 0, $sformatf("spi_miso high in %0d frames where it must be 0",
                                            host.miso_errors));
     check(samples.epoch_errors == 0, $sformatf("%0d epoch errors, last: %s",
@@ -439,19 +446,19 @@ module paprika_tb;
     check(irq === |(irq_status[3:0] & irq_enable[3:0]),
           $sformatf("irq %b with IRQ_STATUS 0x%h and IRQ_ENABLE 0x%h %s", irq, irq_status,
                     irq_enable, when));
-    check(fault === |fault_status[2:0],
+    check(fault === |fault_status[3:0],
           $sformatf("fault %b with FAULT_STATUS 0x%h %s", fault, fault_status, when));
     write_reg(REG_IRQ_ENABLE, 32'hF);
     wait_time(0.2 * MICROSECOND);
     check(irq === |irq_status[3:0], $sformatf("irq %b after enabling all with IRQ_STATUS 0x%h %s",
                                               irq, irq_status, when));
     write_reg(REG_IRQ_STATUS, 32'hF);
-    write_reg(REG_FAULT_STATUS, 32'h7);
+    write_reg(REG_FAULT_STATUS, 32'hF);
     read_reg(REG_IRQ_STATUS, irq_status);
     read_reg(REG_FAULT_STATUS, fault_status);
     check(irq === |irq_status[3:0], $sformatf("irq %b after W1C with IRQ_STATUS 0x%h %s", irq,
                                               irq_status, when));
-    check(fault === |fault_status[2:0], $sformatf("fault %b after W1C with FAULT_STATUS 0x%h %s",
+    check(fault === |fault_status[3:0], $sformatf("fault %b after W1C with FAULT_STATUS 0x%h %s",
                                                   fault, fault_status, when));
     write_reg(REG_IRQ_ENABLE, irq_enable);
   endtask
@@ -571,12 +578,14 @@ module paprika_tb;
 
     if (name == "workload")
       report_workload();
+    expect_reg(REG_COMMAND_ERRORS, 0, 32'hFFFF_FFFF, "COMMAND_ERRORS after the case");
     check_irq_fault("after the case");
 
     // no dump or update follows in the idle time, so every cleared counter stays 0
     write_reg(REG_COUNTER_CLEAR, 32'h1);
-    for (int a = int'(REG_UPDATE_COUNT); a <= int'(REG_RELOAD_COUNT); a++)
-      expect_reg(15'(a), 0, 32'hFFFF_FFFF, "counter after COUNTER_CLEAR in the idle time");
+    for (int a = int'(REG_UPDATE_COUNT); a <= int'(REG_COMMAND_ERRORS); a++)
+      if (a != int'(REG_COUNTER_CLEAR))
+        expect_reg(15'(a), 0, 32'hFFFF_FFFF, "counter after COUNTER_CLEAR in the idle time");
   endtask
 
   task automatic report_workload();
@@ -803,7 +812,8 @@ module paprika_tb;
     '{REG_AGC_LEVEL,      32'h0000_0000, "AGC_LEVEL"},
     '{REG_EVENT_COUNT,    32'h0000_0000, "EVENT_COUNT"},
     '{REG_UPDATE_COUNT,   32'h0000_0000, "UPDATE_COUNT"},
-    '{REG_RELOAD_COUNT,   32'h0000_0000, "RELOAD_COUNT"}
+    '{REG_RELOAD_COUNT,   32'h0000_0000, "RELOAD_COUNT"},
+    '{REG_COMMAND_ERRORS, 32'h0000_0000, "COMMAND_ERRORS"}
   };
 
   task automatic check_reset_values(input string when);
@@ -890,7 +900,7 @@ module paprika_tb;
 
   // Unused addresses read 0, and read-only registers and the window ignore writes.
   task automatic check_decode();
-    logic [14:0] unused [9] = '{15'h001A, 15'h001F, 15'h0027, 15'h00FF, 15'h0109,
+    logic [14:0] unused [9] = '{15'h001A, 15'h001F, 15'h0028, 15'h00FF, 15'h0109,
                                 15'h0100 + 15'(16 * NUM_CHANNELS), 15'h01C0, 15'h0FFF,
                                 15'h7FFF};
     foreach (unused[i])
@@ -1448,7 +1458,7 @@ module paprika_tb;
     check(data == expected, $sformatf("MBIST_STATUS 0x%08h after a second run, expected 0x%08h",
                                       data, expected));
     if (fault_index >= 0) begin
-      expect_reg(REG_FAULT_STATUS, 32'h2, 32'h0000_0007, "FAULT_STATUS after a failing MBIST");
+      expect_reg(REG_FAULT_STATUS, 32'h2, 32'h0000_000F, "FAULT_STATUS after a failing MBIST");
       check(fault === 1'b1, "fault low after a failing MBIST");
       write_reg(REG_FAULT_STATUS, 32'h2);
       check(fault === 1'b0, "fault high after the MBIST failure was cleared");

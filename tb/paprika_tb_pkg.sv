@@ -36,6 +36,7 @@ package paprika_tb_pkg;
   localparam logic [14:0] REG_OVERRUN_COUNT  = 15'h0024;
   localparam logic [14:0] REG_RELOAD_COUNT   = 15'h0025;
   localparam logic [14:0] REG_COUNTER_CLEAR  = 15'h0026;
+  localparam logic [14:0] REG_COMMAND_ERRORS = 15'h0027;
 
   localparam logic [3:0] CH_CONTROL        = 4'h0;
   localparam logic [3:0] CH_START          = 4'h1;
@@ -92,7 +93,8 @@ package paprika_tb_pkg;
   // The build's channel count. Every run checks it against ID before it relies on it.
   localparam int NUM_CHANNELS = 8;
   localparam int MIN_LENGTH = minimum_length(NUM_CHANNELS);   // N_min
-  localparam logic [31:0] ID_VALUE = 32'h50A7_0000 + NUM_CHANNELS;
+  localparam int METAL_REVISION = 8'h13;
+  localparam logic [31:0] ID_VALUE = 32'h50A7_0000 + 256 * METAL_REVISION + NUM_CHANNELS;
   localparam int EPOCH_SAMPLES = 16368;
 
   function automatic logic [14:0] channel_address(int channel, logic [3:0] offset);
