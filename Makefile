@@ -21,6 +21,7 @@ include ci.mk
 include power.mk
 include fill.mk
 include eco.mk
+include layout_eco.mk
 include pictures.mk
 include views.mk
 

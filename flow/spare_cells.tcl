@@ -1,0 +1,220 @@
+# SPARE CELL MIX
+# A logic cluster serves a metal fix in the channels, the engine or the front end, where a fix is
+# most often a missing gate or an inversion. A mouth cluster stands where the corridor nets leave
+# the SRAM column, and takes more buffers and inverters for a long or slow corridor net. The host
+# cluster serves register and read mux fixes, so it has more flops and multiplexers.
+set ::spare_mixes {
+  logic {sg13g2_inv_2 4 sg13g2_buf_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 3 sg13g2_xor2_1 2 sg13g2_mux2_1 2 sg13g2_dfrbpq_1 1}
+  mouth {sg13g2_inv_2 6 sg13g2_buf_2 6 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_xor2_1 1 sg13g2_mux2_1 2 sg13g2_dfrbpq_1 1}
+  host {sg13g2_inv_2 6 sg13g2_buf_2 6 sg13g2_nand2_1 8 sg13g2_nor2_1 8 sg13g2_xor2_1 4 sg13g2_mux2_1 8 sg13g2_dfrbpq_1 8}
+}
+set ::spare_flop sg13g2_dfrbpq_1
+set ::spare_fanout 8   ;# Liberty's default fanout limit, which also binds the tie cells
+
+proc spare_um {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc spare_count {kind} {
+  tcl::mathop::+ {*}[lmap {master count} [dict get $::spare_mixes $kind] { set count }]
+}
+
+# KEEP-OUT BOXES
+# Macros with their halo, hard placement blockages (the reserved square and the gaps between SRAM
+# pairs), the reserved square once more from its own setting, and the exclusive corridor fences.
+proc spare_keepouts {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  set halo_x [spare_um $halo_x]
+  set halo_y [spare_um $halo_y]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  set reserved [spare_um $::env(RESERVED_SQUARE)]
+  lappend boxes [list [expr {[$core xMax] - $reserved}] [expr {[$core yMax] - $reserved}] [$core xMax] [$core yMax]]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc spare_overlaps {box boxes} {
+  lassign $box lx ly ux uy
+  foreach other $boxes {
+    lassign $other olx oly oux ouy
+    if {$lx < $oux && $ux > $olx && $ly < $ouy && $uy > $oly} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cluster takes a square of about twice its cell area, since the rows around it are half full.
+proc spare_side {kind} {
+  set area 0.0
+  foreach {master count} [dict get $::spare_mixes $kind] {
+    set cell [[ord::get_db] findMaster $master]
+    set area [expr {$area + $count * double([$cell getWidth]) * [$cell getHeight]}]
+  }
+  expr {round(sqrt(2.0 * $area))}
+}
+
+proc spare_box {x y side} {
+  set half [expr {$side / 2}]
+  list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+
+# CLUSTER CENTRES
+# One cluster west of each corridor mouth, one at the mean place of the host registers' cells, and
+# logic clusters on an even grid over the rest of the core. The grid pitch starts from the free
+# area shared among the clusters and shrinks until enough grid points clear every keep-out.
+proc spare_centres {total host_prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set keepouts [spare_keepouts]
+  set centres {}
+
+  set side [spare_side mouth]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    set fence [lindex [$region getBoundaries] 0]
+    set x [expr {[$fence xMin] - $side / 2 - [spare_um 5]}]
+    set y [expr {([$fence yMin] + [$fence yMax]) / 2}]
+    lappend centres [list mouth_[$region getName] mouth $x $y]
+  }
+
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $host_prefix.* [$inst getName]] || ![[$inst getMaster] isCore]} continue
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 870 "no cell of $host_prefix for the host spare cluster"
+  }
+  lappend centres [list host host [expr {round($x / $count)}] [expr {round($y / $count)}]]
+
+  set taken 0
+  foreach centre $centres {
+    incr taken [spare_count [lindex $centre 1]]
+  }
+  set wanted [expr {max(0, round(double($total - $taken) / [spare_count logic]))}]
+  set side [spare_side logic]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  foreach box $keepouts {
+    lassign $box lx ly ux uy
+    set free [expr {$free - double($ux - $lx) * ($uy - $ly)}]
+  }
+  set pitch [expr {sqrt($free / max($wanted, 1))}]
+  while {$wanted > 0} {
+    set points {}
+    for {set gy [expr {[$core yMin] + $pitch / 2}]} {$gy < [$core yMax]} {set gy [expr {$gy + $pitch}]} {
+      for {set gx [expr {[$core xMin] + $pitch / 2}]} {$gx < [$core xMax]} {set gx [expr {$gx + $pitch}]} {
+        set box [spare_box [expr {round($gx)}] [expr {round($gy)}] $side]
+        lassign $box lx ly ux uy
+        if {$lx < [$core xMin] || $ly < [$core yMin] || $ux > [$core xMax] || $uy > [$core yMax]} continue
+        if {[spare_overlaps $box $keepouts]} continue
+        lappend points [list [expr {round($gx)}] [expr {round($gy)}]]
+      }
+    }
+    if {[llength $points] >= $wanted} break
+    set pitch [expr {0.95 * $pitch}]
+  }
+  set index 0
+  foreach point $points {
+    lappend centres [list logic_$index logic {*}$point]
+    incr index
+  }
+  return $centres
+}
+
+# CLUSTER
+# Cells are set out in rows about the centre and legalized with every other cell locked. Each tie
+# cell drives at most the fanout limit of pins. Gate inputs and a flop's D and CLK are tied low,
+# and RESET_B high.
+proc spare_tie {name kind master pin} {
+  upvar #0 ::spare_ties ties
+  set key $name,$kind
+  if {![info exists ties($key)] || [lindex $ties($key) 1] >= $::spare_fanout} {
+    set index [expr {[info exists ties($key)] ? [lindex $ties($key) 2] + 1 : 0}]
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${name}_tie_${kind}_$index]
+    set net [odb::dbNet_create $block spare_${name}_tie_${kind}_net_$index]
+    [$tie findITerm $pin] connect $net
+    set ties($key) [list $net 0 $index $tie]
+    lappend ::spare_tie_cells($name) $tie
+  }
+  lset ties($key) 1 [expr {[lindex $ties($key) 1] + 1}]
+  return $ties($key)
+}
+
+proc add_spare_cluster {name kind x y} {
+  set block [ord::get_db_block]
+  set cells {}
+  set index 0
+  foreach {master count} [dict get $::spare_mixes $kind] {
+    set short [regsub {^sg13g2_} $master {}]
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${name}_${short}_$copy]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          set tie [spare_tie $name high sg13g2_tiehi L_HI]
+        } else {
+          set tie [spare_tie $name low sg13g2_tielo L_LO]
+        }
+        $iterm connect [lindex $tie 0]
+      }
+      lappend cells $inst
+    }
+  }
+  lappend cells {*}$::spare_tie_cells($name)
+
+  set row_width [spare_side $kind]
+  set height [[[lindex $cells 0] getMaster] getHeight]
+  set left [expr {$x - $row_width / 2}]
+  set cursor $left
+  set row_y [expr {$y - $height}]
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$cursor + $width > $left + $row_width} {
+      set cursor $left
+      set row_y [expr {$row_y + $height}]
+    }
+    $inst setLocation $cursor $row_y
+    $inst setPlacementStatus PLACED
+    set cursor [expr {$cursor + $width}]
+  }
+  return $cells
+}
+
+proc add_spares {total host_prefix} {
+  array unset ::spare_ties
+  array unset ::spare_tie_cells
+  set added {}
+  foreach centre [spare_centres $total $host_prefix] {
+    lassign $centre name kind x y
+    lappend added {*}[add_spare_cluster $name $kind $x $y]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::info FLW 871 [format "spare cluster %s (%s, %d cells) at %.1f %.1f um" $name $kind [spare_count $kind] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $added
+}
