@@ -970,6 +970,73 @@ Pads sit with the samples on the west edge, clocks, reset, AGC and epoch on the 
 ``irq`` and ``fault`` on the east, and test on the north. Each edge has at least one core supply
 pair and no core pad faces the reserved square. The pad order is given in the integration notes.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds 620 spare cells in 29 clusters, about 1% of release 1.2's 59,429 cells after
+synthesis, so that a later metal-only change finds free gates near any part of the logic. They
+are placed in the same layout ECO as the function change, in the sites that the patch leaves
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - where
+     - inv_2, buf_2, nand2_1, nor2_1, xor2_1, mux2_1, dfrbpq_1
+     - reason
+   * - logic (25)
+     - an even grid over the core
+     - 4, 4, 4, 3, 2, 2, 1
+     - a missing gate or inversion in the channels, the engine or the front end
+   * - mouth (3)
+     - west of each corridor mouth
+     - 6, 6, 4, 4, 1, 2, 1
+     - buffers and inverters for a long or slow corridor net, and enables for a command
+   * - host (1)
+     - the mean place of the ``host_regs`` cells
+     - 6, 6, 8, 8, 4, 8, 8
+     - a missing register bit or a read multiplexer term
+
+The clusters are found from the database, not from coordinates:
+
+- The keep-outs are the macros with their 2.4 um halo, the hard placement blockages (the reserved
+  square and the gaps between SRAM pairs), the reserved square once more from its own setting,
+  and the exclusive corridor fences.
+- Logic clusters sit on an even grid. Its pitch starts from the free area divided by the wanted
+  number of clusters, and shrinks by 5% until enough grid points clear every keep-out by half a
+  cluster.
+- A mouth cluster stands 5 um west of its corridor fence at mid-height. It stays outside the
+  fence, so that the corridor's cells and the tracks of its mouth are as they were.
+- The cells are legalized with every other cell locked. Each joins the placement guide that it
+  stands in, because the legalizer keeps a cell of no group out of every guide, and the guides
+  cover nearly the whole core.
+
+Every input is tied through tie cells of its own cluster: ``RESET_B`` high, and ``D``, ``CLK`` and
+every gate input low. A tie drives at most eight pins, the Liberty fanout limit, so a logic
+cluster has six ties. Outputs are left unconnected. Gates and ties are dont_touch, and the flops
+are left free, since the tree builder stops at a dont_touch flop. A cell is named
+``spare_<cluster>_<cell>_<n>`` and a tie ``spare_<cluster>_tie_low_<n>`` or
+``spare_<cluster>_tie_high_<n>``.
+
+A metal-only change takes a spare as follows:
+
+- The input is cut from its tie net on Metal1 or Metal2, at the pin's via or stub, and the tie
+  keeps its other loads.
+- The needed nets are wired to the inputs and the output on Metal1 to Metal5. Cells, Activ and
+  poly stay as they are, which the frozen check confirms with ``base_layers`` kept.
+- A spare flop's ``CLK`` goes to the nearest leaf of its clock tree that drives fewer than eight
+  pins, and ``RESET_B`` to the nearest leaf of its reset tree.
+
+The ID revision pairs (Metal revision) are placed side by side at their load, inside the band of
+the ``host_regs`` cells, and both cells of every pair are dont_touch.
+
+``make check_spares`` holds a database to these rules: no spare on a keep-out, every input on a
+tie of the right level in its own cluster, no output connected, at most eight loads a tie, no cell
+more than 100 um from its cluster's mean, a cluster within 60 um west of every corridor mouth, the
+host cluster inside the ``host_regs`` band, and eight revision pairs, each within 10 um of its
+partner, inside that band and driving its bit from one cell.
+
 Power grid
 ----------
 
