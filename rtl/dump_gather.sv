@@ -137,6 +137,7 @@ module dump_gather #(
 
   // DUMP WRITER
   logic [3:0]   write_channel;
+  logic         write_channel_parity;
   logic         write_second;
   logic         write_abort;
   logic         write_done;
@@ -199,7 +200,9 @@ module dump_gather #(
     .clk_gated   (clk_write)
   );
 
-  // The check is the parity of the request and the address that the word bank loads with it.
+  // The check is the parity of the request and the address that the word bank loads with it. The
+  // second word takes the parity of its channel from write_channel_parity, which is loaded with
+  // write_channel, so an upset of either between the two words is blocked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_req       <= 1'b0;
@@ -210,20 +213,22 @@ module dump_gather #(
       dm_check     <= pick_any ? ^{1'b1, pick_channel, 4'd0} : ^{1'b0, dm_addr};
       write_second <= 1'b0;
     end else if (dm_gnt) begin
-      dm_check     <= ^{1'b1, write_channel, 4'd1};
+      dm_check     <= ^{1'b1, write_channel_parity, 4'd1};
       write_second <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
-      dm_addr       <= '0;
-      dm_wdata      <= '0;
-      write_channel <= '0;
+      dm_addr              <= '0;
+      dm_wdata             <= '0;
+      write_channel        <= '0;
+      write_channel_parity <= 1'b0;
     end else if (write_free) begin
-      dm_addr       <= {pick_channel, 4'd0};
-      dm_wdata      <= first_word[pick_channel];
-      write_channel <= pick_channel;
+      dm_addr              <= {pick_channel, 4'd0};
+      dm_wdata             <= first_word[pick_channel];
+      write_channel        <= pick_channel;
+      write_channel_parity <= ^pick_channel;
     end else begin
       dm_addr       <= {write_channel, 4'd1};
       dm_wdata      <= second_word[write_channel];

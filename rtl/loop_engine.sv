@@ -165,6 +165,10 @@ module loop_engine #(
   logic [9:0]   event_double;
   logic         hold_state;
   logic         reload;
+  logic         port_channel_parity;     // parity of channel, for the state and reference ports
+  logic         golden_channel_parity;
+  logic         dump_channel_parity;
+  logic         channel_intact;
 
   always_comb begin
     for (int k = 0; k < 18; k++) begin
@@ -183,14 +187,17 @@ module loop_engine #(
 
   assign start_onehot   = N'(1) << start_index;
   assign channel_onehot = N'(1) << channel;
+  assign channel_intact = (^channel) == port_channel_parity;
 
   assign update_last = update_active && update_step == STEP_LAST;
   assign start_last  = start_active && start_step == START_STEP_LAST;
   assign engine_free = (!update_active || update_last) && (!start_active || start_last);
   assign event_clear = event_mask == '0;
   // A take waits for the last update's events to leave, because the next one loads its flags over them.
+  // fill_done falls only when a doubled fill flag disagrees, and the macros then take no engine
+  // command, so no update starts and an update in flight loads no rate.
   assign start_go    = engine_free && fill_done && (|start_pending);
-  assign take_go     = engine_free && !start_go && upd_valid && event_clear;
+  assign take_go     = engine_free && !start_go && upd_valid && event_clear && fill_done;
 
   assign update_active_next = take_go || (update_active && !update_last);
   assign start_active_next  = start_go || (start_active && !start_last);
@@ -205,6 +212,10 @@ module loop_engine #(
       start_pending <= '0;
       channel       <= '0;
       engine_idle   <= 1'b0;
+
+      port_channel_parity   <= 1'b0;
+      golden_channel_parity <= 1'b0;
+      dump_channel_parity   <= 1'b0;
     end else begin
       update_active <= update_active_next;
       start_active  <= start_active_next;
@@ -223,10 +234,19 @@ module loop_engine #(
         start_step <= start_step + 3'd1;
       end
 
+      // Each port group keeps its own parity of channel, loaded with it. The later commands of an
+      // update take their check from these flops, so an upset of channel, or of one parity flop,
+      // is blocked at every later command instead of moving them all to another channel.
       if (take_go) begin
-        channel <= upd_channel;
+        channel               <= upd_channel;
+        port_channel_parity   <= ^upd_channel;
+        golden_channel_parity <= ^upd_channel;
+        dump_channel_parity   <= ^upd_channel;
       end else if (start_go) begin
-        channel <= start_index;
+        channel               <= start_index;
+        port_channel_parity   <= ^start_index;
+        golden_channel_parity <= ^start_index;
+        dump_channel_parity   <= ^start_index;
       end
     end
   end
@@ -274,9 +294,10 @@ module loop_engine #(
         discard <= '0;
       end
 
-      if (start_active && start_step == 3'd1) begin
+      // A channel that no longer matches its parity would take the rates of another, so it gets none.
+      if (start_active && start_step == 3'd1 && channel_intact) begin
         rate_load <= channel_onehot;
-      end else if (at_step[16] && !hold_state) begin
+      end else if (at_step[16] && !hold_state && fill_done && channel_intact) begin
         rate_load <= channel_onehot;
       end else begin
         rate_load <= '0;
@@ -286,12 +307,126 @@ module loop_engine #(
 
   // MEMORY PORTS
   // Each port's check is the parity of the enable, write flag and address that it loads. The dump
-  // port has no write flag.
+  // port has no write flag. The state and reference ports, the golden ports and the dump port have
+  // their own write flag and address flops, so one upset poisons the reads of one group only and
+  // the update can still reload or rewrite it from the others. Every command forms its enables and
+  // write flags afresh, and none takes its check from a request flop that it holds.
   logic       port_write;
   logic [7:0] port_address;
+  logic       golden_write;
+  logic [7:0] golden_address;
+  logic [7:0] dump_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lsa_en         <= 1'b0;
+      lsb_en         <= 1'b0;
+      gda_en         <= 1'b0;
+      gdb_en         <= 1'b0;
+      ref_en         <= 1'b0;
+      dump_en        <= 1'b0;
+      port_write     <= 1'b0;
+      port_address   <= '0;
+      golden_write   <= 1'b0;
+      golden_address <= '0;
+      dump_address   <= '0;
+      lsa_check      <= 1'b0;
+      lsb_check      <= 1'b0;
+      gda_check      <= 1'b0;
+      gdb_check      <= 1'b0;
+      ref_check      <= 1'b0;
+      dump_check     <= 1'b0;
+    end else if (take_go) begin
+      lsa_en         <= 1'b1;
+      lsb_en         <= 1'b1;
+      gda_en         <= 1'b1;
+      gdb_en         <= 1'b1;
+      ref_en         <= 1'b1;
+      dump_en        <= 1'b1;
+      port_write     <= 1'b0;
+      port_address   <= {upd_channel, 4'd0};
+      golden_write   <= 1'b0;
+      golden_address <= {upd_channel, 4'd0};
+      dump_address   <= {upd_channel, 4'd0};
+      lsa_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      lsb_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      gda_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      gdb_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      ref_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
+      dump_check     <= ^{1'b1, upd_channel, 4'd0};
+    end else if (start_go) begin
+      lsa_en         <= 1'b1;
+      lsb_en         <= 1'b1;
+      gda_en         <= 1'b1;
+      gdb_en         <= 1'b1;
+      ref_en         <= 1'b1;
+      dump_en        <= 1'b0;
+      port_write     <= 1'b1;
+      port_address   <= {start_index, 4'd0};
+      golden_write   <= 1'b1;
+      golden_address <= {start_index, 4'd0};
+      dump_address   <= {start_index, 4'd0};
+      lsa_check      <= ^{1'b1, 1'b1, start_index, 4'd0};
+      lsb_check      <= ^{1'b1, 1'b1, start_index, 4'd0};
+      gda_check      <= ^{1'b1, 1'b1, start_index, 4'd0};
+      gdb_check      <= ^{1'b1, 1'b1, start_index, 4'd0};
+      ref_check      <= ^{1'b1, 1'b1, start_index, 4'd0};
+      dump_check     <= ^{1'b0, start_index, 4'd0};
+    end else if (at_step[16]) begin
+      lsa_en         <= 1'b1;
+      lsb_en         <= 1'b1;
+      gda_en         <= 1'b1;
+      gdb_en         <= 1'b1;
+      ref_en         <= 1'b1;
+      dump_en        <= 1'b0;
+      port_write     <= 1'b1;
+      port_address   <= {channel, 4'd0};
+      golden_write   <= 1'b1;
+      golden_address <= {channel, 4'd0};
+      dump_address   <= {channel, 4'd0};
+      lsa_check      <= ^{1'b1, 1'b1, port_channel_parity, 4'd0};
+      lsb_check      <= ^{1'b1, 1'b1, port_channel_parity, 4'd0};
+      gda_check      <= ^{1'b1, 1'b1, golden_channel_parity, 4'd0};
+      gdb_check      <= ^{1'b1, 1'b1, golden_channel_parity, 4'd0};
+      ref_check      <= ^{1'b1, 1'b1, port_channel_parity, 4'd0};
+      dump_check     <= ^{1'b0, dump_channel_parity, 4'd0};
+    end else if (at_step[1]) begin
+      lsa_en         <= 1'b1;
+      lsb_en         <= 1'b0;
+      gda_en         <= 1'b1;
+      gdb_en         <= 1'b0;
+      ref_en         <= 1'b1;
+      dump_en        <= 1'b1;
+      port_write     <= 1'b0;
+      port_address   <= {channel, 4'd1};
+      golden_write   <= 1'b0;
+      golden_address <= {channel, 4'd1};
+      dump_address   <= {channel, 4'd1};
+      lsa_check      <= ^{1'b1, 1'b0, port_channel_parity, 4'd1};
+      lsb_check      <= ^{1'b0, 1'b0, port_channel_parity, 4'd1};
+      gda_check      <= ^{1'b1, 1'b0, golden_channel_parity, 4'd1};
+      gdb_check      <= ^{1'b0, 1'b0, golden_channel_parity, 4'd1};
+      ref_check      <= ^{1'b1, 1'b0, port_channel_parity, 4'd1};
+      dump_check     <= ^{1'b1, dump_channel_parity, 4'd1};
+    end else if (at_step[17] || (start_active && start_step == 3'd1)) begin
+      lsa_en         <= 1'b1;
+      lsb_en         <= 1'b0;
+      gda_en         <= 1'b1;
+      gdb_en         <= 1'b0;
+      ref_en         <= 1'b1;
+      dump_en        <= 1'b0;
+      port_write     <= 1'b1;
+      port_address   <= {channel, 4'd1};
+      golden_write   <= 1'b1;
+      golden_address <= {channel, 4'd1};
+      dump_address   <= {channel, 4'd1};
+      lsa_check      <= ^{1'b1, 1'b1, port_channel_parity, 4'd1};
+      lsb_check      <= ^{1'b0, 1'b1, port_channel_parity, 4'd1};
+      gda_check      <= ^{1'b1, 1'b1, golden_channel_parity, 4'd1};
+      gdb_check      <= ^{1'b0, 1'b1, golden_channel_parity, 4'd1};
+      ref_check      <= ^{1'b1, 1'b1, port_channel_parity, 4'd1};
+      dump_check     <= ^{1'b0, dump_channel_parity, 4'd1};
+    end else begin
       lsa_en       <= 1'b0;
       lsb_en       <= 1'b0;
       gda_en       <= 1'b0;
@@ -299,95 +434,27 @@ module loop_engine #(
       ref_en       <= 1'b0;
       dump_en      <= 1'b0;
       port_write   <= 1'b0;
-      port_address <= '0;
-      lsa_check    <= 1'b0;
-      lsb_check    <= 1'b0;
-      gda_check    <= 1'b0;
-      gdb_check    <= 1'b0;
-      ref_check    <= 1'b0;
-      dump_check   <= 1'b0;
-    end else if (take_go) begin
-      lsa_en       <= 1'b1;
-      lsb_en       <= 1'b1;
-      gda_en       <= 1'b1;
-      gdb_en       <= 1'b1;
-      ref_en       <= 1'b1;
-      dump_en      <= 1'b1;
-      port_write   <= 1'b0;
-      port_address <= {upd_channel, 4'd0};
-      lsa_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      lsb_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      gda_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      gdb_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      ref_check    <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      dump_check   <= ^{1'b1, upd_channel, 4'd0};
-    end else if (start_go || at_step[16]) begin
-      lsa_en       <= 1'b1;
-      lsb_en       <= 1'b1;
-      gda_en       <= 1'b1;
-      gdb_en       <= 1'b1;
-      ref_en       <= 1'b1;
-      dump_en      <= 1'b0;
-      port_write   <= 1'b1;
-      port_address <= {start_go ? start_index : channel, 4'd0};
-      lsa_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
-      lsb_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
-      gda_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
-      gdb_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
-      ref_check    <= ^{1'b1, 1'b1, start_go ? start_index : channel, 4'd0};
-      dump_check   <= ^{1'b0, start_go ? start_index : channel, 4'd0};
-    end else if (at_step[1]) begin
-      lsa_en       <= 1'b1;
-      lsb_en       <= 1'b0;
-      gda_en       <= 1'b1;
-      gdb_en       <= 1'b0;
-      ref_en       <= 1'b1;
-      dump_en      <= 1'b1;
-      port_address <= {channel, 4'd1};
-      lsa_check    <= ^{1'b1, port_write, channel, 4'd1};
-      lsb_check    <= ^{1'b0, port_write, channel, 4'd1};
-      gda_check    <= ^{1'b1, port_write, channel, 4'd1};
-      gdb_check    <= ^{1'b0, port_write, channel, 4'd1};
-      ref_check    <= ^{1'b1, port_write, channel, 4'd1};
-      dump_check   <= ^{1'b1, channel, 4'd1};
-    end else if (at_step[17] || (start_active && start_step == 3'd1)) begin
-      lsb_en       <= 1'b0;
-      gdb_en       <= 1'b0;
-      port_address <= {channel, 4'd1};
-      lsa_check    <= ^{lsa_en, port_write, channel, 4'd1};
-      lsb_check    <= ^{1'b0, port_write, channel, 4'd1};
-      gda_check    <= ^{gda_en, port_write, channel, 4'd1};
-      gdb_check    <= ^{1'b0, port_write, channel, 4'd1};
-      ref_check    <= ^{ref_en, port_write, channel, 4'd1};
-      dump_check   <= ^{dump_en, channel, 4'd1};
-    end else begin
-      lsa_en     <= 1'b0;
-      lsb_en     <= 1'b0;
-      gda_en     <= 1'b0;
-      gdb_en     <= 1'b0;
-      ref_en     <= 1'b0;
-      dump_en    <= 1'b0;
-      port_write <= 1'b0;
-      lsa_check  <= ^{1'b0, 1'b0, port_address};
-      lsb_check  <= ^{1'b0, 1'b0, port_address};
-      gda_check  <= ^{1'b0, 1'b0, port_address};
-      gdb_check  <= ^{1'b0, 1'b0, port_address};
-      ref_check  <= ^{1'b0, 1'b0, port_address};
-      dump_check <= ^{1'b0, port_address};
+      golden_write <= 1'b0;
+      lsa_check    <= ^{1'b0, 1'b0, port_address};
+      lsb_check    <= ^{1'b0, 1'b0, port_address};
+      gda_check    <= ^{1'b0, 1'b0, golden_address};
+      gdb_check    <= ^{1'b0, 1'b0, golden_address};
+      ref_check    <= ^{1'b0, 1'b0, port_address};
+      dump_check   <= ^{1'b0, dump_address};
     end
   end
 
   assign lsa_we    = port_write;
   assign lsb_we    = port_write;
-  assign gda_we    = port_write;
-  assign gdb_we    = port_write;
+  assign gda_we    = golden_write;
+  assign gdb_we    = golden_write;
   assign ref_we    = port_write;
   assign lsa_addr  = port_address;
   assign lsb_addr  = port_address;
-  assign gda_addr  = port_address;
-  assign gdb_addr  = port_address;
+  assign gda_addr  = golden_address;
+  assign gdb_addr  = golden_address;
   assign ref_addr  = port_address;
-  assign dump_addr = port_address;
+  assign dump_addr = dump_address;
 
   // READ CAPTURE
   logic [3:0]  center_index;

@@ -112,42 +112,58 @@ module meas_writer #(
     end
   end
 
-  assign next_addr = mw_addr + 8'd1;
+  // The bank and address are held through the burst, so their parity is kept in bank_parity and
+  // address_parity, loaded with them. A step of the address adds the parity of the bits that it
+  // changes, which leaves an upset of mw_addr or address_parity in every later check of the burst.
+  logic       bank_parity;
+  logic       address_parity;
+  logic       next_parity;
+  logic       count_parity;
+
+  assign next_addr    = mw_addr + 8'd1;
+  assign next_parity  = address_parity ^ (^(mw_addr ^ next_addr));
+  assign count_parity = address_parity ^ (^(mw_addr ^ COUNT_WORD));
 
   // The check is the parity of the request, bank and address that are loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mw_req      <= 1'b0;
-      mw_bank     <= 1'b0;
-      mw_addr     <= '0;
-      mw_check    <= 1'b0;
-      mw_wdata    <= '0;
-      newest_bank <= 1'b0;
-      meas_count  <= '0;
-      meas_done   <= 1'b0;
+      mw_req         <= 1'b0;
+      mw_bank        <= 1'b0;
+      mw_addr        <= '0;
+      mw_check       <= 1'b0;
+      mw_wdata       <= '0;
+      bank_parity    <= 1'b0;
+      address_parity <= 1'b0;
+      newest_bank    <= 1'b0;
+      meas_count     <= '0;
+      meas_done      <= 1'b0;
     end else begin
       meas_done <= 1'b0;
       if (hit_second) begin
-        mw_req   <= 1'b1;
-        mw_bank  <= ~newest_bank;
-        mw_addr  <= '0;
-        mw_check <= ^{1'b1, ~newest_bank, 8'd0};
-        mw_wdata <= snap_words[0];
+        mw_req         <= 1'b1;
+        mw_bank        <= ~newest_bank;
+        mw_addr        <= '0;
+        mw_check       <= ^{1'b1, ~newest_bank, 8'd0};
+        mw_wdata       <= snap_words[0];
+        bank_parity    <= ~newest_bank;
+        address_parity <= 1'b0;
       end else if (mw_req && mw_gnt) begin
         if (mw_addr == COUNT_WORD) begin
           mw_req      <= 1'b0;
-          mw_check    <= ^{1'b0, mw_bank, mw_addr};
+          mw_check    <= ^{1'b0, bank_parity, address_parity};
           newest_bank <= mw_bank;
           meas_count  <= meas_count + 24'd1;
           meas_done   <= 1'b1;
         end else if (mw_addr == LAST_WORD) begin
-          mw_addr  <= COUNT_WORD;
-          mw_check <= ^{1'b1, mw_bank, COUNT_WORD};
-          mw_wdata <= {7'd0, meas_count + 24'd1};
+          mw_addr        <= COUNT_WORD;
+          mw_check       <= ^{1'b1, bank_parity, count_parity};
+          mw_wdata       <= {7'd0, meas_count + 24'd1};
+          address_parity <= count_parity;
         end else begin
-          mw_addr  <= next_addr;
-          mw_check <= ^{1'b1, mw_bank, next_addr};
-          mw_wdata <= snap_words[next_addr[5:0]];
+          mw_addr        <= next_addr;
+          mw_check       <= ^{1'b1, bank_parity, next_parity};
+          mw_wdata       <= snap_words[next_addr[5:0]];
+          address_parity <= next_parity;
         end
       end
     end

@@ -128,41 +128,51 @@ module state_store (
   assign in_reset = ~rst_n;
 
   // ZERO FILL
-  // The fill writes every word of all nine macros, so fill_active is held twice and a write needs
-  // both. A disagreement stops the fill until the next reset.
+  // The fill writes every word of all nine macros, so fill_active and fill_done are each held
+  // twice. A write needs both copies of fill_active and a fill starts only with fill_done clear in
+  // both. A disagreement of either pair stops the fill and blocks every client until the next reset,
+  // so a fill_done upset can never start a second fill over live state.
   logic       fill_active;
   logic       fill_active_copy;
+  logic       fill_done_copy;
   logic       fill_stopped;
   logic       fill_write;
   logic       fill_disagree;
   logic [7:0] fill_address;
+  logic [7:0] fill_next_address;
+  logic       fill_address_parity;    // parity of fill_address, stepped with it
 
-  assign fill_write    = fill_active & fill_active_copy;
-  assign fill_disagree = fill_active ^ fill_active_copy;
+  assign fill_write        = fill_active & fill_active_copy;
+  assign fill_disagree     = (fill_active ^ fill_active_copy) | (fill_done ^ fill_done_copy);
+  assign fill_next_address = fill_address + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_active      <= 1'b0;
-      fill_active_copy <= 1'b0;
-      fill_stopped     <= 1'b0;
-      fill_done        <= 1'b0;
-      fill_address     <= 8'd0;
+      fill_active         <= 1'b0;
+      fill_active_copy    <= 1'b0;
+      fill_stopped        <= 1'b0;
+      fill_done           <= 1'b0;
+      fill_done_copy      <= 1'b0;
+      fill_address        <= 8'd0;
+      fill_address_parity <= 1'b0;
     end else if (fill_disagree) begin
       fill_active      <= 1'b0;
       fill_active_copy <= 1'b0;
+      fill_done        <= 1'b0;
+      fill_done_copy   <= 1'b0;
       fill_stopped     <= 1'b1;
-    end else if (!fill_done && !fill_stopped) begin
-      if (!fill_active) begin
-        fill_active      <= 1'b1;
-        fill_active_copy <= 1'b1;
-      end else begin
-        fill_address <= fill_address + 8'd1;
-        if (fill_address == 8'd255) begin
-          fill_active      <= 1'b0;
-          fill_active_copy <= 1'b0;
-          fill_done        <= 1'b1;
-        end
+    end else if (fill_write) begin
+      fill_address        <= fill_next_address;
+      fill_address_parity <= fill_address_parity ^ (^(fill_address ^ fill_next_address));
+      if (fill_address == 8'd255) begin
+        fill_active      <= 1'b0;
+        fill_active_copy <= 1'b0;
+        fill_done        <= 1'b1;
+        fill_done_copy   <= 1'b1;
       end
+    end else if (!fill_done && !fill_stopped) begin
+      fill_active      <= 1'b1;
+      fill_active_copy <= 1'b1;
     end
   end
 
@@ -427,7 +437,7 @@ module state_store (
   logic       mb1_pin_check;
   logic       event_pin_check;
 
-  assign fill_check  = ^{1'b1, fill_address};
+  assign fill_check  = ^{1'b1, fill_address_parity};
   assign scrub_check = ^{scrub_fix, scrub_pin_address};
 
   always_comb begin
@@ -566,11 +576,17 @@ module state_store (
 
   // READ TAGS
   // A read issued in cycle t passes the wrapper's command register and has its word in the
-  // wrapper's DOUT register in cycle t+3.
+  // wrapper's DOUT register in cycle t+3. The poison of an engine command is tagged by its enable
+  // alone, because an upset of the engine's write flag can turn a read into a blocked write that
+  // the engine still takes as its read.
   logic [5:0] engine_read_issue;   // lsa, lsb, gda, gdb, ref, dump
   logic [5:0] engine_read_command;
   logic [5:0] engine_read_delay;
   logic [5:0] engine_read_data;
+  logic [5:0] engine_access_issue;
+  logic [5:0] engine_access_command;
+  logic [5:0] engine_access_delay;
+  logic [5:0] engine_access_data;
   logic       host_read_command;
   logic       host_read_delay;
   logic       host_read_data;
@@ -578,29 +594,36 @@ module state_store (
   logic       event_read_delay;
   logic       event_read_data;
 
-  assign engine_read_issue = {engine_dump_sel, engine_ref_sel & ~ref_we, engine_state_sel & ~state_we};
+  assign engine_read_issue   = {engine_dump_sel, engine_ref_sel & ~ref_we, engine_state_sel & ~state_we};
+  assign engine_access_issue = {engine_dump_sel, engine_ref_sel, engine_state_sel};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_read_command <= '0;
-      engine_read_delay   <= '0;
-      engine_read_data    <= '0;
-      host_read_command   <= 1'b0;
-      host_read_delay     <= 1'b0;
-      host_read_data      <= 1'b0;
-      event_read_command  <= 1'b0;
-      event_read_delay    <= 1'b0;
-      event_read_data     <= 1'b0;
+      engine_read_command   <= '0;
+      engine_read_delay     <= '0;
+      engine_read_data      <= '0;
+      engine_access_command <= '0;
+      engine_access_delay   <= '0;
+      engine_access_data    <= '0;
+      host_read_command     <= 1'b0;
+      host_read_delay       <= 1'b0;
+      host_read_data        <= 1'b0;
+      event_read_command    <= 1'b0;
+      event_read_delay      <= 1'b0;
+      event_read_data       <= 1'b0;
     end else begin
-      engine_read_command <= engine_read_issue;
-      engine_read_delay   <= engine_read_command;
-      engine_read_data    <= engine_read_delay;
-      host_read_command   <= host_issue;
-      host_read_delay     <= host_read_command;
-      host_read_data      <= host_read_delay;
-      event_read_command  <= ev_sel & ~ev_we;
-      event_read_delay    <= event_read_command;
-      event_read_data     <= event_read_delay;
+      engine_read_command   <= engine_read_issue;
+      engine_read_delay     <= engine_read_command;
+      engine_read_data      <= engine_read_delay;
+      engine_access_command <= engine_access_issue;
+      engine_access_delay   <= engine_access_command;
+      engine_access_data    <= engine_access_delay;
+      host_read_command     <= host_issue;
+      host_read_delay       <= host_read_command;
+      host_read_data        <= host_read_delay;
+      event_read_command    <= ev_sel & ~ev_we;
+      event_read_delay      <= event_read_command;
+      event_read_data       <= event_read_delay;
     end
   end
 
@@ -750,7 +773,7 @@ module state_store (
       eng_double <= '0;
     end else begin
       eng_single <= engine_read_data & {1'b0, slot_single};
-      eng_double <= engine_read_data & {(^mem_dout_dump) | mem_poison[5], slot_double};
+      eng_double <= (engine_read_data & {(^mem_dout_dump) | mem_poison[5], slot_double}) | (engine_access_data & mem_poison);
     end
   end
 
@@ -1025,7 +1048,7 @@ module state_store (
   end
 
   // STORE REPORTS
-  // A write-back cancelled by its bound check and a disagreement of either doubled flag count as
+  // A write-back cancelled by its bound check and a disagreement of any doubled flag count as
   // blocked commands.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
