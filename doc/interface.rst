@@ -639,6 +639,9 @@ Protection
   the scrubber as an uncorrectable word, which they handle as a double error above. A blocked
   read of the memory window returns the previous word of that macro. A scrub write-back whose
   held word did not come from its own address and macro is cancelled and counted in the same way.
+  An upset of the zero fill's own flags is counted in the same way and also clears ``STATUS`` bit
+  0. Channels then run on their last rates, no update or window read is served, and the host must
+  restart with ``CORE_RESET``.
 - ``ERROR_INJECT`` flips bit A (and bit B if bit 14 is set) of the next stored word that any
   source writes to that macro and address, then clears bit 31.
 

@@ -230,6 +230,14 @@ Command check
   ``mw_check`` (which also covers the bank bit), and the event logger ``ev_check``. ``state_store``
   keeps ``host_check`` with the held host request (which also covers the macro number) and forms
   the bit of the fill and of the scrubber from their own state.
+- A field that a client holds across several commands keeps its parity in a flop of its own,
+  loaded with the field, and every later command takes its check from that flop, never from the
+  held field. These are the engine's ``channel`` (one parity flop for each port group), the
+  gather's ``write_channel`` between its two words, the writer's bank and address through a burst
+  (``bank_parity``, ``address_parity``) and the fill address. A counter steps its parity flop by
+  the parity of the bits that the step changes, so an upset of the field or of its parity flop
+  fails the check of every later command. The engine forms its enables and write flags afresh for
+  every command and holds none of them.
 - The arbitration passes the granted client's bit to the macro with the command, corrected for
   the fields that the grant itself fixes, so that every granted command reaches the wrapper with
   ``check = ^{wen, addr}``. An idle macro gets 0.
@@ -242,17 +250,27 @@ Command check
   with the word that the macro output holds, and sets ``dout_poison`` with it. ``state_store``
   takes a poisoned word as uncorrectable: the engine and the scrubber then act as for a double
   error (reload, golden rewrite, or event 3 with ``FAULT_STATUS`` bit 0), and a poisoned dump word
-  counts as a parity error. The host window and the event logger take the word as it stands.
+  counts as a parity error. An engine word is tagged as poisoned by its port enable alone, so a
+  read that an upset of the write flag turned into a blocked write still reaches the engine as
+  uncorrectable. The host window and the event logger take the word as it stands.
 - Every blocked command sets ``FAULT_STATUS`` bit 3 and counts in ``COMMAND_ERRORS``, which
   saturates at 65,535.
 
-This covers an upset in a client's request flops, in the held host request, in the wrappers'
-command flops and check bit, and in the address bank's clock gate latch, which only loads an
-address and check while ``command_men`` is low. A single upset that turns a read into a write,
+This covers an upset in a client's request flops and held fields, in the held host request, in
+the wrappers' command flops and check bit, and in the address bank's clock gate latch, which only
+loads an address and check while ``command_men`` is low. A single upset that turns a read into a write,
 a write into a read, an idle cycle into an access or one address into another is blocked. An
 upset that drops an enable of a client's request before the grant makes no command at all: the
 access is lost, the macro keeps its last valid word and nothing is reported. The check bit
 carries no information about the write data, which SEC-DED or parity already covers.
+
+The engine drives the state and reference ports, the golden ports and the dump port from three
+separate sets of write flag and address flops. An upset in one set poisons the reads of that
+group only, so the update reloads from the golden copy, rewrites the golden copy or holds the
+state as for a double error there, and the channel keeps its state. An upset of ``channel``
+itself is blocked at every later command of the update and reported, but not corrected. The
+channel then keeps the state of its previous update and loads no rate, because ``channel`` no
+longer matches its parity.
 
 Scrubber write-back
 ~~~~~~~~~~~~~~~~~~~
@@ -270,9 +288,12 @@ another channel. The write-back is therefore bound to the read that produced it:
 - The write-back is made only if ``fix_tag`` equals ``fix_address`` and ``fix_slot`` matches
   ``fix_slot_parity``. Otherwise it is cancelled as if its channel had been updated, the word is
   read again on a later pass, and the cancel is reported as a blocked command.
-- ``scrub_fix`` and ``fill_active`` are each held in two flops. A write-back or a fill write needs
-  both copies set, and a disagreement clears both and is reported as a blocked command. A fill
-  that stops this way is restarted by ``CORE_RESET``, and ``STATUS`` bit 0 stays clear until then.
+- ``scrub_fix``, ``fill_active`` and ``fill_done`` are each held in two flops. A write-back or a
+  fill write needs both copies set, a fill starts only with both copies of ``fill_done`` clear, and
+  a disagreement clears both copies and is reported as a blocked command. A disagreement of either
+  fill flag stops the fill and clears ``fill_done``, so no client command reaches a macro and the
+  engine takes no dump until ``CORE_RESET`` restarts the fill. ``STATUS`` bit 0 stays clear until
+  then, and a running chip keeps its channels on their last rates instead of filling over them.
 
 The scrub write-back thus never writes a word that was not read from its own address and macro.
 A hold loaded at the wrong time is found at the write-back and costs one more scrub pass.
