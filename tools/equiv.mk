@@ -67,3 +67,37 @@ equiv:
 	@cd -P $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
 	  echo "equiv: eqcheck exit $$status"; exit $$status
+
+# PATCHED NETLIST AGAINST THE NEW NETLIST
+# $(call eco_patch_check,FOLDER,PATCHED,TARGET) proves a patched netlist equal to the synthesized
+# one, register by register, with the scan outputs taken off both. The points that differ are
+# written to FOLDER/differences.txt in the form that the patch generator's --force reads, and the
+# exit status is eqcheck's own.
+define eco_patch_check
+rm -rf $(1); mkdir -p $(1)/inputs; \
+python3 flow/netlist_without_ports.py $(2) $(1)/inputs/patched.v $(EQUIV_SCAN_OUTPUTS) > $(1)/ports.log \
+  && python3 flow/netlist_without_ports.py $(3) $(1)/inputs/target.v $(EQUIV_SCAN_OUTPUTS) >> $(1)/ports.log \
+  && grep -vE '^\s*(pad_cell|is_pad)\s*:' $(EQUIV_PAD_LIB) > $(1)/inputs/pads_as_buffers.lib \
+  && { echo "input_paths:"; \
+       echo "  - ['inputs/target.v']"; \
+       echo "  - ['inputs/patched.v']"; \
+       echo "verilog_design1_top: 'paprika_trk'"; \
+       echo "verilog_design2_top: 'paprika_trk'"; \
+       echo "liberty_files: $(call equiv_list,$(realpath $(EQUIV_CELL_LIB)) inputs/pads_as_buffers.lib $(realpath $(EQUIV_SRAM_LIBS)))"; \
+       echo "registers: paired"; \
+       echo "clock: $(call equiv_list,$(EQUIV_CLOCKS))"; \
+       echo "control_rule: off"; \
+       echo "constants: {scan_en: 0, test_mode: 0}"; \
+       echo "max_reported_differences: 10000"; \
+       echo "report_json: 'report.json'"; \
+       echo "log_file: 'eqcheck.log'"; \
+       echo "threads: $(NUM_CORES)"; \
+       echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+     } > $(1)/job.yaml \
+  || { echo "eco patch: inputs of the equivalence check failed"; exit 1; }; \
+test -n "$(EQUIV_EXE)" || { echo "eco patch: eqcheck not found"; exit 1; }; \
+( cd -P $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  sed -n 's/.*Found difference for PO: \(.*\) (index [0-9]*)$$/\1/p' eqcheck.out > differences.txt; \
+  grep -h "Verdict" eqcheck.out | sed 's/^.*\] //' | cut -c1-200 || tail -5 eqcheck.out; \
+  exit $$status; } )
+endef
