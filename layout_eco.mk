@@ -6,7 +6,7 @@
 START = build/start
 START_COMMIT = fa765d2
 START_DEF_SHA256 = e8b2940e47519b085c23b40e9d63dd6e2aa17fea624c5d8120ee452915c70b1e
-START_FILES = 6_final.odb 6_final.def 6_final.sdc 2_floorplan.def
+START_FILES = 6_final.odb 6_final.def 6_final.sdc 6_final.v 2_floorplan.def
 
 .PHONY: start start_check
 
@@ -35,11 +35,77 @@ $(START)/6_final.def: start_check
 $(addprefix $(START)/,$(filter-out 6_final.def,$(START_FILES))): $(START)/6_final.def
 	@test -s $@ || { echo "START FAIL: $@ is missing"; exit 1; }
 
+# NETLIST PATCH
+# The patch takes the start database's netlist to the netlist synthesized from the new RTL. Points
+# whose function changed are found by signatures of random patterns, and the whole logic cone of
+# each is copied from the new netlist down to registers, clock gates, macros, pads and ties. Each
+# round applies the patch to the start database, compares the netlist that this gives with the new
+# one by signatures and proves it equal. A point that only the proof finds different (a rare
+# condition that no pattern met) is forced into the next round.
+ECO = build/eco
+ECO_PATCH_DIR = $(ECO)/patch
+ECO_PATCH_TARGET = $(RESULTS)/1_2_yosys.v
+ECO_PATCH_ROUNDS = 4
+ECO_PATCH_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_PATCH_GENERATOR = python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_PATCH_LIBERTY)) \
+  --hold scan_en=0 --hold test_mode=0 --ignore-port scan_out
+
+# A patch applied to the start database, written back as a netlist
+define eco_patch_apply
+ECO_START_DB=$(START)/6_final.odb ECO_PATCH=$(1) ECO_NETLIST=$(2) $(LAYOUT_RUN) flow/eco_patch_apply.tcl
+endef
+
+.PHONY: eco_patch eco_patch_equiv
+
+eco_patch: $(ECO_PATCH_DIR)/patch.tcl
+
+$(ECO_PATCH_DIR)/patch.tcl: $(ECO_PATCH_TARGET) $(START)/6_final.v $(START)/6_final.odb flow/eco_patch.py \
+  flow/eco_patch_apply.tcl flow/netlist_without_ports.py
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	@cd $(ECO_PATCH_DIR) && touch forced_points.txt rounds.log
+	@for round in $$(seq 1 $(ECO_PATCH_ROUNDS)); do \
+	  start=$$(date +%s); \
+	  $(ECO_PATCH_GENERATOR) --database $(START)/6_final.v --target $(ECO_PATCH_TARGET) \
+	    --force $(ECO_PATCH_DIR)/forced_points.txt --tcl $(ECO_PATCH_DIR)/round.tcl --summary $(ECO_PATCH_DIR)/summary.txt \
+	    > $(ECO_PATCH_DIR)/generator.log 2>&1 \
+	    || { tail -20 $(ECO_PATCH_DIR)/generator.log; echo "ECO PATCH FAIL: the generator stopped"; exit 1; }; \
+	  $(call eco_patch_apply,$(ECO_PATCH_DIR)/round.tcl,$(ECO_PATCH_DIR)/patched.v) > $(ECO_PATCH_DIR)/apply.log 2>&1 \
+	    || { tail -20 $(ECO_PATCH_DIR)/apply.log; echo "ECO PATCH FAIL: the patch did not apply"; exit 1; }; \
+	  $(ECO_PATCH_GENERATOR) --compare-only --database $(ECO_PATCH_DIR)/patched.v --target $(ECO_PATCH_TARGET) \
+	    > $(ECO_PATCH_DIR)/compare.log 2>&1 \
+	    || { head -30 $(ECO_PATCH_DIR)/compare.log; echo "ECO PATCH FAIL: the patched netlist differs by signatures"; exit 1; }; \
+	  ( $(call eco_patch_check,$(ECO_PATCH_DIR)/equiv,$(ECO_PATCH_DIR)/patched.v,$(ECO_PATCH_TARGET)) ) \
+	    > $(ECO_PATCH_DIR)/equiv.log 2>&1; status=$$?; \
+	  differences=$$(cat $(ECO_PATCH_DIR)/equiv/differences.txt 2> /dev/null | wc -l); \
+	  echo "round $$round: $$(tail -1 $(ECO_PATCH_DIR)/generator.log), equivalence exit $$status with $$differences points different, $$(( $$(date +%s) - start )) s" \
+	    | tee -a $(ECO_PATCH_DIR)/rounds.log; \
+	  if [ $$status = 0 ]; then \
+	    mv $(ECO_PATCH_DIR)/round.tcl $(ECO_PATCH_DIR)/patch.tcl; \
+	    sed -n '/^PATCH SUMMARY/,/^$$/p' $(ECO_PATCH_DIR)/summary.txt; \
+	    exit 0; \
+	  fi; \
+	  [ $$status = 1 ] && [ $$differences -gt 0 ] \
+	    || { tail -5 $(ECO_PATCH_DIR)/equiv.log; echo "ECO PATCH FAIL: the equivalence check gave no answer (exit $$status)"; exit 1; }; \
+	  cat $(ECO_PATCH_DIR)/equiv/differences.txt >> $(ECO_PATCH_DIR)/forced_points.txt; \
+	done; \
+	echo "ECO PATCH FAIL: the patched netlist still differs after $(ECO_PATCH_ROUNDS) rounds"; exit 1
+
+# The finished patch is applied again on its own and proven equal to the new netlist.
+eco_patch_equiv: $(ECO_PATCH_DIR)/patch.tcl
+	rm -rf $(ECO_PATCH_DIR)/final
+	mkdir -p $(ECO_PATCH_DIR)/final
+	$(call eco_patch_apply,$<,$(ECO_PATCH_DIR)/final/patched.v) > $(ECO_PATCH_DIR)/final/apply.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/final/apply.log; exit 1; }
+	@( $(call eco_patch_check,$(ECO_PATCH_DIR)/final/equiv,$(ECO_PATCH_DIR)/final/patched.v,$(ECO_PATCH_TARGET)) ); \
+	  status=$$?; echo "eco_patch_equiv: exit $$status"; exit $$status
+
 # LAYOUT ECO
 # The patch is applied on the start database with every start cell locked, spares are added in the
 # space left, and only the touched nets are routed again. Each stage writes its own database, and
 # make starts again from the first stage whose inputs changed.
-ECO = build/eco
 ECO_RESULTS = $(ECO)/results
 ECO_LOGS = $(ECO)/logs
 ECO_REPORTS = $(ECO)/reports
