@@ -102,6 +102,44 @@ eco_patch_equiv: $(ECO_PATCH_DIR)/patch.tcl
 	@( $(call eco_patch_check,$(ECO_PATCH_DIR)/final/equiv,$(ECO_PATCH_DIR)/final/patched.v,$(ECO_PATCH_TARGET)) ); \
 	  status=$$?; echo "eco_patch_equiv: exit $$status"; exit $$status
 
+# Release 1.2's RTL, synthesized again, must compare equal to the start netlist.
+ECO_PATCH_SAME = $(ECO)/patch_same
+
+.PHONY: eco_patch_same
+
+eco_patch_same: $(START)/6_final.v
+	rm -rf $(ECO_PATCH_SAME)
+	mkdir -p $(ECO_PATCH_SAME)/src
+	git archive $(START_COMMIT) rtl | tar -x -C $(ECO_PATCH_SAME)/src
+	$(MAKE) --no-print-directory BUILD=$(ECO_PATCH_SAME)/flow RTL_FILES="$$(echo $(ECO_PATCH_SAME)/src/rtl/*.sv)" \
+	  $(ECO_PATCH_SAME)/flow/results/1_2_yosys.v
+	@$(ECO_PATCH_GENERATOR) --compare-only --database $< --target $(ECO_PATCH_SAME)/flow/results/1_2_yosys.v \
+	  > $(ECO_PATCH_SAME)/compare.log 2>&1; status=$$?; \
+	head -30 $(ECO_PATCH_SAME)/compare.log; \
+	echo "eco_patch_same: $$(tail -1 $(ECO_PATCH_SAME)/compare.log)"; exit $$status
+
+# A copy of the start netlist with one NAND turned into a NOR must give a patch with changed
+# points, in which the NAND is taken out.
+ECO_PATCH_BAD = $(ECO)/patch_bad
+
+.PHONY: eco_patch_bad
+
+eco_patch_bad: $(START)/6_final.v
+	rm -rf $(ECO_PATCH_BAD)
+	mkdir -p $(ECO_PATCH_BAD)
+	python3 tests/cases/swap_gate_function.py $< $(ECO_PATCH_BAD)/swapped.v | tee $(ECO_PATCH_BAD)/swapped.txt
+	@$(ECO_PATCH_GENERATOR) --database $< --target $(ECO_PATCH_BAD)/swapped.v \
+	  --tcl $(ECO_PATCH_BAD)/patch.tcl --summary $(ECO_PATCH_BAD)/summary.txt > $(ECO_PATCH_BAD)/generator.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_BAD)/generator.log; echo "eco_patch_bad: FAIL, the generator stopped"; exit 1; }
+	@gate=$$(awk '{print $$1; exit}' $(ECO_PATCH_BAD)/swapped.txt); \
+	changed=$$(awk '/^  changed points / {print $$3}' $(ECO_PATCH_BAD)/summary.txt); \
+	sed -n '/^CHANGED POINTS$$/,/^$$/p' $(ECO_PATCH_BAD)/summary.txt | head -4; \
+	if [ "$$changed" -gt 0 ] && grep -q "^  $$gate sg13g2_nand2_1$$" $(ECO_PATCH_BAD)/summary.txt; then \
+	  echo "eco_patch_bad: ok, $$changed changed points, $$gate taken out, $$(tail -1 $(ECO_PATCH_BAD)/generator.log)"; \
+	else \
+	  echo "eco_patch_bad: FAIL, $$changed changed points and $$gate is not among the removed cells"; exit 1; \
+	fi
+
 # LAYOUT ECO
 # The patch is applied on the start database with every start cell locked, spares are added in the
 # space left, and only the touched nets are routed again. Each stage writes its own database, and
