@@ -987,7 +987,8 @@ class Patch:
         instance = target.netlist.instances[name]
         cell = self.library[instance.master]
         if cell.kind == 'comb' and not cell.is_pad:
-            if cell.inputs:
+            # A named tie (a metal revision bit) is copied, never shared.
+            if cell.inputs or target_net in self.forced:
                 return None
             value = self.comparison.values_target[target_net]
             ties = [net for net in self.by_value.get(value, ()) if net in self.driver and self.rank(net) == 0]
@@ -1245,10 +1246,15 @@ class Patch:
             buffered = source is not None and source in self.tree_buffers
             if found != wanted or buffered:
                 problems.append('%s/%s is on %s, from %s%s, and the target feeds it from %s' % (
-                    plain_name(name), pin, plain_name(net), found,
-                    ' through a tree buffer' if buffered else '', wanted))
+                    plain_name(name), pin, plain_name(net), self.source_text(found),
+                    ' through a tree buffer' if buffered else '', self.source_text(wanted)))
         if problems:
             raise ValueError('patch is inconsistent: ' + '; '.join(problems[:10]))
+
+    @staticmethod
+    def source_text(source):
+        name, pin, inverted = source
+        return '%s%s%s' % (name, '/' + pin if pin else '', ' inverted' if inverted else '')
 
     def tree_source(self, design, drivers, net):
         """First cell other than a buffer or an inverter behind a net, with the number of
