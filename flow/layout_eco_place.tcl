@@ -360,6 +360,20 @@ proc net_driver {net} {
 set tree_reach [expr {round($::env(ECO_TREE_REACH) * $dbu)}]
 set copies 0
 set hung {}
+
+# Every listed pin leaves its root first. A register still waiting on the root would otherwise
+# make the root a leaf, and the root's own driver (a clock gate or the reset mux) cannot be copied.
+foreach load $::eco_tree_loads {
+  lassign $load name pin root_name
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+}
+
 set handle [open $::env(ECO_REPORTS)/tree_loads.txt w]
 foreach load $::eco_tree_loads {
   lassign $load name pin root_name
