@@ -59,3 +59,4 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-24-release-1.2,make signoff (fa765d2; 8 threads),0.154,0.0,0.079,983,0,1391529,SIGNOFF PASS; 30 checks passed; every own check passed; 41.4 mW
 2026-12-24-release-1.2,signoff run --release (fa765d2 build; 7 threads),0.154,0.0,0.079,983,0,1391529,SIGNOFF PASS; 30 checks passed; release run
 2026-12-24-clock-helpers,clock tree and routed ECO (f159e29 scripts; 8 and 1 threads),,,,,,,4_cts.def and 5_4_eco.odb identical to release 1.2
+2026-12-24-netlist-patch-1.3,netlist patch of release 1.3 (two rounds; layout stage stopped at tree loads),,,,,,,623 changed points; 5742 cells added and 4025 removed; 396 tree loads; EQUIVALENT to the new netlist
