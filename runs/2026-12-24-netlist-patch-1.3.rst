@@ -96,6 +96,8 @@ Self-checks
    * - ``make eco_patch_bad``: NAND ``_074275_`` of the start netlist turned into a NOR
      - 14 changed points, all ``u_engine.u_mult_b.partial[2][7..20]`` D, 239 cells added, the
        NAND among the 109 removed
+   * - ``make eco_patch_bad`` with a generator that is given the start netlist as its target
+     - fails as it should: ``0 changed points and _074275_ is not among the removed cells``
    * - patched netlist against the new netlist, by signatures
      - 0 changed points
    * - ``make eco_patch_equiv``: the patch applied again on its own and proven
