@@ -7,7 +7,11 @@ design. Rows R21 to R25 come from a second reading of the plan after the interfa
 Rows R26 to R32 come from the review of the SRAM command stage (commits 1be9f5a and fc07c88),
 checked against the bench at fc07c88. Rows R33 to R40 come from the review of the clock gates on
 the register banks (commit bf991f0), checked at that commit and on a trial layout of it. Rows
-without a fault record what was worked through.
+R41 to R54 come from the review of the release 1.3 function change against release 1.2 (fa765d2),
+that is, commits 1b0ff76, 84388e5, 1dd990c, 2b6b981 and 64c346b of the RTL and cc4616a and
+85e2d17 of the specification and interface, all read at commit 40402fd. Their faults are open.
+Each row gives the proposed fix, and the RTL has not been changed for them. Rows R32 and R35 now
+describe the scheme of release 1.3. Rows without a fault record what was worked through.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +308,22 @@ without a fault record what was worked through.
        read, which no check detects. The store's and engine's request flops carry the same
        risk, so the change adds exposure of this kind and no new kind.
      - minor
-     - No fix in this change. Parity on the command registers would be the remedy if the
-       exposure is judged too high.
-     - none. A flop upset cannot be made from the pins, and error injection acts only on
-       written data
+     - Release 1.3 carries a check bit with every command. Each client registers the even parity
+       of its next enable, write flag and address beside its request flops, and a field held
+       across commands (the engine's ``channel``, the gather's ``write_channel``, the writer's
+       bank and address, the fill address) keeps its parity in a flop of its own. The
+       arbitration passes the granted client's bit, corrected for what the grant fixes, to the
+       wrapper's ``command_check``. The wrapper keeps ``A_MEN`` low when ``command_men``,
+       ``command_wen`` and ``command_ren`` have an odd count or when ``command_check`` differs
+       from the parity of ``command_wen`` and ``command_addr``. A blocked command writes nothing,
+       loads DOUT with ``dout_poison`` set, sets ``FAULT_STATUS`` bit 3 and counts in
+       ``COMMAND_ERRORS``, and the engine and the scrubber take a poisoned word as a double
+       error. The engine drives its state and reference ports, its golden ports and its dump
+       port from separate write flag and address flops. R41 to R48 list what the check leaves
+       open.
+     - the upset runs in ``tests/paprika_upset_tb.sv`` (``make upset``). Each forces one flip
+       during a replay (a command enable, an address bit, a request flop, the fix gate latch),
+       and each fails on release 1.2's RTL and passes on release 1.3's in both simulators
    * - R33
      - Gated banks against the old enable flops, cycle by cycle. Each gate latches its enable
        while the clock is low, so its bank loads at the edges at which the old select loaded it.
@@ -359,12 +375,21 @@ without a fault record what was worked through.
        uses it. A host setting bank takes the last request word (``bound_carrier`` from
        ``req_wdata``) where a flop upset changes one bit.
      - minor
-     - No fix in this change. An upset of ``fix_address`` already writes a valid word to the wrong
-       place (as in R32), and the latch adds one node of this kind. If the exposure is judged too
-       high, ``u_fix_gate`` can be removed, which leaves 77 flops on the free clock at about
-       0.3 mW.
-     - none. A latch upset cannot be made from the pins. A simulation that forces the latch open
-       while a write-back waits would show the case
+     - Release 1.3 keeps ``u_fix_gate`` and binds the write-back to its read. The five scrubbed
+       wrappers keep the address of each DOUT word (``dout_address``), ``state_store`` keeps it
+       with each result word (``state_raddress``, ``ref_raddress``), and the error hold takes it
+       into ``fix_tag``. The scrub slot travels with its parity into ``fix_slot_parity``. A
+       write-back is made only when ``fix_tag`` equals ``fix_address`` and ``fix_slot`` matches
+       its parity. Otherwise it is cancelled and counted as a blocked command, and the word is
+       read again on a later pass. ``scrub_fix`` is held in two flops, and a disagreement drops
+       the hold and is counted. A latch flip during a wait loads ``fix_address`` with the same
+       word's address again, since the scrub pipeline holds it while no read issues, and
+       ``fix_tag`` with the address of the macro's last read. That read is either the scrub read
+       of the same word, which reloads the same hold, or an engine read of another channel, which
+       fails the compare. An engine read of the same channel cancels the hold through
+       ``busy_hit`` first. R46 lists the hold flags that the binding does not cover.
+     - the upset run of the fix gate latch in ``tests/paprika_upset_tb.sv`` (``make upset``),
+       which fails on release 1.2's RTL and passes on release 1.3's in both simulators
    * - R36
      - MBIST with the gated BIST command and DOUT registers. ``u_bist_gate`` opens with
        ``bist_en`` and stays open for one cycle after its fall through ``local_en``, so the macro
@@ -420,3 +445,206 @@ without a fault record what was worked through.
      - minor
      - Correct the figures.
      - scan shift simulation (chain lengths). The flop counts come from the RTL
+   * - R41
+     - Engine request enable dropped before the grant. In the cycle in which ``lsa_en`` carries
+       the write of word 0 at step 16, a flip to 0 makes no command. The arbitration never sees
+       it, so no check runs and nothing is counted. Word 0 of the channel then keeps the state
+       of the previous update beside a new word 1, both valid code words. A dropped ``gda_en`` or
+       ``gdb_en`` leaves the golden copy mixed in the same way, and a later reload takes it. The
+       same holds for every client request flop (``dm_req``, ``mw_req``, ``ev_req``). A dropped
+       event log write leaves an old event in a slot that the write pointer has passed, and the
+       host pops it as new. The specification accepts the case ("nothing is reported"), against
+       the release 1.3 requirement that every upset on the command path is corrected or
+       detected.
+     - moderate
+     - Hold every request enable in two flops that must agree, as ``fill_active`` is held, so
+       that a disagreement blocks the request and counts as a blocked command. For the engine's
+       reads see R42.
+     - ``tests/review_upset.sh engine_enable`` fails at 40402fd: word 0x50 of
+       ``loop_state_a`` keeps 0x1efcff8865 where 0x1efcffc97e was written, and no command is
+       blocked
+   * - R42
+     - Engine reads whose word never arrives. A dropped read enable (R41) or a flip of
+       ``engine_read_data`` from 1 to 0 leaves the result register unloaded and sets no error
+       flag, so the capture at step 5 or 6 takes the macro's previous word, often word 1 of the
+       previous channel or a scrub read. A stale ``lsa`` word normally makes the update fail,
+       and its rates are still loaded, so the channel runs on wrong rates until its third failed
+       update reloads. A stale
+       golden word is written back by a failed update that does not reload (``gda_wdata`` is
+       ``golden_rate``), and used as the state by a reload. Either way the golden copy takes a
+       valid word of another channel. Worked from the RTL, not simulated. A flip of one
+       ``engine_access_*`` flop alone does not lose a poison, because a blocked read is tagged by
+       both pipelines.
+     - moderate
+     - ``state_store`` compares the DOUT address that the wrappers already keep
+       (``state_raddress``, ``ref_raddress``) with the address of the engine's read, and takes a
+       mismatch or a missing word as a double error. The dump port needs the same address.
+     - none. No bench or review case forces the tag pipeline
+   * - R43
+     - Engine sequencer. ``update_step``, ``update_active``, ``start_step`` and ``start_active``
+       choose the command and the word, and none of them has a check. A flip of bit 4 of
+       ``update_step`` while it is 1 gives step 17, so the next command writes word 1 of the
+       channel in ``loop_state_a``, ``golden_a`` and ``ref_state`` with the data of the previous
+       update's step 17, and the update ends without a rate load. Its address carries the right
+       parity, so nothing is blocked. A flip of ``update_active`` while the engine is idle
+       counts on from step 19 through 0 to 18, a phantom update of the last channel without the
+       reads of the take, whose capture at step 5 takes the last word in the result register as
+       the rate (worked from the RTL). The specification places the point where a command is
+       formed at the request flops, which leaves the sequencer outside the check, yet each case
+       writes a valid wrong word into the golden copy, the outcome of R32. The datapath gate latch
+       is harmless: every datapath register loads only under a step or start term, and each is
+       low while the gate's enable is low.
+     - moderate
+     - Keep a parity flop of ``update_step`` with ``update_active`` and of ``start_step`` with
+       ``start_active``, stepped with them, and check it in every cycle. On a mismatch the
+       engine issues no further write and no rate load for that update, as it does when
+       ``channel_intact`` fails, and counts a blocked command.
+     - ``tests/review_upset.sh sequencer_step`` fails at 40402fd: word 1 of channel 5 goes from
+       0x11ee to 0x7ffedc6e in both ``golden_a`` and ``loop_state_a``, and no command is blocked
+   * - R44
+     - Channel number handed to the engine. ``upd_channel`` is registered in the gather and taken
+       at ``take_go`` with a parity formed from itself. A flip in the cycle of a take makes the
+       engine update another channel from the dump words it used last time, while the gather
+       removes the dump of the right channel, which gets no update. In the gather,
+       ``write_channel`` flipped between the two words is blocked at the second word and
+       reported, but ``write_done`` still marks the flipped channel as written, and the engine
+       then takes that channel from its old dump when it has a dump waiting (worked from the
+       RTL). After the second word
+       ``write_channel`` acts only with ``dm_req``. A spurious ``dm_req`` is blocked and counted,
+       and the grant then loads the second word of ``write_channel``, which is written with a
+       valid check. That rewrites the same word unless the channel has dumped since.
+     - moderate
+     - Register a parity bit with ``upd_channel`` from ``head_channel`` and load it into the
+       engine's channel parity flops, so that every command of the wrong update is blocked. Set
+       ``written`` only when ``write_channel`` still matches ``write_channel_parity``. The
+       sequence numbers in bits 59 to 54 of both dump words could also be checked by the engine.
+     - ``tests/review_upset.sh update_channel`` fails at 40402fd: at the take of channel 2 the
+       engine takes channel 3 (only channel 2 queued), word 0 of channel 3 in ``loop_state_a``
+       goes from 0x1ed3347c8a to 0x1ed3347cb6, and no command is blocked
+   * - R45
+     - BIST select of a macro. ``mbist_ctrl`` keeps ``bist_en`` while it is idle and is reset by
+       ``rst_n`` alone. A flip of one bit puts that macro on its BIST port through the wrapper's
+       ``local_en`` until ``rst_n`` or the next MBIST. Every functional write to it is lost, every
+       read leaves DOUT unloaded without poison, and nothing is counted. ``CORE_RESET`` does not
+       clear it. The change of ``A_BIST_EN`` next to a functional access also breaks the macro's
+       rule of one quiet cycle on each side, so the word at the address may be disturbed in
+       silicon. A flip of ``local_en`` alone lasts one cycle with the same effect on that cycle.
+     - serious
+     - ``mbist_ctrl`` drives ``bist_en`` low in every idle cycle. The wrapper counts a cycle in
+       which ``local_en`` and a functional ``men`` are both high as a blocked command and poisons
+       the word.
+     - ``tests/review_upset.sh bist_enable`` fails at 40402fd: ``golden_a`` stays on its BIST
+       port, word 0x50 keeps 0x1efcff8865 where 0x1efcffc97e was written, no command is blocked,
+       and the macro model's enable rule fires twice
+   * - R46
+     - Scrub hold flags outside the binding of R35. ``fix_double`` flipped to 0 while a double
+       error waits for its event makes the write-back store the re-encoded output of the decoder,
+       a valid code word of wrong data, and log event 2 instead of event 3. ``check_touched`` or
+       ``fix_touched`` flipped to 0 in the cycle after an update of that channel ended lets the
+       write-back restore the word that the update replaced (the case of R25). Each window is a
+       few cycles per error found. Worked from the RTL, not simulated.
+     - minor
+     - Hold ``fix_double`` and the touched flags in two flops each, as ``scrub_fix`` is held, and
+       cancel and count the write-back on a disagreement.
+     - none. The scrub phase cannot be aimed from the pins (Paprika-TRK testbench, Limits)
+   * - R47
+     - What the host learns from a blocked command. ``FAULT_STATUS`` bit 3 and ``COMMAND_ERRORS``
+       carry no macro or address, and the specification names an action only for the fill flags.
+       A blocked engine write of golden word 0 leaves a word one update older beside word 1 until
+       a reload takes both. A changed ``fill_address_parity`` blocks every later fill write in
+       all nine macros (up to 2,295 counted), yet ``fill_done`` still sets, and the unwritten
+       words read as uncorrectable (R7). A flip of ``fill_stopped`` in the cycle before the fill
+       starts leaves the chip unfilled with no fault, no interrupt and ``STATUS`` bit 0 clear.
+     - minor
+     - Log an event with the macro and address of each blocked command, or state in the
+       specification that the host restarts the core with ``CORE_RESET`` on ``FAULT_STATUS``
+       bit 3 and treats a ``STATUS`` bit 0 that is still clear 4 us after a reset ends as a
+       fault (the fill takes 256 cycles, 1.9 us).
+     - none
+   * - R48
+     - Other request and held flags worked through. A flip of ``host_pending`` to 0 or of
+       ``host_busy`` to 1 leaves the window waiting for an acknowledge that never comes, until
+       ``CORE_RESET`` clears it. Nothing is written and nothing is counted. ``host_half_held``
+       returns the other half of the word. In ``meas_writer``, ``newest_bank`` flipped makes
+       ``MEAS_STATUS`` name the older bank, and the next burst overwrites the bank that held the
+       newest record. ``hit_second`` flipped to 1 writes a second record from the held snapshot
+       with a new count, and to 0 drops a record. Each record keeps its count in word 255, so the
+       host can see the older bank but not the repeated snapshot.
+     - minor
+     - No change to the command path. The specification should say that a window read can stall
+       after an upset and that ``CORE_RESET`` clears it.
+     - none
+   * - R49
+     - Wrapper check, cycle by cycle. A flip of ``command_men``, ``command_wen`` or
+       ``command_ren`` gives an odd count in every legal command and is blocked, including the
+       read that a write flag turns into a write, which the macro model would otherwise perform
+       with ``A_REN`` high. A flip of an address bit or of ``command_check`` fails the parity. A
+       flip of the address bank's gate latch loads address, check and data while
+       ``command_men`` is 0, and the next command loads them again. Write data is covered by
+       SEC-DED and parity as before. The client bits were checked against the pin parity for
+       every macro, including the host's macro number (macros 1, 2, 4, 7 and 8 odd) and the
+       writer's bank. ``fill_done``, ``fill_active`` and ``scrub_fix`` need both copies, and a
+       disagreement stops the fill or drops the hold and is counted.
+     - none
+     - No fix needed.
+     - ``tests/review_upset.sh wrapper_address`` passes at 40402fd: the flipped write is blocked
+       once and word 0x70 keeps 0x1ed8f5f953. The upset runs in ``tests/paprika_upset_tb.sv``
+       (``make upset``)
+   * - R50
+     - Reporting, reset and test mode. ``FAULT_STATUS`` bit 3 is the OR of the ten sources one
+       cycle late and drives ``fault`` with the other bits. ``COMMAND_ERRORS`` adds up to ten a
+       cycle, saturates at 65,535 and is cleared by ``COUNTER_CLEAR`` and during ``CORE_RESET``.
+       A block in the cycle of a clear sets the bit but is not counted. The wrappers' new flops
+       follow ``rst_n`` through the local reset, and those of the store and the clients follow
+       their own resets, so ``command_error`` and the check bits start at 0 after every reset. In
+       test mode the local reset comes from ``rst_n`` as before (R14).
+     - none
+     - No fix needed.
+     - every bench run reads ``COMMAND_ERRORS`` as 0 at its end, and the upset runs in
+       ``tests/paprika_upset_tb.sv`` count blocked commands. No run reaches the saturation
+   * - R51
+     - Scan coverage of the new registers. Synthesis at 40402fd gives 11,784 registers against
+       11,543 at fa765d2, with 246 new register names (five engine enables are only renamed).
+       The netlist patch record counts 198 new registers and places them on no chain, and the six
+       chains keep 1,923 and 1,924 flops. So 198 or more flops (1.7%) are outside scan, and they
+       are the check bits, ``command_error``, ``dout_poison``, the address tags, the parity
+       flops and ``COMMAND_ERRORS``. A stuck-at fault there (a wrapper's ``command_error`` stuck
+       at 0, say) passes production test and every bench run and leaves the protection off.
+     - moderate
+     - Swap the new registers for scan flops in the layout ECO and stitch them into the six
+       chains, which then hold about 1,964 each, or give them a functional test at production.
+     - none. ``make scan_shift`` covers only the existing chains
+   * - R52
+     - ID and metal revision. ``ID`` reads {0x50A7, revision, ``NUM_CHANNELS``}, which is
+       0x50A7_1308 at eight channels with revision 0x13, as the interface gives it. The
+       synthesized netlist at 40402fd holds all eight pairs (16 tie cells), with bits 0, 1 and 4
+       wired to the high cell.
+     - none
+     - No fix needed.
+     - every bench run reads ``ID`` after its first reset (``ID_VALUE`` in ``paprika_tb_pkg``),
+       and ``make check_spares`` holds the pairs in the layout
+   * - R53
+     - Spare cell figures. 25 logic clusters of 20 cells, three mouth clusters of 24 and one host
+       cluster of 48 give 620 cells in 29 clusters, 1.04% of 59,429. A logic cluster ties 34 pins
+       low and one high (``RESET_B``), so five low ties and one high tie at eight loads each give
+       the six stated. The spare flops are ``dfrbpq_1`` cells without scan, so a register that a
+       metal-only change adds stays off the chains (see R51).
+     - none
+     - No fix needed.
+     - ``make check_spares`` on the database of the layout ECO
+   * - R54
+     - Timing and power of the change are not measured. ``A_MEN`` now passes the nine-bit parity
+       and compare after the command register, on the way to a macro whose clock runs ahead of
+       the register tree (R31). The scrubber's write-back enable now includes the eight-bit
+       compare of ``fix_tag``, which lengthens the ``men`` path to each ``u_command_gate``, whose
+       gating check held by 1.69 ns on the trial layout of R34. The layout stage of the patched
+       netlist stopped while hanging the new registers on their clock and reset trees (Netlist
+       patch of release 1.3, Layout stage), so release 1.3 has no setup, hold, gating check or
+       power figure. The only slack, +0.151 ns, comes from the
+       layout ECO with its own test patch (commit ca36010). The specification states no cost for
+       the check.
+     - moderate
+     - Time the patched layout in every mode and corner, with the gating checks of
+       ``u_command_gate`` and the paths into ``A_MEN``, and take its power on the workload before
+       release. No RTL change is proposed.
+     - none yet
