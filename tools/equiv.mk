@@ -72,7 +72,9 @@ equiv:
 # $(call eco_patch_check,FOLDER,PATCHED,TARGET) proves a patched netlist equal to the synthesized
 # one, register by register, with the scan outputs taken off both. The points that differ are
 # written to FOLDER/differences.txt in the form that the patch generator's --force reads, and the
-# exit status is eqcheck's own.
+# exit status is eqcheck's own. A check that cannot pair registers ends without an answer (exit 2),
+# and the failing points of its diagnosis in report.json are written there too. The log names only
+# the first few.
 define eco_patch_check
 rm -rf $(1); mkdir -p $(1)/inputs; \
 python3 flow/netlist_without_ports.py $(2) $(1)/inputs/patched.v $(EQUIV_SCAN_OUTPUTS) > $(1)/ports.log \
@@ -98,6 +100,8 @@ python3 flow/netlist_without_ports.py $(2) $(1)/inputs/patched.v $(EQUIV_SCAN_OU
 test -n "$(EQUIV_EXE)" || { echo "eco patch: eqcheck not found"; exit 1; }; \
 ( cd -P $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   sed -n 's/.*Found difference for PO: \(.*\) (index [0-9]*)$$/\1/p' eqcheck.out > differences.txt; \
+  python3 -c 'import json; [print(point["candidate"]) for point in json.load(open("report.json")).get("diagnosis", {}).get("failing", [])]' \
+    >> differences.txt 2> /dev/null; \
   grep -h "Verdict" eqcheck.out | sed 's/^.*\] //' | cut -c1-200 || tail -5 eqcheck.out; \
   exit $$status; } )
 endef
