@@ -354,23 +354,55 @@ proc net_driver {net} {
   return ""
 }
 
-# Where every leaf near the register is full, the nearest leaf buffer is copied onto its own input
-# net, if that net has room, so that the register keeps the depth and about the delay of its
-# neighbours. A leaf with room further than the reach beyond the nearest leaf is not taken.
+# Where every leaf near the register is full, the buffers from the nearest leaf up to the first
+# net with room are copied, each copy driven by the one above, so that the register keeps the depth
+# and about the delay of its neighbours. The root's own driver is never copied. A leaf with room
+# further than the reach beyond the nearest leaf is not taken.
+proc chain_to_room {leaf root} {
+  set drivers {}
+  set net $leaf
+  while {[$net getName] ne [$root getName]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[$net getITermCount] - 1 < $::spare_fanout} {
+      return [list $net $drivers]
+    }
+  }
+  return ""
+}
+
+proc output_pin {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+}
+
 set tree_reach [expr {round($::env(ECO_TREE_REACH) * $dbu)}]
 set copies 0
+set chains 0
+set far_loads 0
 set hung {}
 
-# Every listed pin leaves its root first. A register still waiting on the root would otherwise
-# make the root a leaf, and the root's own driver (a clock gate or the reset mux) cannot be copied.
+# All tree loads leave their roots before the first is hung. New registers still on a root would
+# make it a leaf, and a root's driver is a clock gate or a reset mux, which must not be copied.
 foreach load $::eco_tree_loads {
   lassign $load name pin root_name
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
+  if {$inst eq "NULL" || [$block findNet $root_name] eq "NULL"} {
+    utl::error FLW 884 "tree load $name/$pin or its root $root_name does not exist"
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
   }
 }
 
@@ -379,54 +411,74 @@ foreach load $::eco_tree_loads {
   lassign $load name pin root_name
   set inst [$block findInst $name]
   set root [$block findNet $root_name]
-  if {$inst eq "NULL" || $root eq "NULL"} {
-    utl::error FLW 884 "tree load $name/$pin or its root $root_name does not exist"
-  }
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
   lassign [$inst getLocation] x y
-  set best ""
-  set nearest ""
+  set leaves {}
   foreach leaf [tree_leaves $root $pin] {
     set driver [net_driver $leaf]
     if {$driver eq "" || [[$driver getMaster] isBlock] || ![[$driver getMaster] isCore]} continue
     lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-      set nearest [list $leaf $distance $driver]
-    }
-    if {[$leaf getITermCount] - 1 >= $::spare_fanout} continue
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $leaf $distance $driver]
-    }
+    lappend leaves [list $leaf [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver]
   }
-  if {$nearest eq ""} {
+  if {![llength $leaves]} {
     utl::error FLW 885 "the tree of $root_name has no leaf for $name/$pin"
   }
-  if {$best eq "" || [lindex $best 1] > [lindex $nearest 1] + $tree_reach} {
-    lassign $nearest leaf distance driver
-    set input [[$driver findITerm A] getNet]
-    if {[$input getITermCount] - 1 >= $::spare_fanout} {
-      utl::error FLW 887 "no leaf of $root_name has room near $name/$pin, and the net above [$driver getName] is full"
+  set leaves [lsort -integer -index 1 $leaves]
+
+  # A leaf with room within the reach, else a copied chain above a leaf within the reach, else the
+  # same two at any distance.
+  set choice ""
+  foreach limit [list [expr {[lindex $leaves 0 1] + $tree_reach}] 1e18] {
+    foreach entry $leaves {
+      lassign $entry leaf distance driver
+      if {$distance > $limit} break
+      if {[$leaf getITermCount] - 1 < $::spare_fanout} {
+        set choice [list hang {*}$entry {}]
+        break
+      }
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] eco_tree_buffer_$copies]
-    set leaf [odb::dbNet_create $block eco_tree_net_$copies]
-    $leaf setSigType [[lindex $nearest 0] getSigType]
-    [$copy findITerm A] connect $input
-    [$copy findITerm X] connect $leaf
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] addInst $copy
+    if {$choice ne ""} break
+    foreach entry $leaves {
+      lassign $entry leaf distance driver
+      if {$distance > $limit} break
+      set chain [chain_to_room $leaf $root]
+      if {$chain ne ""} {
+        set choice [list copy {*}$entry $chain]
+        break
+      }
     }
-    lappend new_cells $copy
+    if {$choice ne ""} break
+  }
+  if {$choice eq ""} {
+    utl::error FLW 887 "no leaf of $root_name has room for $name/$pin, and no net above a leaf has room"
+  }
+  lassign $choice action leaf distance driver chain
+  if {$distance > [lindex $leaves 0 1] + $tree_reach} {
+    incr far_loads
+  }
+  if {$action eq "copy"} {
+    lassign $chain net drivers
+    set type [$leaf getSigType]
+    foreach original [lreverse $drivers] {
+      set master [$original getMaster]
+      set copy [odb::dbInst_create $block $master eco_tree_buffer_$copies]
+      set output [odb::dbNet_create $block eco_tree_net_$copies]
+      $output setSigType $type
+      [$copy findITerm A] connect $net
+      [$copy findITerm [output_pin $master]] connect $output
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+      }
+      lappend new_cells $copy
+      set net $output
+      incr copies
+    }
+    set leaf $net
     set driver $copy
     set distance 0
-    incr copies
-  } else {
-    lassign $best leaf distance driver
+    incr chains
   }
   $iterm connect $leaf
   puts $handle [list $name $pin [$leaf getName]]
@@ -569,7 +621,7 @@ foreach name [dict keys $touched] {
     incr cleared
   }
 }
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
 write_db $::env(ECO_PLACE_ODB)
 
 puts "LAYOUT ECO PLACE"
@@ -581,7 +633,11 @@ puts [format "%-28s %8d" "new cells that joined a group" $joined]
 puts [format "%-28s %8d" "spare cells and ties" $spare_count]
 puts [format "%-28s %8d" "nets to route" $routed]
 puts [format "%-28s %8d" "nets that lost their wires" $cleared]
-foreach entry $hung {
+puts [format "%-28s %8d" "tree loads" [llength $hung]]
+puts [format "%-28s %8d" "tree buffer copies" $copies]
+puts [format "%-28s %8d" "tree chains copied" $chains]
+puts [format "%-28s %8d" "tree loads beyond the reach" $far_loads]
+foreach entry [lrange [lsort -real -decreasing -index 4 $hung] 0 4] {
   puts [format "tree load %s on %s (%s), %d loads, %.1f um" {*}$entry]
 }
 foreach pair $revision_pairs {
