@@ -2,7 +2,7 @@
 # The layout tool writes the outlines, cell density and corridor mouth nets of a database to a text
 # file, and KLayout draws the picture from it.
 PYTHON_EXE ?= python3
-LAYOUT_PICTURE_DATABASE ?= $(RESULTS)/6_final.odb
+LAYOUT_PICTURE_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
 LAYOUT_PICTURE ?= doc/layout.png
 CONGESTION_DATABASE ?= $(RESULTS)/5_1_grt.odb
 CONGESTION_REPORT ?= $(REPORTS)/congestion.rpt

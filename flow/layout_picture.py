@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 # PICTURE DATA
 def read_picture_data(path):
-    data = {"macros": [], "pads": [], "corridors": [], "density": {}, "mouths": []}
+    data = {"macros": [], "pads": [], "corridors": [], "density": {}, "mouths": [], "spares": []}
     with open(path) as handle:
         for line in handle:
             if line.startswith("mouth\t"):
@@ -22,6 +22,8 @@ def read_picture_data(path):
                 data["macros"].append((words[1], words[2], db.DBox(*map(float, words[4:8]))))
             elif kind == "pad":
                 data["pads"].append((words[1], words[2], db.DBox(*map(float, words[3:7]))))
+            elif kind == "spare":
+                data["spares"].append(db.DBox(*map(float, words[2:6])))
             elif kind == "corridor":
                 data["corridors"].append((words[1], db.DBox(*map(float, words[2:6]))))
             elif kind == "bins":
@@ -192,6 +194,15 @@ def main():
     styles = floorplan_styles(picture, 0xa9c4e0)
     draw_floorplan(picture, styles, data)
 
+    # Spare cells
+    # A spare is a few microns wide, so each is drawn as a marker that stays visible at the
+    # picture's scale. Clusters then show as dark patches.
+    spare_style = picture.style(0xe67e22, 0x8a4b0f, 0, 1)
+    marker = 6.0
+    for box in data["spares"]:
+        centre = box.center()
+        picture.box(spare_style, db.DBox(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
+
     bounds = [floor for floor, _ in DENSITY_LEVELS] + [1.0]
     entries = [
         (shade, f"cells {100 * low:.0f} to {100 * high:.0f}%")
@@ -202,6 +213,7 @@ def main():
         (styles["macro"], "SRAM macro"),
         (styles["corridor"], "corridor"),
         (styles["reserved"], "reserved square"),
+        (spare_style, f"spare cell ({len(data['spares'])})"),
         (styles["pad"], "pad cell"),
         (styles["bond"], "bond pad"),
     ]

@@ -38,6 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $out "spare [$inst getName] [corners [$inst getBBox]]"
+  }
+}
+
 # CELL DENSITY
 # Cell area is summed by the cell centre into square bins four rows high, fillers left out. A bin
 # that is not a whole number of rows would alternate between two and three rows and show stripes.
