@@ -93,7 +93,7 @@ CLOCK_DIR = build/checks/clock
 clock_report:
 	@mkdir -p $(CLOCK_DIR); failed=0; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	  CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/paprika_trk_$$corner.spef \
+	  CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/paprika_trk_$$corner.spef \
 	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) FLOW_CONFIG=flow/config.mk \
 	    $(LAYOUT_RUN) flow/clock_report.tcl > $(CLOCK_DIR)/$$mode.$$corner.log 2>&1; status=$$?; \
 	  grep -E "^(mode|func|shift|CLOCK|register)" $(CLOCK_DIR)/$$mode.$$corner.log; \
@@ -108,26 +108,26 @@ clock_report:
 # views are read back against the sign-off's slack. Every step runs, and the target fails at the
 # end if any of them failed.
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = scan_shift reset_x final_utilization clock_report
+OWN_CHECKS = scan_shift reset_x final_utilization clock_report check_spares
 
 .PHONY: final_utilization
 final_utilization:
-	FINAL_LAYOUT=1 DEF_FILE=$(RESULTS)/6_final.def FLOORPLAN_DEF_FILE=$(RESULTS)/2_floorplan.def FLOW_CONFIG=flow/config.mk \
+	FINAL_LAYOUT=1 DEF_FILE=$(FINAL_RESULTS)/6_final.def FLOORPLAN_DEF_FILE=$(FINAL_FLOORPLAN) FLOW_CONFIG=flow/config.mk \
 	  $(LAYOUT_RUN) flow/check_floorplan.tcl | tee $(REPORTS)/final_floorplan.txt; exit $${PIPESTATUS[0]}
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS) build/checks build/power $(SIGNOFF_OUT)
+	rm -rf $(BUILD) $(ECO) $(VIEWS) build/checks build/power $(SIGNOFF_OUT)
 	$(MAKE) views
 	@mkdir -p build/checks; failed=0; \
 	signoff run signoff/paprika_trk.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > build/checks/signoff.log 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(abspath $(RESULTS))/6_final.odb POWER_DB=$(RESULTS)/6_final.odb \
+	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb POWER_DB=$(FINAL_RESULTS)/6_final.odb CHECK_SPARES_DB=$(FINAL_RESULTS)/6_final.odb \
 	    > build/checks/$$check.log 2>&1 && result=passed || { result=FAILED; failed=1; }; \
 	  echo "== $$check: $$result (build/checks/$$check.log)"; tail -n 12 build/checks/$$check.log | sed 's/^/   /'; \
 	done; \
 	wait $$signoff_pid; \
-	$(MAKE) --no-print-directory ir_em PLACED_ODB=$(abspath $(RESULTS))/6_final.odb POWER_DB=$(RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory ir_em PLACED_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb POWER_DB=$(FINAL_RESULTS)/6_final.odb CHECK_SPARES_DB=$(FINAL_RESULTS)/6_final.odb \
 	  POWER_SIGNOFF=$(SIGNOFF_OUT)/power/instances.tsv > build/checks/ir_em.log 2>&1 \
 	  && result=passed || { result=FAILED; failed=1; }; \
 	echo "== ir_em: $$result (build/checks/ir_em.log)"; tail -n 12 build/checks/ir_em.log | sed 's/^/   /'; \

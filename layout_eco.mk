@@ -41,15 +41,21 @@ $(addprefix $(START)/,$(filter-out 6_final.def,$(START_FILES))): $(START)/6_fina
 # each is copied from the new netlist down to registers, clock gates, macros, pads and ties. Each
 # round applies the patch to the start database, compares the netlist that this gives with the new
 # one by signatures and proves it equal. A point that only the proof finds different (a rare
-# condition that no pattern met) is forced into the next round.
+# condition that no pattern met) is forced into the next round, and so is a point that the proof
+# names when it cannot pair the registers of its cone. A round's patch is taken only when the proof
+# passes.
 ECO = build/eco
 ECO_PATCH_DIR = $(ECO)/patch
 ECO_PATCH_TARGET = $(RESULTS)/1_2_yosys.v
-ECO_PATCH_ROUNDS = 4
+ECO_PATCH_ROUNDS = 8
 ECO_PATCH_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_PATCH_GENERATOR = python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_PATCH_LIBERTY)) \
+# Inner nets of a changed cone are taken from the start database where their signatures agree, and
+# the proof forces a copy of every cone that it then finds different. Whole copied cones added 6,182
+# cells and touched 8,332 nets, whose incremental global route overflowed by 78,595 tracks.
+ECO_PATCH_OPTIONS ?= --reuse-logic
+ECO_PATCH_GENERATOR = python3 flow/eco_patch.py $(ECO_PATCH_OPTIONS) $(addprefix --liberty ,$(ECO_PATCH_LIBERTY)) \
   --hold scan_en=0 --hold test_mode=0 --ignore-port scan_out
 
 # A patch applied to the start database, written back as a netlist
@@ -61,7 +67,7 @@ endef
 
 eco_patch: $(ECO_PATCH_DIR)/patch.tcl
 
-$(ECO_PATCH_DIR)/patch.tcl: $(ECO_PATCH_TARGET) $(START)/6_final.v $(START)/6_final.odb flow/eco_patch.py \
+$(ECO_PATCH_DIR)/patch.tcl: $(ECO_PATCH_TARGET) $(START)/6_final.v $(START)/6_final.odb flow/eco_patch.py layout_eco.mk tools/equiv.mk \
   flow/eco_patch_apply.tcl flow/netlist_without_ports.py
 	rm -rf $(ECO_PATCH_DIR)
 	mkdir -p $(ECO_PATCH_DIR)
@@ -87,7 +93,7 @@ $(ECO_PATCH_DIR)/patch.tcl: $(ECO_PATCH_TARGET) $(START)/6_final.v $(START)/6_fi
 	    sed -n '/^PATCH SUMMARY/,/^$$/p' $(ECO_PATCH_DIR)/summary.txt; \
 	    exit 0; \
 	  fi; \
-	  [ $$status = 1 ] && [ $$differences -gt 0 ] \
+	  [ $$status != 0 ] && [ $$differences -gt 0 ] \
 	    || { tail -5 $(ECO_PATCH_DIR)/equiv.log; echo "ECO PATCH FAIL: the equivalence check gave no answer (exit $$status)"; exit 1; }; \
 	  cat $(ECO_PATCH_DIR)/equiv/differences.txt >> $(ECO_PATCH_DIR)/forced_points.txt; \
 	done; \
@@ -148,7 +154,15 @@ ECO_RESULTS = $(ECO)/results
 ECO_LOGS = $(ECO)/logs
 ECO_REPORTS = $(ECO)/reports
 ECO_OBJECTS = $(ECO)/objects
-ECO_PATCH ?= tests/cases/layout_eco_patch.tcl
+
+# PATCH
+# The layout takes the netlist patch above. ECO_PATCH=tests/cases/layout_eco_patch.tcl gives the
+# layout's own small test patch instead, whose layout does not match the new RTL.
+ECO_PATCH ?= $(ECO_PATCH_DIR)/patch.tcl
+
+.PHONY: patch
+patch: $(ECO_PATCH)
+
 # About 1% of release 1.2's 59,429 cells after synthesis.
 ECO_SPARE_CELLS = 600
 ECO_HOST_REGS = u_core.u_regs
@@ -189,6 +203,10 @@ layout_eco: layout_eco_finish
 $(ECO_PLACE): $(START)/6_final.odb $(START)/6_final.sdc $(ECO_PATCH) flow/layout_eco_place.tcl flow/spare_cells.tcl \
   flow/corridor_members.tcl flow/global_route_pre.tcl flow/path_report.tcl
 	$(call eco_stage,place,6_1_1_place)
+
+# The incremental global route writes its congestion report beside the placed database.
+$(ECO_REPORTS)/congestion.rpt: $(ECO_PLACE)
+	@test -f $@ || { echo "ECO FAIL: the placement stage wrote no $@"; exit 1; }
 
 $(ECO_ROUTE): $(ECO_PLACE) flow/layout_eco_route.tcl
 	$(call eco_stage,route,6_1_2_route)
@@ -235,6 +253,9 @@ $(ECO_RESULTS)/6_final.def: $(ECO_FILL)
 	$(ECO_FLOW) do-6_report > $(ECO_LOGS)/6_report_make.log 2>&1 || { tail -20 $(ECO_LOGS)/6_report_make.log; exit 1; }
 	test -s $@
 
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def
+	@test -s $@ || { echo "ECO FAIL: the final report wrote no $@"; exit 1; }
+
 $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def $(ECO_SEAL_RING)
 	$(ECO_FLOW) SEAL_GDS=$(abspath $(ECO_SEAL_RING)) do-gds > $(ECO_LOGS)/6_gds_make.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_gds_make.log; exit 1; }
@@ -247,3 +268,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds flow/fill.py
 	tail -n 20 $(ECO_LOGS)/6_fill.log
 
 layout_eco_finish: $(ECO_RESULTS)/6_final.gds
+
+# RELEASE 1.3
+# Release 1.3 is synthesis of the new RTL, the start database, the patch and the layout ECO with
+# its finish and fill, and never the full layout flow. The hand-off views and every check after the
+# layout read the ECO's final database, and the start's floorplan DEF, since the ECO keeps that
+# floorplan. Release 1.2's full flow is still there (make route, make finish) and is read instead
+# with FINAL_RESULTS=$(RESULTS) FINAL_FLOORPLAN=$(RESULTS)/2_floorplan.def FINAL_LAYOUT=finish.
+FINAL_RESULTS ?= $(ECO_RESULTS)
+FINAL_FLOORPLAN ?= $(START)/2_floorplan.def
+FINAL_LAYOUT ?= release_layout
+
+.PHONY: release_layout
+release_layout: $(RESULTS)/1_2_yosys.v start patch layout_eco_finish

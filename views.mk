@@ -11,13 +11,13 @@ VIEW_SDC = $(sort $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc \
 VIEW_FILES = paprika_trk.gds paprika_trk.lef paprika_trk.v paprika_trk_supply.v source.sha256 \
   $(foreach corner,$(VIEW_CORNERS),paprika_trk_$(corner).lib paprika_trk_$(corner).spef) \
   paprika_trk_slow.slack $(notdir $(VIEW_SDC))
-VIEW_ENV = VIEWS_DIR=$(abspath $(VIEWS)) RESULTS_DIR=$(abspath $(RESULTS)) FLOW_CONFIG=flow/config.mk
+VIEW_ENV = VIEWS_DIR=$(abspath $(VIEWS)) RESULTS_DIR=$(abspath $(FINAL_RESULTS)) FLOW_CONFIG=flow/config.mk
 EXTRACTION_RUN = openroad -exit -no_splash -threads $(NUM_CORES)
 PYTHON_EXE ?= python3
 
 .PHONY: views views_check pinout
 
-views: finish
+views: $(FINAL_LAYOUT)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(LOGS)
 	$(VIEW_ENV) $(EXTRACTION_RUN) flow/views_spef.tcl > $(LOGS)/views_spef.log 2>&1 \
@@ -26,9 +26,9 @@ views: finish
 	  CORNER=$$corner $(VIEW_ENV) $(LAYOUT_RUN) -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/paprika_trk.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/paprika_trk.gds
 	cp $(VIEW_SDC) $(VIEWS)/
-	cd $(RESULTS) && sha256sum 6_final.def > $(abspath $(VIEWS))/source.sha256
+	cd $(FINAL_RESULTS) && sha256sum 6_final.def > $(abspath $(VIEWS))/source.sha256
 	ls -l $(VIEWS)
 
 # READ-BACK
@@ -59,6 +59,6 @@ views_check:
 # PINOUT
 # doc/pinout.rst is written from the final routed database.
 pinout:
-	PINOUT_DB=$(abspath $(RESULTS))/6_final.odb PINOUT_FILE=$(abspath doc/pinout.rst) \
+	PINOUT_DB=$(abspath $(FINAL_RESULTS))/6_final.odb PINOUT_FILE=$(abspath doc/pinout.rst) \
 	  $(LAYOUT_RUN) flow/pinout.tcl > $(LOGS)/pinout.log 2>&1 || { tail -20 $(LOGS)/pinout.log; exit 1; }
 	@tail -1 $(LOGS)/pinout.log
