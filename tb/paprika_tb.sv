@@ -211,13 +211,15 @@ module paprika_tb;
     host.last_rise = $realtime;
   endtask
 
-  // The bench is built for NUM_CHANNELS, so a chip of another size stops the run here.
+  // The bench is built for NUM_CHANNELS, so a chip of another size stops the run here. A wrong
+  // metal revision fails the run but lets it go on, so that the checks after it still run on an
+  // older release.
   task automatic check_id(input string when);
     logic [31:0] id;
     read_reg(REG_ID, id);
     check(id == ID_VALUE, $sformatf("ID 0x%08h %s, the bench expects 0x%08h (%0d channels)", id,
                                     when, ID_VALUE, NUM_CHANNELS));
-    if (id != ID_VALUE)
+    if ({id[31:16], id[7:0]} != {ID_VALUE[31:16], ID_VALUE[7:0]})
       finish_run();
   endtask
 
@@ -1880,6 +1882,217 @@ module paprika_tb;
     compare_events({seen, popped}, expected);
   endtask
 
+  // RUN BLOCKED
+  // One upset on the way from a client to a macro, at a chosen cycle. The upset is forced by the
+  // injector of the upset bench, which instantiates this one, so these runs are not listed in the
+  // bench's own runs. The run raises upset_wanted, the injector sets upset_applied and the channel
+  // that it hit, and everything after that is read through the pins.
+  bit upset_wanted;
+  bit upset_applied;
+  int upset_channel;
+  int wrong_words;   // failed checks of stored words
+
+  task automatic wait_upset();
+    fork
+      wait (upset_applied);
+      #(200.0 * MICROSECOND);
+    join_any
+    disable fork;
+    check(upset_applied, "no upset applied within 200 us (the run needs the upset bench)");
+    if (!upset_applied)
+      finish_run();
+  endtask
+
+  task automatic expect_events(input logic [15:0] wanted [$], input bit ordered);
+    logic [15:0] events [$];
+    pop_events(events);
+    if (ordered)
+      compare_event_order(events, wanted);
+    else
+      compare_events(events, wanted);
+  endtask
+
+  // Words 8 and 9 of a channel are never used, so an address upset of bit 3 that went through
+  // shows there.
+  task automatic expect_unused_words(input int channel);
+    logic [63:0] word;
+    int macros [5] = '{MACRO_LOOP_STATE_A, MACRO_LOOP_STATE_B, MACRO_GOLDEN_A, MACRO_GOLDEN_B,
+                       MACRO_REF_STATE};
+    foreach (macros[i])
+      for (int w = 8; w <= 9; w++) begin
+        read_window(macros[i], 16 * channel + w, word);
+        if (word != '0)
+          wrong_words++;
+        check(word == '0, $sformatf("%s word %0d reads 0x%016h, never written",
+                                    macro_name(macros[i]), 16 * channel + w, word));
+      end
+  endtask
+
+  // Each running channel's last dump must stand as the gather wrote it: two words with even
+  // parity and one sequence number, and no word equal to another. The dump words hold
+  // correlations of random samples, so a copy of another word is a wrong write.
+  task automatic expect_dumps(input int running);
+    logic [63:0] dump [$];
+    logic [63:0] word [2];
+    int          copies [$];
+    for (int c = 0; c < running; c++) begin
+      for (int w = 0; w < 2; w++) begin
+        read_window(MACRO_DUMP, 16 * c + w, word[w]);
+        dump.push_back(word[w]);
+      end
+      check(^word[0] == 1'b0 && ^word[1] == 1'b0 && word[0][59:54] == word[1][59:54],
+            $sformatf("channel %0d dump words 0x%016h 0x%016h", c, word[0], word[1]));
+    end
+    foreach (dump[i]) begin
+      copies = dump.find_index(value) with (value == dump[i]);
+      if (copies[0] == i && copies.size() > 1) begin
+        wrong_words += copies.size() - 1;
+        check(1'b0, $sformatf("dump_mem words %0d and %0d both read 0x%016h",
+                              16 * (copies[0] / 2) + copies[0] % 2,
+                              16 * (copies[1] / 2) + copies[1] % 2, dump[i]));
+      end
+    end
+  endtask
+
+  // The registers of blocked commands are read as plain addresses, so a release without them
+  // reads 0 there and fails on these checks.
+  task automatic expect_blocked(input int count, input logic [31:0] fault_status);
+    expect_reg(REG_COMMAND_ERRORS, count, 32'hFFFF_FFFF, "COMMAND_ERRORS after the upset");
+    expect_reg(REG_FAULT_STATUS, fault_status, 32'hFFFF_FFFF, "FAULT_STATUS after the upset");
+    check(fault === 1'b1, "fault low after a blocked command");
+    write_reg(REG_FAULT_STATUS, 32'hF);
+    check(fault === 1'b0, "fault high after FAULT_STATUS was cleared");
+  endtask
+
+  // The scrubber upset needs a write-back that waits for its grant, which happens only when the
+  // scrubber finds its error while the engine holds the macro. Word 0 of the stopped channel is
+  // therefore given a new single error by a start each time the last one has been logged, until
+  // the injector has found such a wait. At a fixed interval the scrub pass locks to the update
+  // bursts, and at most intervals the error is then always found with the engine idle, so the
+  // interval steps from 9 to 13 and a change of the engine's timing moves the search rather
+  // than ending it.
+  localparam int FIX_INTERVAL = 9;
+  localparam int FIX_INTERVALS = 5;
+  localparam realtime FIX_SEARCH = 1500.0 * MICROSECOND;
+
+  task automatic plant_error(input int channel, input logic [31:0] inject);
+    write_reg(REG_ERROR_INJECT, inject);
+    write_reg(channel_address(channel, CH_START), 1);
+  endtask
+
+  task automatic plant_until_upset(input int channel, input logic [31:0] inject,
+                                   output int planted);
+    logic [31:0] data;
+    realtime     began;
+    planted = 0;
+    began = $realtime;
+    while (!upset_applied && $realtime - began < FIX_SEARCH) begin
+      read_reg(REG_EVENT_COUNT, data);
+      if (!upset_applied && data[8:0] == 9'(planted)) begin
+        write_reg(REG_SCRUB_INTERVAL, FIX_INTERVAL + planted % FIX_INTERVALS);
+        plant_error(channel, inject);
+        planted++;
+      end
+    end
+
+    // wait for the last error to be logged
+    began = $realtime;
+    do
+      read_reg(REG_EVENT_COUNT, data);
+    while (data[8:0] < 9'(planted) && $realtime - began < 200.0 * MICROSECOND);
+  endtask
+
+  task automatic run_blocked();
+    string       site;
+    int          running;
+    int          stopped;
+    int          planted;
+    int          earlier_failures;
+    realtime     settle;
+    logic [15:0] wanted [$];
+    logic [31:0] inject;
+    watchdog_limit = 3.0e6;
+    upset_run = 1'b1;
+    if (!$value$plusargs("upset=%s", site))
+      site = "";
+    running = (site == "fix_gate") ? NUM_CHANNELS - 1 : NUM_CHANNELS / 2;
+    stopped = NUM_CHANNELS - 1;
+    inject = {1'b1, 3'b000, 8'(16 * stopped), 4'(MACRO_LOOP_STATE_A), 8'd0, 2'b00, 6'd7};
+
+    chip_reset(300.0);
+    check_id("after rst_n");
+    wait_fill("after rst_n");
+    matched_gains();
+    configure_channels(NUM_CHANNELS, MIN_LENGTH);
+
+    // The samples stop at once after a dump upset, so that no later dump covers the word.
+    settle = (site == "wrapper_enable") ? 0.0 : 25.0 * MICROSECOND;
+    if (site == "fix_gate") begin
+      write_reg(channel_address(stopped, CH_CONTROL), control_word[stopped] & ~32'h1);
+      start_channels(running);
+      upset_wanted = 1'b1;
+      sample_reset_pulse(SCRUB_EN, -1.0);
+      plant_until_upset(stopped, inject, planted);
+      check(upset_applied, "no scrub write-back waited for its grant");
+    end else begin
+      start_channels(running);
+      sample_reset_pulse(0, -1.0);
+      wait_time(10.0 * MICROSECOND);
+      upset_wanted = 1'b1;
+      wait_upset();
+      wait_time(settle);
+    end
+    samp_stop = 1'b1;
+    wait_time(2.0 * MICROSECOND);
+    write_reg(REG_CONTROL, 0);
+    $display("upset %s hit channel %0d", site, upset_channel);
+
+    case (site)
+      // an engine read of dump_mem word 0 turned into a write: blocked, and the update holds
+      "wrapper_enable": begin
+        expect_blocked(1, 32'h9);
+        expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after a blocked dump read");
+        expect_events('{event_word(EVENT_UNCORRECTABLE, MACRO_DUMP, 16 * upset_channel)}, 1'b1);
+        expect_dumps(running);
+      end
+      // a write of loop_state_a word 0 sent to word 8: blocked, and nothing else follows
+      "wrapper_address": begin
+        expect_blocked(1, 32'h8);
+        expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after a blocked write");
+        expect_events(wanted, 1'b1);
+        expect_unused_words(upset_channel);
+      end
+      // The engine's address register sends the word 0 writes of an update to word 8. The
+      // golden writes take their own address flops and go through. Words 0 of the loop state and
+      // reference keep the previous update, so the next updates fail against the reference and
+      // the third reloads the channel from the golden copy.
+      "engine_address": begin
+        expect_blocked(3, 32'h8);
+        expect_reg(REG_RELOAD_COUNT, 1, 32'hFFFF_FFFF, "RELOAD_COUNT after three blocked writes");
+        expect_events('{event_word(EVENT_RELOAD, upset_channel, 0)}, 1'b1);
+        expect_unused_words(upset_channel);
+      end
+      // the hold loaded once more from the scrub pipeline while its write-back waited: cancelled,
+      // and every planted error is corrected and logged once
+      "fix_gate": begin
+        expect_blocked(1, 32'h8);
+        expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT after a cancelled write-back");
+        $display("%0d errors planted in word %0d of loop_state_a", planted, 16 * stopped);
+        repeat (planted)
+          wanted.push_back(event_word(EVENT_CORRECTED, MACRO_LOOP_STATE_A, 16 * stopped));
+        expect_events(wanted, 1'b1);
+        earlier_failures = failures;
+        check_start_state(stopped, "after the scrubber upset");
+        wrong_words += failures - earlier_failures;
+      end
+      default:
+        check(1'b0, {"unknown upset ", site});
+    endcase
+    for (int c = 0; c < running; c++)
+      check_passed_state(c);
+    $display("UPSET %s wrong words %0d", site, wrong_words);
+  endtask
+
   // TEST MODE
   // With test_mode high clk_core clocks the sample domain through its test clock mux, so the epoch
   // pin pulses once every 16,368 core cycles while clk_samp is stopped.
@@ -2011,6 +2224,8 @@ module paprika_tb;
         run_scrubrace();
       "testmode":
         run_testmode();
+      "blocked":
+        run_blocked();
       default:
         check(1'b0, {"unknown test ", test});
     endcase
