@@ -24,6 +24,7 @@ include eco.mk
 include layout_eco.mk
 include pictures.mk
 include views.mk
+include upset.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \

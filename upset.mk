@@ -1,0 +1,90 @@
+# UPSET RUNS
+# Each upset of the memory command path runs on release 1.2's RTL, which must fail with a wrong
+# word stored, and on the current RTL, which must pass, in both simulators. The injector forces
+# RTL hierarchy, so the runs take RTL only.
+UPSET_DIR ?= build/upset
+UPSET_RELEASE_COMMIT ?= fa765d2
+UPSET_SITES = wrapper_enable wrapper_address engine_address fix_gate
+UPSET_THREADS ?= 3
+UPSET_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+UPSET_PLUSARGS = +test=blocked +period_ns=$(UPSET_PERIOD)
+
+UPSET_OLD_RTL = $(UPSET_DIR)/release_1.2/rtl
+UPSET_BENCH = tb/paprika_sram_models.sv tb/paprika_sram_check.sv tb/paprika_tb_pkg.sv \
+  tb/paprika_spi_host.sv tb/paprika_sample_driver.sv tb/paprika_tb.sv tests/paprika_upset_tb.sv
+UPSET_KIT = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+  sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_io/verilog/sg13g2_io.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+upset_rtl = $(if $(filter 1.2,$(1)),$(UPSET_OLD_RTL),rtl)
+
+.PHONY: upset upset_runs
+
+$(UPSET_OLD_RTL)/.stamp:
+	rm -rf $(UPSET_DIR)/release_1.2
+	mkdir -p $(UPSET_DIR)/release_1.2
+	git archive $(UPSET_RELEASE_COMMIT) rtl | tar -x -C $(UPSET_DIR)/release_1.2
+	touch $@
+
+# VERILATOR
+UPSET_VERILATOR_OPT ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# The pads' inout pins meet the top's input ports, which Verilator takes as assignments to an
+# input (ASSIGNIN) unless that warning is off.
+define upset_verilator
+$(UPSET_DIR)/verilator_$(1)/Vpaprika_upset_tb: $(UPSET_BENCH) $(if $(filter 1.2,$(1)),$(UPSET_OLD_RTL)/.stamp,$(RTL_FILES))
+	@echo "upset build $$@"
+	@rm -rf $(UPSET_DIR)/verilator_$(1)
+	@mkdir -p $(UPSET_DIR)/verilator_$(1)
+	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module paprika_upset_tb --Mdir $(UPSET_DIR)/verilator_$(1) \
+	  $(UPSET_KIT) $$(sort $$(wildcard $(call upset_rtl,$(1))/*.sv)) $(UPSET_BENCH) \
+	  > $(UPSET_DIR)/verilator_$(1).log 2>&1 || { tail -n 20 $(UPSET_DIR)/verilator_$(1).log; exit 1; }
+endef
+
+$(eval $(call upset_verilator,1.2))
+$(eval $(call upset_verilator,1.3))
+
+# RUNS
+# A run's log ends with the exit status. Every run goes on after a failure, since release 1.2 is
+# expected to fail.
+define upset_run
+$(UPSET_DIR)/verilator_$(1)_$(2).log: $(UPSET_DIR)/verilator_$(1)/Vpaprika_upset_tb
+	@echo "upset run $$@"
+	@$$< $(UPSET_PLUSARGS) +upset=$(2) > $$@ 2>&1; echo "exit $$$$?" >> $$@
+
+$(UPSET_DIR)/four_state_$(1)_$(2).log: $(UPSET_BENCH) $(if $(filter 1.2,$(1)),$(UPSET_OLD_RTL)/.stamp,$(RTL_FILES))
+	@echo "upset run $$@"
+	@UPSET_THREADS=$(UPSET_THREADS) tools/upset_sim.sh $$@ $(UPSET_DIR)/four_state_cache_$(1) \
+	  $(call upset_rtl,$(1)) $(UPSET_PLUSARGS) +upset=$(2) > /dev/null || true
+
+UPSET_LOGS += $(foreach simulator,verilator four_state,$(UPSET_DIR)/$(simulator)_$(1)_$(2).log)
+endef
+
+$(foreach release,1.2 1.3,$(foreach site,$(UPSET_SITES),$(eval $(call upset_run,$(release),$(site)))))
+
+upset_runs: $(UPSET_LOGS)
+
+# VERDICT
+# Release 1.3 passes with no wrong word. Release 1.2 fails with at least one wrong word stored,
+# so that a run cannot count as failed for a missing name or a crash alone.
+upset: upset_runs
+	@failed=0; \
+	printf "%-16s %-11s %-26s %s\n" site simulator "release 1.2" "release 1.3"; \
+	for site in $(UPSET_SITES); do for simulator in four_state verilator; do \
+	  for release in 1.2 1.3; do \
+	    log=$(UPSET_DIR)/$${simulator}_$${release}_$$site.log; \
+	    words=$$(sed -n "s/^UPSET $$site wrong words \([0-9]*\)$$/\1/p" $$log); \
+	    if grep -q "^exit 0$$" $$log && grep -q "^BENCH PASS$$" $$log && ! grep -q "^BENCH FAIL" $$log \
+	       && [ "$$words" = 0 ]; then result=PASS; \
+	    elif grep -q "^exit 0$$" $$log && grep -q "^BENCH FAIL" $$log && [ -n "$$words" ] && [ "$$words" -gt 0 ]; then \
+	      result="FAIL, wrong words $$words"; \
+	    else result="NO RESULT"; fi; \
+	    eval "result_$${release/./_}=\"$$result\""; \
+	  done; \
+	  case "$$result_1_2" in "FAIL, "*) ;; *) failed=$$((failed + 1));; esac; \
+	  [ "$$result_1_3" = PASS ] || failed=$$((failed + 1)); \
+	  printf "%-16s %-11s %-26s %s\n" $$site $$simulator "$$result_1_2" "$$result_1_3"; \
+	done; done; \
+	if [ $$failed = 0 ]; then echo "upset PASS: $(words $(UPSET_LOGS)) runs as expected"; \
+	else echo "upset FAIL: $$failed runs not as expected (logs in $(UPSET_DIR))"; exit 1; fi
