@@ -27,6 +27,9 @@ $(UPSET_OLD_RTL)/.stamp:
 	touch $@
 
 # VERILATOR
+# The C++ is compiled at -O0. Most of the model lands in one C++ file of about 10 MB, which took
+# over five minutes at the default level. At -O0 a build takes under two minutes and a run about
+# four times as long.
 UPSET_VERILATOR_OPT ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # The pads' inout pins meet the top's input ports, which Verilator takes as assignments to an
