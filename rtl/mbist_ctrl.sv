@@ -122,7 +122,9 @@ module mbist_ctrl (
         count <= count - 3'd1;
       end
       case (phase)
+        // An idle controller drives every select low, so an upset of bist_en lasts one cycle.
         IDLE: begin
+          bist_en <= '0;
           if (start) begin
             phase          <= SETTLE;
             count          <= 3'd3;

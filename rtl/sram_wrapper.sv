@@ -106,12 +106,16 @@ module sram_wrapper #(
 
   // COMMAND CHECK
   // Idle, read and write set an even number of men, wen and ren, and a granted command carries
-  // the parity of wen and addr. Anything else keeps A_MEN low for the cycle.
+  // the parity of wen and addr. Anything else keeps A_MEN low for the cycle. A functional command
+  // that meets the BIST select is blocked too, since MBIST silences every client before it
+  // selects a macro, so the select can only be an upset.
+  logic local_en;
   logic command_block;
   logic macro_men;
 
   assign command_block = (command_men ^ command_wen ^ command_ren)
-                       | (command_men & (command_check != ^{command_wen, command_addr}));
+                       | (command_men & (command_check != ^{command_wen, command_addr}))
+                       | (command_men & local_en);
   assign macro_men     = command_men & ~command_block;
 
   always_ff @(posedge clk or negedge local_rst_n) begin
@@ -127,7 +131,6 @@ module sram_wrapper #(
   // whole macro column. The controller allows for the extra cycle.
   // The bank runs while bist_en or its copy is high, so it also takes the fall of bist_en. The
   // clear comes while bist_en is low and stays on the free clock.
-  logic       local_en;
   logic       local_men;
   logic       local_wen;
   logic       local_ren;
@@ -247,7 +250,7 @@ module sram_wrapper #(
     if (!local_rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= local_en ? (local_men & local_ren) : ((command_men & command_ren) | command_block);
+      read_issued <= (local_en ? (local_men & local_ren) : (command_men & command_ren)) | command_block;
     end
   end
 
