@@ -253,6 +253,9 @@ Command check
   counts as a parity error. An engine word is tagged as poisoned by its port enable alone, so a
   read that an upset of the write flag turned into a blocked write still reaches the engine as
   uncorrectable. The host window and the event logger take the word as it stands.
+- A functional command that meets a high ``local_en`` (the wrapper's BIST select) is blocked in
+  the same way. MBIST keeps every client silent around its selects, so this happens only after an
+  upset.
 - Every blocked command sets ``FAULT_STATUS`` bit 3 and counts in ``COMMAND_ERRORS``, which
   saturates at 65,535.
 
@@ -602,6 +605,14 @@ each change of ``A_BIST_EN``, as the macro datasheet requires, and marches three
 macros in turn. All nine at once would draw about 52 mW in the SRAMs alone (the plan's estimate).
 It reports done and fail per macro and leaves ``CORE_RESET`` set. The host's release of
 ``CORE_RESET`` starts the zero fill, so no March pattern is ever read as state.
+
+While it is idle ``mbist_ctrl`` drives every ``bist_en`` low in every cycle, so an upset of a
+select flop, or of the wrapper's registered ``local_en``, lasts one cycle. A wrapper that sees a
+functional ``command_men`` in a cycle in which ``local_en`` is high blocks the command as in the
+command check below, because MBIST silences every client before it selects a macro. The macro
+still sees ``A_BIST_EN`` change next to a functional access in that case, which the datasheet's
+quiet cycles do not allow, so the word at that address can still be disturbed in silicon. That
+case is left open.
 
 Scan
 ----
