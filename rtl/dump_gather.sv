@@ -9,6 +9,7 @@ module dump_gather #(
   input  logic [108*NUM_CHANNELS-1:0] dump_data,
   input  logic [14*NUM_CHANNELS-1:0]  dump_length,
   output logic                        dm_req,
+  output logic                        dm_req_copy,
   output logic [7:0]                  dm_addr,
   output logic                        dm_check,
   output logic [59:0]                 dm_wdata,
@@ -148,7 +149,7 @@ module dump_gather #(
   logic         pick_any;
 
   assign write_abort = dm_req & (dump_valid_slot[write_channel] | discard_slot[write_channel]);
-  assign write_done  = dm_req & dm_gnt & write_second & ~write_abort;
+  assign write_done  = dm_req & dm_req_copy & dm_gnt & write_second & ~write_abort;
   assign write_free  = ~dm_req | write_abort | (dm_gnt & write_second);
 
   // A channel that dumps in this cycle is left for the next, since its sequence number moves now.
@@ -202,14 +203,17 @@ module dump_gather #(
 
   // The check is the parity of the request and the address that the word bank loads with it. The
   // second word takes the parity of its channel from write_channel_parity, which is loaded with
-  // write_channel, so an upset of either between the two words is blocked.
+  // write_channel, so an upset of either between the two words is blocked. dm_req_copy follows
+  // dm_req, and a dump is marked written only while both are set, so a blocked word is written again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_req       <= 1'b0;
+      dm_req_copy  <= 1'b0;
       dm_check     <= 1'b0;
       write_second <= 1'b0;
     end else if (write_free) begin
       dm_req       <= pick_any;
+      dm_req_copy  <= pick_any;
       dm_check     <= pick_any ? ^{1'b1, pick_channel, 4'd0} : ^{1'b0, dm_addr};
       write_second <= 1'b0;
     end else if (dm_gnt) begin

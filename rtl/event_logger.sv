@@ -12,6 +12,7 @@ module event_logger (
   input  logic [14:0] overrun_data,
   output logic        overrun_ready,
   output logic        ev_req,
+  output logic        ev_req_copy,
   output logic        ev_we,
   output logic [7:0]  ev_addr,
   output logic        ev_check,
@@ -104,6 +105,7 @@ module event_logger (
       dropped       <= 16'd0;
       logged        <= 1'b0;
       ev_req        <= 1'b0;
+      ev_req_copy   <= 1'b0;
       ev_we         <= 1'b0;
       ev_addr       <= 8'd0;
       ev_check      <= 1'b0;
@@ -122,8 +124,9 @@ module event_logger (
 
       // release of the port
       if (ev_req && ev_gnt) begin
-        ev_req   <= 1'b0;
-        ev_check <= ^{1'b0, ev_we, ev_addr};
+        ev_req      <= 1'b0;
+        ev_req_copy <= 1'b0;
+        ev_check    <= ^{1'b0, ev_we, ev_addr};
       end
 
       // pop
@@ -135,6 +138,7 @@ module event_logger (
         pop_pending  <= 1'b0;
         pop_wait     <= 1'b1;
         ev_req       <= 1'b1;
+        ev_req_copy  <= 1'b1;
         ev_we        <= 1'b0;
         ev_addr      <= read_pointer;
         ev_check     <= ^{1'b1, 1'b0, read_pointer};
@@ -159,6 +163,7 @@ module event_logger (
       end else if (launch_write) begin
         held          <= 1'b0;
         ev_req        <= 1'b1;
+        ev_req_copy   <= 1'b1;
         ev_we         <= 1'b1;
         ev_addr       <= write_pointer;
         ev_check      <= ^{1'b1, 1'b1, write_pointer};

@@ -68,6 +68,7 @@ module loop_engine #(
   output logic [25:0]                  ref_wdata,
   input  logic [25:0]                  ref_rdata,
   output logic                         dump_en,
+  output logic [5:0]                   port_enable_copy,   // lsa, lsb, gda, gdb, ref, dump
   output logic [7:0]                   dump_addr,
   output logic                         dump_check,
   input  logic [59:0]                  dump_rdata,
@@ -310,7 +311,9 @@ module loop_engine #(
   // port has no write flag. The state and reference ports, the golden ports and the dump port have
   // their own write flag and address flops, so one upset poisons the reads of one group only and
   // the update can still reload or rewrite it from the others. Every command forms its enables and
-  // write flags afresh, and none takes its check from a request flop that it holds.
+  // write flags afresh, and none takes its check from a request flop that it holds. Every enable
+  // is loaded into port_enable_copy as well, and the arbitration blocks a port whose two flops
+  // disagree.
   logic       port_write;
   logic [7:0] port_address;
   logic       golden_write;
@@ -325,6 +328,7 @@ module loop_engine #(
       gdb_en         <= 1'b0;
       ref_en         <= 1'b0;
       dump_en        <= 1'b0;
+      port_enable_copy <= '0;
       port_write     <= 1'b0;
       port_address   <= '0;
       golden_write   <= 1'b0;
@@ -343,6 +347,7 @@ module loop_engine #(
       gdb_en         <= 1'b1;
       ref_en         <= 1'b1;
       dump_en        <= 1'b1;
+      port_enable_copy <= 6'b111111;
       port_write     <= 1'b0;
       port_address   <= {upd_channel, 4'd0};
       golden_write   <= 1'b0;
@@ -361,6 +366,7 @@ module loop_engine #(
       gdb_en         <= 1'b1;
       ref_en         <= 1'b1;
       dump_en        <= 1'b0;
+      port_enable_copy <= 6'b011111;
       port_write     <= 1'b1;
       port_address   <= {start_index, 4'd0};
       golden_write   <= 1'b1;
@@ -379,6 +385,7 @@ module loop_engine #(
       gdb_en         <= 1'b1;
       ref_en         <= 1'b1;
       dump_en        <= 1'b0;
+      port_enable_copy <= 6'b011111;
       port_write     <= 1'b1;
       port_address   <= {channel, 4'd0};
       golden_write   <= 1'b1;
@@ -397,6 +404,7 @@ module loop_engine #(
       gdb_en         <= 1'b0;
       ref_en         <= 1'b1;
       dump_en        <= 1'b1;
+      port_enable_copy <= 6'b110101;
       port_write     <= 1'b0;
       port_address   <= {channel, 4'd1};
       golden_write   <= 1'b0;
@@ -415,6 +423,7 @@ module loop_engine #(
       gdb_en         <= 1'b0;
       ref_en         <= 1'b1;
       dump_en        <= 1'b0;
+      port_enable_copy <= 6'b010101;
       port_write     <= 1'b1;
       port_address   <= {channel, 4'd1};
       golden_write   <= 1'b1;
@@ -433,6 +442,7 @@ module loop_engine #(
       gdb_en       <= 1'b0;
       ref_en       <= 1'b0;
       dump_en      <= 1'b0;
+      port_enable_copy <= '0;
       port_write   <= 1'b0;
       golden_write <= 1'b0;
       lsa_check    <= ^{1'b0, 1'b0, port_address};

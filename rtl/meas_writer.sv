@@ -10,6 +10,7 @@ module meas_writer #(
   output logic                        meas_snap_en,
   input  logic [124*NUM_CHANNELS-1:0] snap_data,
   output logic                        mw_req,
+  output logic                        mw_req_copy,
   output logic                        mw_bank,
   output logic [7:0]                  mw_addr,
   output logic                        mw_check,
@@ -128,6 +129,7 @@ module meas_writer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mw_req         <= 1'b0;
+      mw_req_copy    <= 1'b0;
       mw_bank        <= 1'b0;
       mw_addr        <= '0;
       mw_check       <= 1'b0;
@@ -141,6 +143,7 @@ module meas_writer #(
       meas_done <= 1'b0;
       if (hit_second) begin
         mw_req         <= 1'b1;
+        mw_req_copy    <= 1'b1;
         mw_bank        <= ~newest_bank;
         mw_addr        <= '0;
         mw_check       <= ^{1'b1, ~newest_bank, 8'd0};
@@ -150,6 +153,7 @@ module meas_writer #(
       end else if (mw_req && mw_gnt) begin
         if (mw_addr == COUNT_WORD) begin
           mw_req      <= 1'b0;
+          mw_req_copy <= 1'b0;
           mw_check    <= ^{1'b0, bank_parity, address_parity};
           newest_bank <= mw_bank;
           meas_count  <= meas_count + 24'd1;

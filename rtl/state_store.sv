@@ -38,22 +38,26 @@ module state_store (
   input  logic [7:0]  dump_addr,
   input  logic        dump_check,
   output logic [59:0] dump_rdata,
+  input  logic [5:0]  engine_enable_copy,   // lsa, lsb, gda, gdb, ref, dump
   output logic [5:0]  eng_single,
   output logic [5:0]  eng_double,
   input  logic        busy_valid,
   input  logic [3:0]  busy_channel,
   input  logic        dm_req,
+  input  logic        dm_req_copy,
   input  logic [7:0]  dm_addr,
   input  logic        dm_check,
   input  logic [59:0] dm_wdata,
   output logic        dm_gnt,
   input  logic        mw_req,
+  input  logic        mw_req_copy,
   input  logic        mw_bank,
   input  logic [7:0]  mw_addr,
   input  logic        mw_check,
   input  logic [30:0] mw_wdata,
   output logic        mw_gnt,
   input  logic        ev_req,
+  input  logic        ev_req_copy,
   input  logic        ev_we,
   input  logic [7:0]  ev_addr,
   input  logic        ev_check,
@@ -261,6 +265,28 @@ module state_store (
     return valid && (channel == address_channel);
   endfunction
 
+  // REQUEST COPIES
+  // Every client request enable is held in two flops. Either one claims the macro, and a command
+  // whose two flops disagree reaches its wrapper with men alone, which the wrapper blocks, poisons
+  // and counts. A dropped enable therefore cannot lose a write unseen.
+  logic [5:0] engine_enable;      // lsa, lsb, gda, gdb, ref, dump
+  logic [5:0] engine_agree;
+  logic       dm_any;
+  logic       dm_agree;
+  logic       mw_any;
+  logic       mw_agree;
+  logic       ev_any;
+  logic       ev_agree;
+
+  assign engine_enable = {dump_en, ref_en, gdb_en, gda_en, lsb_en, lsa_en} | engine_enable_copy;
+  assign engine_agree  = {dump_en, ref_en, gdb_en, gda_en, lsb_en, lsa_en} & engine_enable_copy;
+  assign dm_any        = dm_req | dm_req_copy;
+  assign dm_agree      = dm_req & dm_req_copy;
+  assign mw_any        = mw_req | mw_req_copy;
+  assign mw_agree      = mw_req & mw_req_copy;
+  assign ev_any        = ev_req | ev_req_copy;
+  assign ev_agree      = ev_req & ev_req_copy;
+
   // ARBITRATION
   // Fill excludes everything, then the engine, the gather, the measurement writer
   // and the event logger, then the host window, then the scrubber.
@@ -276,25 +302,25 @@ module state_store (
   logic       mw_sel;
   logic       ev_sel;
 
-  assign engine_state_sel = state_en & {4{fill_done}};
-  assign engine_ref_sel   = ref_en & fill_done;
-  assign engine_dump_sel  = dump_en & fill_done;
-  assign dm_sel           = dm_req & fill_done & ~dump_en;
-  assign mw_sel           = mw_req & fill_done;
-  assign ev_sel           = ev_req & fill_done;
+  assign engine_state_sel = engine_enable[3:0] & {4{fill_done}};
+  assign engine_ref_sel   = engine_enable[4] & fill_done;
+  assign engine_dump_sel  = engine_enable[5] & fill_done;
+  assign dm_sel           = dm_any & fill_done & ~engine_enable[5];
+  assign mw_sel           = mw_any & fill_done;
+  assign ev_sel           = ev_any & fill_done;
   assign dm_gnt           = dm_sel;
   assign mw_gnt           = mw_sel;
   assign ev_gnt           = ev_sel;
 
-  assign higher[LSA]  = lsa_en;
-  assign higher[LSB]  = lsb_en;
-  assign higher[GDA]  = gda_en;
-  assign higher[GDB]  = gdb_en;
-  assign higher[DUMP] = dump_en | dm_req;
-  assign higher[REF]  = ref_en;
-  assign higher[MB0]  = mw_req & ~mw_bank;
-  assign higher[MB1]  = mw_req & mw_bank;
-  assign higher[EVT]  = ev_req;
+  assign higher[LSA]  = engine_enable[0];
+  assign higher[LSB]  = engine_enable[1];
+  assign higher[GDA]  = engine_enable[2];
+  assign higher[GDB]  = engine_enable[3];
+  assign higher[DUMP] = engine_enable[5] | dm_any;
+  assign higher[REF]  = engine_enable[4];
+  assign higher[MB0]  = mw_any & ~mw_bank;
+  assign higher[MB1]  = mw_any & mw_bank;
+  assign higher[EVT]  = ev_any;
 
   always_comb begin
     for (int m = 0; m < 9; m++) begin
@@ -342,8 +368,8 @@ module state_store (
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       state_men[m] = fill_write | engine_state_sel[m] | host_sel[m] | scrub_sel[m];
-      state_wen[m] = fill_write | (engine_state_sel[m] & state_we[m]) | (scrub_sel[m] & scrub_fix);
-      state_ren[m] = (engine_state_sel[m] & ~state_we[m]) | host_sel[m] | (scrub_sel[m] & ~scrub_fix);
+      state_wen[m] = fill_write | (engine_state_sel[m] & engine_agree[m] & state_we[m]) | (scrub_sel[m] & scrub_fix);
+      state_ren[m] = (engine_state_sel[m] & engine_agree[m] & ~state_we[m]) | host_sel[m] | (scrub_sel[m] & ~scrub_fix);
       if (fill_write) begin
         state_pin_address[m] = fill_address;
       end else if (engine_state_sel[m]) begin
@@ -357,8 +383,8 @@ module state_store (
   end
 
   assign ref_men = fill_write | engine_ref_sel | host_sel[REF] | scrub_sel[REF];
-  assign ref_wen = fill_write | (engine_ref_sel & ref_we) | (scrub_sel[REF] & scrub_fix);
-  assign ref_ren = (engine_ref_sel & ~ref_we) | host_sel[REF] | (scrub_sel[REF] & ~scrub_fix);
+  assign ref_wen = fill_write | (engine_ref_sel & engine_agree[4] & ref_we) | (scrub_sel[REF] & scrub_fix);
+  assign ref_ren = (engine_ref_sel & engine_agree[4] & ~ref_we) | host_sel[REF] | (scrub_sel[REF] & ~scrub_fix);
 
   always_comb begin
     if (fill_write) begin
@@ -373,8 +399,8 @@ module state_store (
   end
 
   assign dump_men = fill_write | engine_dump_sel | dm_sel | host_sel[DUMP];
-  assign dump_wen = fill_write | dm_sel;
-  assign dump_ren = engine_dump_sel | host_sel[DUMP];
+  assign dump_wen = fill_write | (dm_sel & dm_agree);
+  assign dump_ren = (engine_dump_sel & engine_agree[5]) | host_sel[DUMP];
 
   always_comb begin
     if (fill_write) begin
@@ -390,8 +416,8 @@ module state_store (
 
   assign meas_pin_address  = fill_write ? fill_address : (mw_sel ? mw_addr : host_addr_held);
   assign event_men         = fill_write | ev_sel | host_sel[EVT];
-  assign event_wen         = fill_write | (ev_sel & ev_we);
-  assign event_ren         = (ev_sel & ~ev_we) | host_sel[EVT];
+  assign event_wen         = fill_write | (ev_sel & ev_agree & ev_we);
+  assign event_ren         = (ev_sel & ev_agree & ~ev_we) | host_sel[EVT];
   assign event_pin_address = fill_write ? fill_address : (ev_sel ? ev_addr : host_addr_held);
 
   assign mem_men = {event_men,
@@ -401,8 +427,8 @@ module state_store (
                     dump_men,
                     state_men};
   assign mem_wen = {event_wen,
-                    fill_write | (mw_sel & mw_bank),
-                    fill_write | (mw_sel & ~mw_bank),
+                    fill_write | (mw_sel & mw_agree & mw_bank),
+                    fill_write | (mw_sel & mw_agree & ~mw_bank),
                     ref_wen,
                     dump_wen,
                     state_wen};

@@ -177,6 +177,7 @@ module trk_core #(
 
   // DUMP GATHER
   logic        dm_req;
+  logic        dm_req_copy;
   logic [7:0]  dm_addr;
   logic        dm_check;
   logic [59:0] dm_wdata;
@@ -206,6 +207,7 @@ module trk_core #(
     .dump_data           (dump_data),
     .dump_length         (dump_length),
     .dm_req              (dm_req),
+    .dm_req_copy         (dm_req_copy),
     .dm_addr             (dm_addr),
     .dm_check            (dm_check),
     .dm_wdata            (dm_wdata),
@@ -246,6 +248,7 @@ module trk_core #(
   logic        eng_lsa_en, eng_lsa_we, eng_lsb_en, eng_lsb_we;
   logic        eng_gda_en, eng_gda_we, eng_gdb_en, eng_gdb_we;
   logic        eng_ref_en, eng_ref_we, eng_dump_en;
+  logic [5:0]  eng_enable_copy;   // lsa, lsb, gda, gdb, ref, dump
   logic [7:0]  eng_lsa_addr, eng_lsb_addr, eng_gda_addr, eng_gdb_addr, eng_ref_addr, eng_dump_addr;
   logic        eng_lsa_check, eng_lsb_check, eng_gda_check, eng_gdb_check, eng_ref_check, eng_dump_check;
   logic [56:0] eng_lsa_wdata, eng_lsb_wdata, eng_gda_wdata, eng_gdb_wdata;
@@ -349,6 +352,7 @@ module trk_core #(
     .ref_wdata              (eng_ref_wdata),
     .ref_rdata              (eng_ref_rdata),
     .dump_en                (eng_dump_en),
+    .port_enable_copy       (eng_enable_copy),
     .dump_addr              (eng_dump_addr),
     .dump_check             (eng_dump_check),
     .dump_rdata             (eng_dump_rdata),
@@ -393,6 +397,7 @@ module trk_core #(
   // MEASUREMENTS
   logic [7:0]  meas_period;
   logic        mw_req;
+  logic        mw_req_copy;
   logic        mw_bank;
   logic [7:0]  mw_addr;
   logic        mw_check;
@@ -414,6 +419,7 @@ module trk_core #(
     .meas_snap_en (meas_snap_en),
     .snap_data    (snap_data),
     .mw_req       (mw_req),
+    .mw_req_copy  (mw_req_copy),
     .mw_bank      (mw_bank),
     .mw_addr      (mw_addr),
     .mw_check     (mw_check),
@@ -427,6 +433,7 @@ module trk_core #(
 
   // EVENT LOG
   logic        ev_req;
+  logic        ev_req_copy;
   logic        ev_we;
   logic [7:0]  ev_addr;
   logic        ev_check;
@@ -457,6 +464,7 @@ module trk_core #(
     .overrun_data  ({3'd4, overrun_channel, 8'd0}),
     .overrun_ready (overrun_ready),
     .ev_req        (ev_req),
+    .ev_req_copy   (ev_req_copy),
     .ev_we         (ev_we),
     .ev_addr       (ev_addr),
     .ev_check      (ev_check),
@@ -542,6 +550,7 @@ module trk_core #(
     .ref_wdata        (eng_ref_wdata),
     .ref_rdata        (eng_ref_rdata),
     .dump_en          (eng_dump_en),
+    .engine_enable_copy (eng_enable_copy),
     .dump_addr        (eng_dump_addr),
     .dump_check       (eng_dump_check),
     .dump_rdata       (eng_dump_rdata),
@@ -550,17 +559,20 @@ module trk_core #(
     .busy_valid       (busy_valid),
     .busy_channel     (busy_channel),
     .dm_req           (dm_req),
+    .dm_req_copy      (dm_req_copy),
     .dm_addr          (dm_addr),
     .dm_check         (dm_check),
     .dm_wdata         (dm_wdata),
     .dm_gnt           (dm_gnt),
     .mw_req           (mw_req),
+    .mw_req_copy      (mw_req_copy),
     .mw_bank          (mw_bank),
     .mw_addr          (mw_addr),
     .mw_check         (mw_check),
     .mw_wdata         (mw_wdata),
     .mw_gnt           (mw_gnt),
     .ev_req           (ev_req),
+    .ev_req_copy      (ev_req_copy),
     .ev_we            (ev_we),
     .ev_addr          (ev_addr),
     .ev_check         (ev_check),
