@@ -238,6 +238,13 @@ Command check
   the parity of the bits that the step changes, so an upset of the field or of its parity flop
   fails the check of every later command. The engine forms its enables and write flags afresh for
   every command and holds none of them.
+- Every client request enable is held in two flops loaded from the same value: the engine's six
+  port enables and ``port_enable_copy``, ``dm_req`` and ``dm_req_copy``, ``mw_req`` and
+  ``mw_req_copy``, ``ev_req`` and ``ev_req_copy``. Either flop claims the macro in the
+  arbitration, and the write or read flag reaches the wrapper only while both are set. A
+  disagreement therefore arrives as ``men`` alone, which the wrapper blocks, poisons and counts.
+  The gather marks a dump as written only while both of its flops are set, so a blocked dump word
+  is written again.
 - The arbitration passes the granted client's bit to the macro with the command, corrected for
   the fields that the grant itself fixes, so that every granted command reaches the wrapper with
   ``check = ^{wen, addr}``. An idle macro gets 0.
@@ -262,10 +269,11 @@ Command check
 This covers an upset in a client's request flops and held fields, in the held host request, in
 the wrappers' command flops and check bit, and in the address bank's clock gate latch, which only
 loads an address and check while ``command_men`` is low. A single upset that turns a read into a write,
-a write into a read, an idle cycle into an access or one address into another is blocked. An
-upset that drops an enable of a client's request before the grant makes no command at all: the
-access is lost, the macro keeps its last valid word and nothing is reported. The check bit
-carries no information about the write data, which SEC-DED or parity already covers.
+a write into a read, an idle cycle into an access or one address into another is blocked, and
+so is an upset that drops or raises one flop of a client's request enable. A blocked engine
+write leaves the macro with its last valid word, and a blocked engine read reaches the engine
+as uncorrectable. The check bit carries no information about the write data, which SEC-DED or
+parity already covers.
 
 The engine drives the state and reference ports, the golden ports and the dump port from three
 separate sets of write flag and address flops. An upset in one set poisons the reads of that
