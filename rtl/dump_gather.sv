@@ -16,6 +16,7 @@ module dump_gather #(
   input  logic                        dm_gnt,
   output logic                        upd_valid,
   output logic [3:0]                  upd_channel,
+  output logic                        upd_channel_parity,
   input  logic                        upd_take,
   input  logic                        dump_hold,
   input  logic [3:0]                  dump_hold_channel,
@@ -149,7 +150,8 @@ module dump_gather #(
   logic         pick_any;
 
   assign write_abort = dm_req & (dump_valid_slot[write_channel] | discard_slot[write_channel]);
-  assign write_done  = dm_req & dm_req_copy & dm_gnt & write_second & ~write_abort;
+  assign write_done  = dm_req & dm_req_copy & dm_gnt & write_second & ~write_abort
+                     & ((^write_channel) == write_channel_parity);
   assign write_free  = ~dm_req | write_abort | (dm_gnt & write_second);
 
   // A channel that dumps in this cycle is left for the next, since its sequence number moves now.
@@ -204,7 +206,8 @@ module dump_gather #(
   // The check is the parity of the request and the address that the word bank loads with it. The
   // second word takes the parity of its channel from write_channel_parity, which is loaded with
   // write_channel, so an upset of either between the two words is blocked. dm_req_copy follows
-  // dm_req, and a dump is marked written only while both are set, so a blocked word is written again.
+  // dm_req. A dump is marked written only while both are set and write_channel still matches its
+  // parity, so a blocked word is written again and no other channel is marked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_req       <= 1'b0;
@@ -296,13 +299,17 @@ module dump_gather #(
     end
   end
 
+  // The engine takes its channel parity from upd_channel_parity, so a flip of upd_channel blocks
+  // every command of the update.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upd_valid   <= 1'b0;
-      upd_channel <= '0;
+      upd_valid          <= 1'b0;
+      upd_channel        <= '0;
+      upd_channel_parity <= 1'b0;
     end else begin
-      upd_valid   <= |(head_next & written_next);
-      upd_channel <= head_channel;
+      upd_valid          <= |(head_next & written_next);
+      upd_channel        <= head_channel;
+      upd_channel_parity <= ^head_channel;
     end
   end
 

@@ -7,6 +7,7 @@ module loop_engine #(
   input  logic                         scan_en,
   input  logic                         upd_valid,
   input  logic [3:0]                   upd_channel,
+  input  logic                         upd_channel_parity,
   output logic                         upd_take,
   output logic                         dump_hold,
   output logic [3:0]                   dump_hold_channel,
@@ -238,11 +239,13 @@ module loop_engine #(
       // Each port group keeps its own parity of channel, loaded with it. The later commands of an
       // update take their check from these flops, so an upset of channel, or of one parity flop,
       // is blocked at every later command instead of moving them all to another channel.
+      // The parity of a taken channel comes from the gather with the number, so a flip of
+      // upd_channel in the take is blocked at every command.
       if (take_go) begin
         channel               <= upd_channel;
-        port_channel_parity   <= ^upd_channel;
-        golden_channel_parity <= ^upd_channel;
-        dump_channel_parity   <= ^upd_channel;
+        port_channel_parity   <= upd_channel_parity;
+        golden_channel_parity <= upd_channel_parity;
+        dump_channel_parity   <= upd_channel_parity;
       end else if (start_go) begin
         channel               <= start_index;
         port_channel_parity   <= ^start_index;
@@ -353,12 +356,12 @@ module loop_engine #(
       golden_write   <= 1'b0;
       golden_address <= {upd_channel, 4'd0};
       dump_address   <= {upd_channel, 4'd0};
-      lsa_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      lsb_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      gda_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      gdb_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      ref_check      <= ^{1'b1, 1'b0, upd_channel, 4'd0};
-      dump_check     <= ^{1'b1, upd_channel, 4'd0};
+      lsa_check      <= ^{1'b1, 1'b0, upd_channel_parity, 4'd0};
+      lsb_check      <= ^{1'b1, 1'b0, upd_channel_parity, 4'd0};
+      gda_check      <= ^{1'b1, 1'b0, upd_channel_parity, 4'd0};
+      gdb_check      <= ^{1'b1, 1'b0, upd_channel_parity, 4'd0};
+      ref_check      <= ^{1'b1, 1'b0, upd_channel_parity, 4'd0};
+      dump_check     <= ^{1'b1, upd_channel_parity, 4'd0};
     end else if (start_go) begin
       lsa_en         <= 1'b1;
       lsb_en         <= 1'b1;

@@ -184,6 +184,7 @@ module trk_core #(
   logic        dm_gnt;
   logic        upd_valid;
   logic [3:0]  upd_channel;
+  logic        upd_channel_parity;
   logic        upd_take;
   logic        dump_hold;
   logic [3:0]  dump_hold_channel;
@@ -214,6 +215,7 @@ module trk_core #(
     .dm_gnt              (dm_gnt),
     .upd_valid           (upd_valid),
     .upd_channel         (upd_channel),
+    .upd_channel_parity  (upd_channel_parity),
     .upd_take            (upd_take),
     .dump_hold           (dump_hold),
     .dump_hold_channel   (dump_hold_channel),
@@ -291,6 +293,7 @@ module trk_core #(
     .scan_en                (scan_en),
     .upd_valid              (upd_valid),
     .upd_channel            (upd_channel),
+    .upd_channel_parity     (upd_channel_parity),
     .upd_take               (upd_take),
     .dump_hold              (dump_hold),
     .dump_hold_channel      (dump_hold_channel),
