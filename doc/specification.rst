@@ -283,6 +283,14 @@ itself is blocked at every later command of the update and reported, but not cor
 channel then keeps the state of its previous update and loads no rate, because ``channel`` no
 longer matches its parity.
 
+The gather registers ``upd_channel_parity`` from ``head_channel`` beside ``upd_channel``, and the
+engine loads its three channel parity flops from that bit at a take. The checks of the take's own
+reads use it too, so a flip of ``upd_channel`` before the take is blocked at every command of the
+update, and the channel loads no rate. The gather still removes the dump of the channel it
+offered, which then waits for its next dump. In the gather a dump is marked written only while
+``write_channel`` matches ``write_channel_parity``, so a flip between the two words leaves no
+channel marked, and the dump is written again.
+
 Scrubber write-back
 ~~~~~~~~~~~~~~~~~~~
 
