@@ -86,7 +86,8 @@ module loop_engine #(
   output logic                         reload_pulse,
   output logic                         update_cycles_valid,
   output logic [7:0]                   update_cycles,
-  output logic                         uncorrectable
+  output logic                         uncorrectable,
+  output logic                         sequence_error
 );
 
   localparam int N = NUM_CHANNELS;
@@ -171,6 +172,10 @@ module loop_engine #(
   logic         golden_channel_parity;
   logic         dump_channel_parity;
   logic         channel_intact;
+  logic         update_parity;           // parity of update_active and update_step, stepped with them
+  logic         start_parity;            // parity of start_active and start_step, stepped with them
+  logic         sequence_intact;
+  logic         sequence_fault;          // sequence_intact was low in the last cycle
 
   always_comb begin
     for (int k = 0; k < 18; k++) begin
@@ -190,6 +195,14 @@ module loop_engine #(
   assign start_onehot   = N'(1) << start_index;
   assign channel_onehot = N'(1) << channel;
   assign channel_intact = (^channel) == port_channel_parity;
+
+  // A sequencer that no longer matches its parity would issue the commands of another step, so
+  // its commands leave with port_enable_copy clear, which the arbitration blocks, and no rate is
+  // loaded. The first cycle of a mismatch is also counted, because a cleared update_active issues
+  // no command to block.
+  assign sequence_intact = (update_parity == ^{update_active, update_step})
+                         && (start_parity == ^{start_active, start_step});
+  assign sequence_error  = !sequence_intact && !sequence_fault;
 
   assign update_last = update_active && update_step == STEP_LAST;
   assign start_last  = start_active && start_step == START_STEP_LAST;
@@ -214,6 +227,9 @@ module loop_engine #(
       start_pending <= '0;
       channel       <= '0;
       engine_idle   <= 1'b0;
+      update_parity <= 1'b0;
+      start_parity  <= 1'b0;
+      sequence_fault <= 1'b0;
 
       port_channel_parity   <= 1'b0;
       golden_channel_parity <= 1'b0;
@@ -224,16 +240,28 @@ module loop_engine #(
       start_pending <= start_pending_next;
       engine_idle   <= !update_active_next && !start_active_next && start_pending_next == '0 && event_mask_next == '0;
 
+      sequence_fault <= !sequence_intact;
+
+      // A step adds the parity of the bits that it changes, so a mismatch lasts to the end of the
+      // update. An idle sequencer takes the parity of its flops again.
       if (take_go) begin
-        update_step <= 5'd1;
+        update_step   <= 5'd1;
+        update_parity <= 1'b0;
       end else if (update_active) begin
-        update_step <= update_step + 5'd1;
+        update_step   <= update_step + 5'd1;
+        update_parity <= update_parity ^ (^(update_step ^ (update_step + 5'd1))) ^ update_last;
+      end else begin
+        update_parity <= ^update_step;
       end
 
       if (start_go) begin
-        start_step <= 3'd1;
+        start_step   <= 3'd1;
+        start_parity <= 1'b0;
       end else if (start_active) begin
-        start_step <= start_step + 3'd1;
+        start_step   <= start_step + 3'd1;
+        start_parity <= start_parity ^ (^(start_step ^ (start_step + 3'd1))) ^ start_last;
+      end else begin
+        start_parity <= ^start_step;
       end
 
       // Each port group keeps its own parity of channel, loaded with it. The later commands of an
@@ -270,7 +298,7 @@ module loop_engine #(
       update_done       <= 1'b0;
     end else begin
       upd_take     <= take_go;
-      start_arm    <= (start_active && start_step == 3'd1) ? channel_onehot : '0;
+      start_arm    <= (start_active && start_step == 3'd1 && sequence_intact) ? channel_onehot : '0;
       ref_in_valid <= at_step[10];
       update_done  <= at_step[17];
 
@@ -299,9 +327,9 @@ module loop_engine #(
       end
 
       // A channel that no longer matches its parity would take the rates of another, so it gets none.
-      if (start_active && start_step == 3'd1 && channel_intact) begin
+      if (start_active && start_step == 3'd1 && channel_intact && sequence_intact) begin
         rate_load <= channel_onehot;
-      end else if (at_step[16] && !hold_state && fill_done && channel_intact) begin
+      end else if (at_step[16] && !hold_state && fill_done && channel_intact && sequence_intact) begin
         rate_load <= channel_onehot;
       end else begin
         rate_load <= '0;
@@ -388,7 +416,7 @@ module loop_engine #(
       gdb_en         <= 1'b1;
       ref_en         <= 1'b1;
       dump_en        <= 1'b0;
-      port_enable_copy <= 6'b011111;
+      port_enable_copy <= {6{sequence_intact}} & 6'b011111;
       port_write     <= 1'b1;
       port_address   <= {channel, 4'd0};
       golden_write   <= 1'b1;
@@ -407,7 +435,7 @@ module loop_engine #(
       gdb_en         <= 1'b0;
       ref_en         <= 1'b1;
       dump_en        <= 1'b1;
-      port_enable_copy <= 6'b110101;
+      port_enable_copy <= {6{sequence_intact}} & 6'b110101;
       port_write     <= 1'b0;
       port_address   <= {channel, 4'd1};
       golden_write   <= 1'b0;
@@ -426,7 +454,7 @@ module loop_engine #(
       gdb_en         <= 1'b0;
       ref_en         <= 1'b1;
       dump_en        <= 1'b0;
-      port_enable_copy <= 6'b010101;
+      port_enable_copy <= {6{sequence_intact}} & 6'b010101;
       port_write     <= 1'b1;
       port_address   <= {channel, 4'd1};
       golden_write   <= 1'b1;

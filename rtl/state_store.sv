@@ -39,6 +39,7 @@ module state_store (
   input  logic        dump_check,
   output logic [59:0] dump_rdata,
   input  logic [5:0]  engine_enable_copy,   // lsa, lsb, gda, gdb, ref, dump
+  input  logic        engine_error,
   output logic [5:0]  eng_single,
   output logic [5:0]  eng_double,
   input  logic        busy_valid,
@@ -1074,13 +1075,13 @@ module state_store (
   end
 
   // STORE REPORTS
-  // A write-back cancelled by its bound check and a disagreement of any doubled flag count as
-  // blocked commands.
+  // A write-back cancelled by its bound check, a disagreement of any doubled flag and a sequencer
+  // mismatch of the engine count as blocked commands.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_error <= 1'b0;
     end else begin
-      command_error <= (fix_cancel & fix_unbound) | fix_disagree | fill_disagree;
+      command_error <= (fix_cancel & fix_unbound) | fix_disagree | fill_disagree | engine_error;
     end
   end
 

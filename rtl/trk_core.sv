@@ -251,6 +251,7 @@ module trk_core #(
   logic        eng_gda_en, eng_gda_we, eng_gdb_en, eng_gdb_we;
   logic        eng_ref_en, eng_ref_we, eng_dump_en;
   logic [5:0]  eng_enable_copy;   // lsa, lsb, gda, gdb, ref, dump
+  logic        eng_sequence_error;
   logic [7:0]  eng_lsa_addr, eng_lsb_addr, eng_gda_addr, eng_gdb_addr, eng_ref_addr, eng_dump_addr;
   logic        eng_lsa_check, eng_lsb_check, eng_gda_check, eng_gdb_check, eng_ref_check, eng_dump_check;
   logic [56:0] eng_lsa_wdata, eng_lsb_wdata, eng_gda_wdata, eng_gdb_wdata;
@@ -372,7 +373,8 @@ module trk_core #(
     .reload_pulse           (reload_pulse),
     .update_cycles_valid    (update_cycles_valid),
     .update_cycles          (update_cycles),
-    .uncorrectable          (eng_uncorrectable)
+    .uncorrectable          (eng_uncorrectable),
+    .sequence_error         (eng_sequence_error)
   );
 
   ref_loop u_ref (
@@ -554,6 +556,7 @@ module trk_core #(
     .ref_rdata        (eng_ref_rdata),
     .dump_en          (eng_dump_en),
     .engine_enable_copy (eng_enable_copy),
+    .engine_error     (eng_sequence_error),
     .dump_addr        (eng_dump_addr),
     .dump_check       (eng_dump_check),
     .dump_rdata       (eng_dump_rdata),
