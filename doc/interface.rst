@@ -639,6 +639,8 @@ Protection
   the scrubber as an uncorrectable word, which they handle as a double error above. A blocked
   read of the memory window returns the previous word of that macro. A scrub write-back whose
   held word did not come from its own address and macro is cancelled and counted in the same way.
+  So is an upset of the loop engine's sequencer, after which the update in flight writes nothing
+  more and loads no rate.
   An upset of the zero fill's own flags is counted in the same way and also clears ``STATUS`` bit
   0. Channels then run on their last rates, no update or window read is served, and the host must
   restart with ``CORE_RESET``.

@@ -283,6 +283,17 @@ itself is blocked at every later command of the update and reported, but not cor
 channel then keeps the state of its previous update and loads no rate, because ``channel`` no
 longer matches its parity.
 
+The engine's sequencer is checked in the same way. ``update_parity`` holds the parity of
+``update_active`` and ``update_step``, and ``start_parity`` that of ``start_active`` and
+``start_step``. A step adds the parity of the bits that it changes, a take or start loads the
+parity of step 1, and an idle sequencer takes the parity of its own flops again. Both are compared
+in every cycle. While either differs, every engine command leaves with its enable copy clear, so
+it is blocked, poisoned and counted, and no rate is loaded and no channel is armed. The first
+cycle of a mismatch is counted once more through the store's report, because a flip of
+``update_active`` to 0 ends the update with no command left to block. An update cut short in this
+way can leave word 0 of the channel one update newer than word 1, as a blocked write of word 1
+does, and the channel runs on its last rates until its next update.
+
 The gather registers ``upd_channel_parity`` from ``head_channel`` beside ``upd_channel``, and the
 engine loads its three channel parity flops from that bit at a take. The checks of the take's own
 reads use it too, so a flip of ``upd_channel`` before the take is blocked at every command of the
