@@ -122,8 +122,9 @@ module event_logger (
         held_data <= take_data;
       end
 
-      // release of the port
-      if (ev_req && ev_gnt) begin
+      // A grant releases both request flops, so a copy that disagrees is blocked once and
+      // cannot hold the port.
+      if (ev_gnt) begin
         ev_req      <= 1'b0;
         ev_req_copy <= 1'b0;
         ev_check    <= ^{1'b0, ev_we, ev_addr};

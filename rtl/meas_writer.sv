@@ -125,7 +125,9 @@ module meas_writer #(
   assign next_parity  = address_parity ^ (^(mw_addr ^ next_addr));
   assign count_parity = address_parity ^ (^(mw_addr ^ COUNT_WORD));
 
-  // The check is the parity of the request, bank and address that are loaded.
+  // The check is the parity of the request, bank and address that are loaded. A grant while the
+  // two request flops disagree ends the burst, so a lone copy cannot hold the banks, and the
+  // newest bank stays the last one written whole.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mw_req         <= 1'b0;
@@ -150,6 +152,10 @@ module meas_writer #(
         mw_wdata       <= snap_words[0];
         bank_parity    <= ~newest_bank;
         address_parity <= 1'b0;
+      end else if (mw_gnt && !(mw_req && mw_req_copy)) begin
+        mw_req      <= 1'b0;
+        mw_req_copy <= 1'b0;
+        mw_check    <= ^{1'b0, bank_parity, address_parity};
       end else if (mw_req && mw_gnt) begin
         if (mw_addr == COUNT_WORD) begin
           mw_req      <= 1'b0;
