@@ -244,7 +244,9 @@ Command check
   arbitration, and the write or read flag reaches the wrapper only while both are set. A
   disagreement therefore arrives as ``men`` alone, which the wrapper blocks, poisons and counts.
   The gather marks a dump as written only while both of its flops are set, so a blocked dump word
-  is written again.
+  is written again. A grant releases both of the event logger's flops, and a grant of the
+  measurement writer while its flops disagree ends the burst, so a lone copy never holds a macro
+  and is counted once.
 - The arbitration passes the granted client's bit to the macro with the command, corrected for
   the fields that the grant itself fixes, so that every granted command reaches the wrapper with
   ``check = ^{wen, addr}``. An idle macro gets 0.
