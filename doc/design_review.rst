@@ -9,9 +9,11 @@ checked against the bench at fc07c88. Rows R33 to R40 come from the review of th
 the register banks (commit bf991f0), checked at that commit and on a trial layout of it. Rows
 R41 to R54 come from the review of the release 1.3 function change against release 1.2 (fa765d2),
 that is, commits 1b0ff76, 84388e5, 1dd990c, 2b6b981 and 64c346b of the RTL and cc4616a and
-85e2d17 of the specification and interface, all read at commit 40402fd. Their faults are open.
-Each row gives the proposed fix, and the RTL has not been changed for them. Rows R32 and R35 now
-describe the scheme of release 1.3. Rows without a fault record what was worked through.
+85e2d17 of the specification and interface, all read at commit 40402fd. The RTL was then changed
+for R41, R43, R44 and R45 (commits e6be3b2 to 6dd3b2d), and those rows give the change and the
+review case that now passes, with what stays open. The faults of R42 and R46 to R48, R51 and R54
+are open, and each of those rows gives the proposed fix. Rows R32 and R35 describe the scheme of
+release 1.3. Rows without a fault record what was worked through.
 
 .. list-table::
    :header-rows: 1
@@ -457,12 +459,16 @@ describe the scheme of release 1.3. Rows without a fault record what was worked 
        the release 1.3 requirement that every upset on the command path is corrected or
        detected.
      - moderate
-     - Hold every request enable in two flops that must agree, as ``fill_active`` is held, so
-       that a disagreement blocks the request and counts as a blocked command. For the engine's
-       reads see R42.
-     - ``tests/review_upset.sh engine_enable`` fails at 40402fd: word 0x50 of
-       ``loop_state_a`` keeps 0x1efcff8865 where 0x1efcffc97e was written, and no command is
-       blocked
+     - Release 1.3 holds each client request enable in two flops (the engine's six port
+       enables, ``dm_req``, ``mw_req`` and ``ev_req``). Either flop claims the macro, and the
+       read or write goes through only when both are set, so a disagreement reaches the wrapper
+       as ``men`` alone, which is blocked, poisoned and counted. The gather marks a dump written
+       only while both agree. A grant clears both flops of the event logger, and a writer grant
+       with disagreeing flops ends the burst, so a lone copy cannot hold a macro. For the
+       engine's reads see R42.
+     - ``tests/review_upset.sh engine_enable`` passes at 4e290ca: one blocked command is reported
+       and word 0x50 of ``loop_state_a`` keeps 0x1efcff8865 (at 40402fd it kept that word with
+       nothing counted). No case forces the writer's or the logger's request copies
    * - R42
      - Engine reads whose word never arrives. A dropped read enable (R41) or a flip of
        ``engine_read_data`` from 1 to 0 leaves the result register unloaded and sets no error
@@ -495,12 +501,14 @@ describe the scheme of release 1.3. Rows without a fault record what was worked 
        is harmless: every datapath register loads only under a step or start term, and each is
        low while the gate's enable is low.
      - moderate
-     - Keep a parity flop of ``update_step`` with ``update_active`` and of ``start_step`` with
-       ``start_active``, stepped with them, and check it in every cycle. On a mismatch the
-       engine issues no further write and no rate load for that update, as it does when
-       ``channel_intact`` fails, and counts a blocked command.
-     - ``tests/review_upset.sh sequencer_step`` fails at 40402fd: word 1 of channel 5 goes from
-       0x11ee to 0x7ffedc6e in both ``golden_a`` and ``loop_state_a``, and no command is blocked
+     - Release 1.3 keeps ``update_parity`` and ``start_parity``, stepped with the bits that
+       change, compared in every cycle and set again while idle. On a mismatch every engine
+       command goes out with its enable copy clear, so it is blocked and counted, and no rate
+       load or start arm follows. Still open: a flip of ``update_active`` to 0 after step 16 is
+       counted but not corrected, and word 0 stays one update newer than word 1.
+     - ``tests/review_upset.sh sequencer_step`` passes at 4e290ca: four blocked commands are
+       reported and word 1 of channel 5 keeps 0x11ee in ``golden_a`` and ``loop_state_a``. No
+       case forces ``update_active`` or ``start_step``
    * - R44
      - Channel number handed to the engine. ``upd_channel`` is registered in the gather and taken
        at ``take_go`` with a parity formed from itself. A flip in the cycle of a take makes the
@@ -514,13 +522,13 @@ describe the scheme of release 1.3. Rows without a fault record what was worked 
        and the grant then loads the second word of ``write_channel``, which is written with a
        valid check. That rewrites the same word unless the channel has dumped since.
      - moderate
-     - Register a parity bit with ``upd_channel`` from ``head_channel`` and load it into the
-       engine's channel parity flops, so that every command of the wrong update is blocked. Set
-       ``written`` only when ``write_channel`` still matches ``write_channel_parity``. The
-       sequence numbers in bits 59 to 54 of both dump words could also be checked by the engine.
-     - ``tests/review_upset.sh update_channel`` fails at 40402fd: at the take of channel 2 the
-       engine takes channel 3 (only channel 2 queued), word 0 of channel 3 in ``loop_state_a``
-       goes from 0x1ed3347c8a to 0x1ed3347cb6, and no command is blocked
+     - Release 1.3 registers ``upd_channel_parity`` from ``head_channel`` in the gather, and
+       the engine loads its channel parity flops and the checks of its take from it, so every
+       command of a wrong update is blocked. ``written`` is set only while ``write_channel``
+       matches its parity.
+     - ``tests/review_upset.sh update_channel`` passes at 4e290ca: 18 blocked commands are
+       reported and word 0 of channel 3 in ``loop_state_a`` keeps 0x1ed3347c8a. No case forces
+       ``write_channel``
    * - R45
      - BIST select of a macro. ``mbist_ctrl`` keeps ``bist_en`` while it is idle and is reset by
        ``rst_n`` alone. A flip of one bit puts that macro on its BIST port through the wrapper's
@@ -530,12 +538,13 @@ describe the scheme of release 1.3. Rows without a fault record what was worked 
        rule of one quiet cycle on each side, so the word at the address may be disturbed in
        silicon. A flip of ``local_en`` alone lasts one cycle with the same effect on that cycle.
      - serious
-     - ``mbist_ctrl`` drives ``bist_en`` low in every idle cycle. The wrapper counts a cycle in
-       which ``local_en`` and a functional ``men`` are both high as a blocked command and poisons
-       the word.
-     - ``tests/review_upset.sh bist_enable`` fails at 40402fd: ``golden_a`` stays on its BIST
-       port, word 0x50 keeps 0x1efcff8865 where 0x1efcffc97e was written, no command is blocked,
-       and the macro model's enable rule fires twice
+     - Release 1.3: ``mbist_ctrl`` drives ``bist_en`` low in every idle cycle, so an upset of
+       it lasts one cycle, and a wrapper blocks, poisons and counts a functional command that
+       meets ``local_en``. Still open: ``A_BIST_EN`` then changes one cycle from that access,
+       against the macro's rule of one quiet cycle, so the word at that address may be disturbed
+       in silicon. The macro model reports this and the run goes on.
+     - ``tests/review_upset.sh bist_enable`` passes at 4e290ca: the write reaches ``golden_a``
+       (word 0x50 holds 0x1efcffc97e) with ``A_BIST_EN`` at 0
    * - R46
      - Scrub hold flags outside the binding of R35. ``fix_double`` flipped to 0 while a double
        error waits for its event makes the write-back store the re-encoded output of the decoder,
