@@ -42,8 +42,10 @@ $(addprefix $(START)/,$(filter-out 6_final.def,$(START_FILES))): $(START)/6_fina
 # round applies the patch to the start database, compares the netlist that this gives with the new
 # one by signatures and proves it equal. A point that only the proof finds different (a rare
 # condition that no pattern met) is forced into the next round, and so is a point that the proof
-# names when it cannot pair the registers of its cone. A round's patch is taken only when the proof
-# passes.
+# names when it cannot pair the registers of its cone. A register bit that differs forces every bit
+# of its register, since the bits share their logic, and a patch of reused logic otherwise took
+# more than eight rounds of about 80 command data bits each. A round's patch is taken only when the
+# proof passes.
 ECO = build/eco
 ECO_PATCH_DIR = $(ECO)/patch
 ECO_PATCH_TARGET = $(RESULTS)/1_2_yosys.v
@@ -51,10 +53,10 @@ ECO_PATCH_ROUNDS = 8
 ECO_PATCH_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-# Inner nets of a changed cone are taken from the start database where their signatures agree, and
-# the proof forces a copy of every cone that it then finds different. Whole copied cones added 6,182
-# cells and touched 8,332 nets, whose incremental global route overflowed by 78,595 tracks.
-ECO_PATCH_OPTIONS ?= --reuse-logic
+# --reuse-logic takes inner nets of a changed cone from the start database where their signatures
+# agree. On the final RTL that patch still had 36 points different after two rounds of 64 rounds of
+# patterns, where whole copied cones were proven in two.
+ECO_PATCH_OPTIONS ?=
 ECO_PATCH_GENERATOR = python3 flow/eco_patch.py $(ECO_PATCH_OPTIONS) $(addprefix --liberty ,$(ECO_PATCH_LIBERTY)) \
   --hold scan_en=0 --hold test_mode=0 --ignore-port scan_out
 
@@ -95,7 +97,7 @@ $(ECO_PATCH_DIR)/patch.tcl: $(ECO_PATCH_TARGET) $(START)/6_final.v $(START)/6_fi
 	  fi; \
 	  [ $$status != 0 ] && [ $$differences -gt 0 ] \
 	    || { tail -5 $(ECO_PATCH_DIR)/equiv.log; echo "ECO PATCH FAIL: the equivalence check gave no answer (exit $$status)"; exit 1; }; \
-	  cat $(ECO_PATCH_DIR)/equiv/differences.txt >> $(ECO_PATCH_DIR)/forced_points.txt; \
+	  sed 's/\[[0-9]*\]\(\$$[^:]*:\)/[*]\1/' $(ECO_PATCH_DIR)/equiv/differences.txt | sort -u >> $(ECO_PATCH_DIR)/forced_points.txt; \
 	done; \
 	echo "ECO PATCH FAIL: the patched netlist still differs after $(ECO_PATCH_ROUNDS) rounds"; exit 1
 
@@ -169,6 +171,9 @@ ECO_HOST_REGS = u_core.u_regs
 ECO_REVISION_TIES = *u_rev_*
 ECO_REVISION_BITS = 8
 ECO_TREE_REACH = 100
+# Routing of every signal net again on the kept placement (see flow/layout_eco_place.tcl), or
+# "touched" for the touched nets alone.
+ECO_REROUTE = all
 
 ECO_PLACE = $(ECO_RESULTS)/6_1_1_place.odb
 ECO_ROUTE = $(ECO_RESULTS)/6_1_2_route.odb
@@ -176,12 +181,12 @@ ECO_FILL = $(ECO_RESULTS)/6_1_fill.odb
 
 # Settings of the flow, as its make file resolves them from the platform and flow/config.mk.
 ECO_FLOW_SETTINGS = PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS MACRO_PLACE_HALO \
-  RESERVED_SQUARE ECO_ANTENNA_ROUNDS
+  RESERVED_SQUARE ECO_ANTENNA_ROUNDS GLOBAL_ROUTE_ARGS
 ECO_ENV = eval "$$($(FLOW) $(addprefix print-,$(ECO_FLOW_SETTINGS)) | sed -n 's/ *$$//; s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p')"; \
   export FLOW_DIR=$(abspath flow) FLOW_CONFIG=$(abspath flow/config.mk) \
   ECO_START_ODB=$(abspath $(START))/6_final.odb ECO_START_SDC=$(abspath $(START))/6_final.sdc \
   ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SPARE_CELLS=$(ECO_SPARE_CELLS) ECO_HOST_REGS=$(ECO_HOST_REGS) \
-  ECO_REVISION_TIES='$(ECO_REVISION_TIES)' ECO_REVISION_BITS=$(ECO_REVISION_BITS) ECO_TREE_REACH=$(ECO_TREE_REACH) \
+  ECO_REVISION_TIES='$(ECO_REVISION_TIES)' ECO_REVISION_BITS=$(ECO_REVISION_BITS) ECO_TREE_REACH=$(ECO_TREE_REACH) ECO_REROUTE=$(ECO_REROUTE) ECO_NET_PREFIX=eco_net_ \
   ECO_PLACE_ODB=$(abspath $(ECO_PLACE)) ECO_ROUTE_ODB=$(abspath $(ECO_ROUTE)) ECO_FILL_ODB=$(abspath $(ECO_FILL)) \
   ECO_FILL_SDC=$(abspath $(ECO_RESULTS))/6_1_fill.sdc ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
   ECO_OBJECTS=$(abspath $(ECO_OBJECTS))
@@ -270,14 +275,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_merged.gds flow/fill.py
 layout_eco_finish: $(ECO_RESULTS)/6_final.gds
 
 # RELEASE 1.3
-# Release 1.3 is synthesis of the new RTL, the start database, the patch and the layout ECO with
-# its finish and fill, and never the full layout flow. The hand-off views and every check after the
-# layout read the ECO's final database, and the start's floorplan DEF, since the ECO keeps that
-# floorplan. Release 1.2's full flow is still there (make route, make finish) and is read instead
-# with FINAL_RESULTS=$(RESULTS) FINAL_FLOORPLAN=$(RESULTS)/2_floorplan.def FINAL_LAYOUT=finish.
-FINAL_RESULTS ?= $(ECO_RESULTS)
-FINAL_FLOORPLAN ?= $(START)/2_floorplan.def
-FINAL_LAYOUT ?= release_layout
+# The layout ECO on release 1.2's kept placement did not route (runs/2026-12-24-layout-eco-1.3.rst),
+# so release 1.3 is the full layout flow on the new RTL, with the spares placed by the flow. The
+# hand-off views and every check after the layout read FINAL_RESULTS. The ECO's own chain stays:
+# FINAL_RESULTS=$(ECO_RESULTS) FINAL_FLOORPLAN=$(START)/2_floorplan.def FINAL_LAYOUT=release_layout
+# reads the ECO's final database instead.
+FINAL_RESULTS ?= $(RESULTS)
+FINAL_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
+FINAL_LAYOUT ?= finish
 
 .PHONY: release_layout
 release_layout: $(RESULTS)/1_2_yosys.v start patch layout_eco_finish

@@ -1553,7 +1553,8 @@ def module_of(name):
 
 def read_forced(path, comparison):
     """Points named by the equivalence check: a register, a register with its pin (data for D),
-    another instance with or without a pin, or an output port."""
+    another instance with or without a pin, or an output port. A bit index written [*] names
+    every bit of that register."""
     target = comparison.target
     by_instance = defaultdict(list)
     for point, (name, pin) in comparison.points_target.items():
@@ -1571,10 +1572,15 @@ def read_forced(path, comparison):
                 continue
             name, _, pin = text.rpartition(':') if ':' in text else (text, '', '')
             pin = {'data': 'D', 'clock': 'CLK'}.get(pin, pin)
-            found = [point for point, point_pin in by_instance.get(name, ())
-                     if not pin or point_pin == pin or point_pin is None]
-            if not found:
-                found = [point for point, _ in by_instance.get(name, ())]
+            names = [name]
+            if '[*]' in name:
+                pattern = re.compile(re.escape(name).replace(re.escape('[*]'), r'\[\d+\]') + '$')
+                names = [key for key in by_instance if pattern.match(key)]
+            found = []
+            for each in names:
+                matched = [point for point, point_pin in by_instance.get(each, ())
+                           if not pin or point_pin == pin or point_pin is None]
+                found += matched or [point for point, _ in by_instance.get(each, ())]
             if not found:
                 raise ValueError('%s: %s names no compared point' % (path, text))
             forced.update(point for point in found if point in comparison.points_database)

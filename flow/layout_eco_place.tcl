@@ -72,7 +72,10 @@ foreach inst [$block getInsts] {
 # The layer and corridor mouth adjustments of the first global route. The script also draws the
 # cells of no group into their corridors, which leaves every locked cell in place.
 source $::flow_dir/global_route_pre.tcl
-global_route -start_incremental
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 
 # PATCH
 source $::env(ECO_PATCH)
@@ -490,31 +493,9 @@ foreach load $::eco_tree_loads {
 close $handle
 
 # CORRIDORS AND GUIDES
-# New cells whose grouped neighbours all stand in one corridor join it and move beside them. The
-# legalizer keeps a cell of no group out of every guide, which covers nearly the whole core, so a
-# new cell that joined no group takes the guide that it stands in. A patch cell left out moved up
-# to 351 um and a spare up to 1,137 um.
-proc join_guide_at_place {insts} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach inst $insts {
-    if {[$inst getGroup] ne "NULL"} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region [$block getRegions] {
-      if {[$region getRegionType] eq "EXCLUSIVE"} continue
-      set fence [lindex [$region getBoundaries] 0]
-      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  return $joined
-}
-
+# New cells whose grouped neighbours all stand in one corridor join it and move beside them, and
+# the rest take the guide that they stand in. A patch cell left out of every group moved up to
+# 351 um and a spare up to 1,137 um.
 source $::flow_dir/corridor_members.tcl
 incr joined [join_guide_at_place $new_cells]
 detailed_placement
@@ -530,6 +511,26 @@ join_guide_at_place $spares
 global_connect
 detailed_placement
 check_placement
+
+# REPAIR OF NEW NETS
+# The patch's cells come from synthesis with no wires, and a new net placed across the die can be
+# far over its slew or capacitance limit, which the detailed router then tries to mend by routing it
+# again. New nets are buffered and their new drivers sized on placement estimates, with every start
+# net and every tree net held.
+estimate_parasitics -placement
+set repair_held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [string match $::env(ECO_NET_PREFIX)* [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend repair_held $net
+}
+set before [llength [$block getInsts]]
+repair_design -slew_margin 10 -cap_margin 10
+set repair_buffers [expr {[llength [$block getInsts]] - $before}]
+foreach net $repair_held {
+  $net setDoNotTouch 0
+}
+detailed_placement
 
 # RELEASE
 foreach name $locked {
@@ -621,7 +622,23 @@ foreach name [dict keys $touched] {
     incr cleared
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+
+# GLOBAL ROUTE
+# Only the touched nets are routed again when ECO_REROUTE is "touched". With "all", every signal net
+# loses its wires and the whole chip is routed again on the kept placement. The touched nets of a
+# patch of release 1.3 left an incremental overflow of 27,385 tracks, and the detailed router still
+# had 11,167 violations after seven passes, where the same placement routed whole overflowed by
+# 2,252 tracks and the detailed router reached 327 violations in three passes.
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+}
 write_db $::env(ECO_PLACE_ODB)
 
 puts "LAYOUT ECO PLACE"
@@ -633,6 +650,7 @@ puts [format "%-28s %8d" "new cells that joined a group" $joined]
 puts [format "%-28s %8d" "spare cells and ties" $spare_count]
 puts [format "%-28s %8d" "nets to route" $routed]
 puts [format "%-28s %8d" "nets that lost their wires" $cleared]
+puts [format "%-28s %8d" "buffers on new nets" $repair_buffers]
 puts [format "%-28s %8d" "tree loads" [llength $hung]]
 puts [format "%-28s %8d" "tree buffer copies" $copies]
 puts [format "%-28s %8d" "tree chains copied" $chains]

@@ -218,3 +218,27 @@ proc add_spares {total host_prefix} {
   }
   return $added
 }
+
+# GUIDES
+# The legalizer keeps a cell of no group out of every guide, which covers nearly the whole core, so
+# a new cell that joined no group takes the guide that it stands in.
+proc join_guide_at_place {insts} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst $insts {
+    if {[$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      if {[$region getRegionType] eq "EXCLUSIVE"} continue
+      set fence [lindex [$region getBoundaries] 0]
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
