@@ -119,6 +119,7 @@ final_utilization:
 signoff:
 	rm -rf $(BUILD) $(ECO) $(VIEWS) build/checks build/power $(SIGNOFF_OUT)
 	$(MAKE) views
+	$(MAKE) start
 	@mkdir -p build/checks; failed=0; \
 	signoff run signoff/paprika_trk.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > build/checks/signoff.log 2>&1 & \
 	signoff_pid=$$!; \

@@ -65,6 +65,9 @@ export GPL_KEEP_OVERFLOW = 0
 override export MATCH_CELL_FOOTPRINT = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# About 1% of the cells after synthesis, in clusters (doc/specification.rst, Spare cells).
+export SPARE_CELLS = 600
+export SPARE_HOST_REGS = u_core.u_regs
 export SCAN_CHAINS = 6
 export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/corridor_members.tcl

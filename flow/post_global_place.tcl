@@ -68,5 +68,19 @@ utl::info FLW 931 "$moved DOUT register cells moved within [expr {$reach / $dbu}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARE CELLS
+# The planned spares go in after the chains are stitched, so no spare flop joins a chain, and the
+# detailed placer legalizes them with the rest. Gates and ties are dont_touch, which keeps repair
+# off their tie nets. Flops stay free, since the tree builder stops at a dont_touch flop (ODB-0370).
+source $::env(FLOW_DIR)/spare_cells.tcl
+set spares [add_spares $::env(SPARE_CELLS) $::env(SPARE_HOST_REGS)]
+join_guide_at_place $spares
+foreach inst $spares {
+  if {[[$inst getMaster] getName] ne $::spare_flop} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 932 "[llength $spares] spare cells and ties added"
+
 # The placed database goes out as DEF, which every later tool reads.
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
