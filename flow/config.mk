@@ -28,7 +28,8 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
                        sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
+export REVISION_TIES = *u_rev_*
 # The outline is frozen: a 2,635 um die around a core of 3,971 sites by 505 rows (1,906.08 by
 # 1,908.90 um), 52% full with the freeze netlist. Utilization may rise a little during closure.
 export DIE_SIDE = 2635

@@ -82,5 +82,27 @@ foreach inst $spares {
 }
 utl::info FLW 932 "[llength $spares] spare cells and ties added"
 
+# METAL REVISION PAIRS
+# The unread tie of each ID revision bit stands beside the wired one, at the wired tie's load.
+set pairs 0
+foreach high [$block getInsts] {
+  if {![string match $::env(REVISION_TIES) [$high getName]] || [[$high getMaster] getName] ne "sg13g2_tiehi"} continue
+  set low [$block findInst [regsub {u_rev_hi$} [$high getName] u_rev_lo]]
+  if {$low eq "NULL"} {
+    utl::error FLW 934 "[$high getName] has no low tie beside it"
+  }
+  set wired $high
+  set unread $low
+  set net [[$high findITerm L_HI] getNet]
+  if {$net eq "NULL" || [$net getITermCount] < 2} {
+    set wired $low
+    set unread $high
+  }
+  lassign [$wired getLocation] x y
+  $unread setLocation [expr {$x + [[$wired getMaster] getWidth]}] $y
+  incr pairs
+}
+utl::info FLW 935 "$pairs metal revision pairs set side by side"
+
 # The placed database goes out as DEF, which every later tool reads.
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
