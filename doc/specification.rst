@@ -1035,9 +1035,10 @@ Spare cells
 ~~~~~~~~~~~
 
 Release 1.3 adds 620 spare cells in 29 clusters, about 1% of release 1.2's 59,429 cells after
-synthesis, so that a later metal-only change finds free gates near any part of the logic. They
-are placed in the same layout ECO as the function change, in the sites that the patch leaves
-free.
+synthesis, so that a later metal-only change finds free gates near any part of the logic. The
+layout flow places them after global placement, and the detailed placer legalizes them with the
+other cells. They were planned for the layout ECO on release 1.2's placement, which did not route
+(run record Layout ECO of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -1069,9 +1070,8 @@ The clusters are found from the database, not from coordinates:
   cluster.
 - A mouth cluster stands 5 um west of its corridor fence at mid-height. It stays outside the
   fence, so that the corridor's cells and the tracks of its mouth are as they were.
-- The cells are legalized with every other cell locked. Each joins the placement guide that it
-  stands in, because the legalizer keeps a cell of no group out of every guide, and the guides
-  cover nearly the whole core.
+- Each cell joins the placement guide that it stands in, because the legalizer keeps a cell of no
+  group out of every guide, and the guides cover nearly the whole core.
 
 Every input is tied through tie cells of its own cluster: ``RESET_B`` high, and ``D``, ``CLK`` and
 every gate input low. A tie drives at most eight pins, the Liberty fanout limit, so a logic
@@ -1089,8 +1089,9 @@ A metal-only change takes a spare as follows:
 - A spare flop's ``CLK`` goes to the nearest leaf of its clock tree that drives fewer than eight
   pins, and ``RESET_B`` to the nearest leaf of its reset tree.
 
-The ID revision pairs (Metal revision) are placed side by side at their load, inside the band of
-the ``host_regs`` cells, and both cells of every pair are dont_touch.
+Both cells of every ID revision pair (Metal revision) are dont_touch from the floorplan on, so that
+the tie repair keeps the unread one. After global placement the unread tie is set beside the wired
+one, at its load in the band of the ``host_regs`` cells.
 
 ``make check_spares`` holds a database to these rules: no spare on a keep-out, every input on a
 tie of the right level in its own cluster, no output connected, at most eight loads a tie, no cell

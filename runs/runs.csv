@@ -60,3 +60,7 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-24-release-1.2,signoff run --release (fa765d2 build; 7 threads),0.154,0.0,0.079,983,0,1391529,SIGNOFF PASS; 30 checks passed; release run
 2026-12-24-clock-helpers,clock tree and routed ECO (f159e29 scripts; 8 and 1 threads),,,,,,,4_cts.def and 5_4_eco.odb identical to release 1.2
 2026-12-24-netlist-patch-1.3,netlist patch of release 1.3 (two rounds; layout stage stopped at tree loads),,,,,,,623 changed points; 5742 cells added and 4025 removed; 396 tree loads; EQUIVALENT to the new netlist
+2026-12-24-layout-eco-1.3,layout ECO c40f220 whole cones (touched nets; 6 threads),,,,78595,209103,,incremental global route; detailed route stopped after two passes
+2026-12-24-layout-eco-1.3,layout ECO c40f220 reused logic (touched nets; 6 threads),,,,27385,11167,,detailed route stopped after seven passes; patch not proven
+2026-12-24-layout-eco-1.3,layout ECO c40f220 reused logic (every net; 6 threads),,,,2252,21679,,327 violations after three passes then 6636 at the dump corridor mouth; router rested
+2026-12-24-layout-eco-1.3,layout ECO 4e290ca whole cones (every net; 6 threads),,,,46039,,,global route only; fallback to the full flow

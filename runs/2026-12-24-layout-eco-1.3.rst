@@ -1,0 +1,126 @@
+Layout ECO of release 1.3
+=========================
+
+Release 1.3 was planned as a functional ECO on release 1.2's routed database: the netlist patch
+of the new RTL applied with every start cell locked, spares added in the free sites, and only
+the touched nets routed again. The patch is proven equal to the new netlist, and it places, but
+the kept placement does not route. This record gives the figures of the ECO's own runs, which
+led us to the fallback of a full layout run on the new RTL.
+
+Start
+-----
+
+``make start`` rebuilt release 1.2 from commit fa765d2 with eight threads, and its
+``6_final.def`` has the sha256 e8b2940e47519b085c23b40e9d63dd6e2aa17fea624c5d8120ee452915c70b1e
+of release 1.2. The last global route line of that rebuild::
+
+  [INFO GRT-9038] Overflow: 983 tracks on 866 gcell edges, 0 edges short of tracks.
+
+So release 1.2 already left 983 tracks of global overflow, which its detailed router cleared in
+seven passes (12,546 violations to none in 2.5 minutes) with every net free to move. The worst
+current of its drop and current check was 0.480 of its limit, at a follow-pin beside the clock
+root's feeds (``runs/2026-12-24-release-1.2.rst``). No ECO layout reached that check.
+
+Patch size
+----------
+
+The patch copies the whole fan-in cone of each changed point from the new netlist, down to
+registers, clock gates, macros, pads and ties (``make eco_patch``). Each patch below was proven
+equal to its netlist by the equivalence check in two rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - changed points
+     - new registers
+     - cells added
+     - cells removed
+     - nets touched
+     - tree loads
+   * - c40f220 (command check, before the review fixes)
+     - 681
+     - 241
+     - 6,182
+     - 4,176
+     - 8,332
+     - 482
+   * - 4e290ca (final, with the fixes of R41, R43, R44 and R45)
+     - 876
+     - 254
+     - 8,489
+     - 7,065
+     - 12,621
+     - 508
+
+The final patch touches 12,621 of release 1.2's 72,376 routed nets. Most of the copied logic is
+the SEC-DED encoders and the data multiplexers into the nine wrappers' ``command_din``, which the
+new poison and check terms changed.
+
+A patch that takes inner nets from the start database by signature (``--reuse-logic``) is about
+half the size, but it did not converge. On c40f220 it still had 62, 84, 78, 33 and 77 points
+different in five rounds, and on 4e290ca, with four times the patterns, 94 and 36 in two rounds,
+by which point it had grown to 5,797 cells. Its rare-condition differences sit in the same
+``command_din`` cones (the 8-bit compare of the error injection address).
+
+Placement
+---------
+
+The placement stage works on both patches. On c40f220 it added 6,266 cells and 801 spare cells
+and ties, moved no start cell, and hung the 482 new clock and reset pins on tree leaves, with 84
+buffer copies in 59 chains where the nearest leaves were full (this had stopped at FLW-0887
+before). On 4e290ca it added 9,837 cells, 1,258 of them buffers on new nets.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route (first, final)
+     - detailed route
+   * - c40f220, whole cones, touched nets (8,790)
+     - 78,595 incremental, 5% of the die over 115% (up to 431%)
+     - 174,592 and 209,103 violations after two passes, 3.5 minutes each; stopped
+   * - c40f220, whole cones, every net
+     - 123,655 and 24,109
+     - not run
+   * - c40f220, reused logic (round 2, not proven), touched nets (5,017)
+     - 27,385 incremental, 1% of the die over 115% (up to 169%)
+     - 45,703 to 11,167 violations in seven passes, 13 minutes; stopped
+   * - same patch, every net
+     - 72,490 and 2,252
+     - 23,469, 922 and 327 violations in three passes, then 6,636 at the end of the call, and
+       21,679 after the violation nets were routed again (the router rested, DRT-9976)
+   * - same patch, every net, new cells kept 40 um from the corridor mouths
+     - 6,846 final
+     - 33,183 after the first pass; dropped
+   * - 4e290ca, whole cones, every net, new nets buffered
+     - 171,204 and 46,039
+     - not run
+
+The reused-logic patch came closest. Its violations at the end were at the dump corridor's west
+mouth::
+
+  1184 at ( 1476.90 1536.26 ) - ( 1497.70 1555.16 ): more nets than tracks
+  389 at ( 1477.78 1554.69 ) - ( 1497.94 1574.48 ): more nets than tracks
+
+The copied cones stand at the mean of their nets, which for the wrapper logic is the corridor
+mouth that already carries most of its tracks (R9). Keeping them 40 um away made global
+routing worse, because their nets then ran longer through the same mouth.
+
+Decision
+--------
+
+The ECO cannot be closed on the kept placement: the final patch changes about a sixth of the
+nets of a layout that was already at its routing limit, and its global route overflows by
+46,039 tracks against 983. Release 1.3 therefore takes the fallback, the full layout flow on the
+new RTL, with the same floorplan, pad ring and pins, and the spares placed by the flow after
+global placement. Its ``[frozen]`` check keeps ports, pins, pin order and outline against release
+1.2, not placement or the clock tree.
+
+Not done: a patch that copies cones less wholly but still converges, placement of the copied
+cones inside their corridors, and a metal-only route that holds the start wires. The layout ECO
+scripts (``make layout_eco``) stay in the project, with the whole-cone patch as default, for a
+smaller later change.
