@@ -180,7 +180,7 @@ ECO_ROUTE = $(ECO_RESULTS)/6_1_2_route.odb
 ECO_FILL = $(ECO_RESULTS)/6_1_fill.odb
 
 # Settings of the flow, as its make file resolves them from the platform and flow/config.mk.
-ECO_FLOW_SETTINGS = PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS MACRO_PLACE_HALO \
+ECO_FLOW_SETTINGS = PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS SPARE_HALO \
   RESERVED_SQUARE ECO_ANTENNA_ROUNDS GLOBAL_ROUTE_ARGS
 ECO_ENV = eval "$$($(FLOW) $(addprefix print-,$(ECO_FLOW_SETTINGS)) | sed -n 's/ *$$//; s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p')"; \
   export FLOW_DIR=$(abspath flow) FLOW_CONFIG=$(abspath flow/config.mk) \

@@ -69,6 +69,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # About 1% of the cells after synthesis, in clusters (doc/specification.rst, Spare cells).
 export SPARE_CELLS = 600
 export SPARE_HOST_REGS = u_core.u_regs
+# The macro halo under a name of its own, since the flow drops MACRO_PLACE_HALO after the floorplan.
+export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SCAN_CHAINS = 6
 export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/corridor_members.tcl

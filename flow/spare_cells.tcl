@@ -25,7 +25,7 @@ proc spare_count {kind} {
 proc spare_keepouts {} {
   set block [ord::get_db_block]
   set boxes {}
-  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  lassign $::env(SPARE_HALO) halo_x halo_y
   set halo_x [spare_um $halo_x]
   set halo_y [spare_um $halo_y]
   foreach inst [$block getInsts] {
