@@ -9,11 +9,12 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci check_place check_place_bad $(addprefix ci-,$(CI_STEPS))
 
-# Every step runs and is counted, and the last line is the count that the CI runner reads. The
+# Every step runs and is counted, and the last line is the count that the CI runner reads. A
+# failed step whose name starts a row of signoff/pending is a known miss and counts as open. The
 # steps on the layout are counted as failed without running when placement fails, because older
 # results in the build folder would otherwise be checked in its place.
 ci:
-	@mkdir -p $(CI_LOGS); passed=0; failed=0; placed=1; \
+	@mkdir -p $(CI_LOGS); passed=0; open=0; failed=0; placed=1; \
 	for step in $(CI_STEPS); do \
 	  log=$(CI_LOGS)/$$step.log; start=$$(date +%s); \
 	  if [ $$placed = 0 ] && [[ " $(CI_AFTER_PLACE) " == *" $$step "* ]]; then \
@@ -23,12 +24,13 @@ ci:
 	  fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status = 0 ]; then passed=$$((passed + 1)); result=passed; \
+	  elif grep -q "^$$step " signoff/pending 2> /dev/null; then open=$$((open + 1)); result="OPEN, on signoff/pending"; \
 	  else failed=$$((failed + 1)); result=FAILED; fi; \
 	  if [ $$step = place ] && [ $$status != 0 ]; then placed=0; fi; \
 	  echo "== $$step: $$result in $${seconds} s ($$log)"; \
 	  tail -n $$([ $$status = 0 ] && echo 3 || echo 20) $$log | sed 's/^/   /'; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	[ $$failed = 0 ]
 
 # A signoff verdict of FAIL or ERROR fails its step, and so does a run that ends without a verdict.

@@ -29,8 +29,22 @@ foreach line [lrange $unmatched 0 9] {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# The spare flops' clock pins are tied low by design, so a list of unclocked pins that names only
+# spare cells is not a finding. Any other pin in that list is.
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
-set findings [regexp -all -inline -line {^Warning:.*$} $setup_log]
+set findings {}
+set spare_pins 0
+foreach block_text [regexp -all -inline {Warning:[^\n]*(?:\n[ \t]+[^\n]*)*} $setup_log] {
+  set lines [split $block_text \n]
+  set pins [lmap line [lrange $lines 1 end] { string trim $line }]
+  set others [lsearch -all -inline -not -glob $pins spare_*]
+  if {[regexp {unclocked} [lindex $lines 0]] && [llength $pins] && ![llength $others]} {
+    incr spare_pins [llength $pins]
+    continue
+  }
+  lappend findings [lindex $lines 0]
+}
+puts "    $spare_pins unclocked pins of spare flops, tied low"
 result unconstrained [expr {![llength $findings]}] "[llength $findings] warnings from the constraint check"
 foreach line [lrange [split [string trim $setup_log] \n] 0 19] {
   puts "    $line"
