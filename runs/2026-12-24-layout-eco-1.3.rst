@@ -115,10 +115,44 @@ Decision
 
 The ECO cannot be closed on the kept placement: the final patch changes about a sixth of the
 nets of a layout that was already at its routing limit, and its global route overflows by
-46,039 tracks against 983. Release 1.3 therefore takes the fallback, the full layout flow on the
-new RTL, with the same floorplan, pad ring and pins, and the spares placed by the flow after
-global placement. Its ``[frozen]`` check keeps ports, pins, pin order and outline against release
-1.2, not placement or the clock tree.
+46,039 tracks against 983. We then took the fallback, the full layout flow on the new RTL, with
+the same floorplan, pad ring and pins, and the spares placed by the flow after global placement.
+Its ``[frozen]`` check keeps ports, pins, pin order and outline against release 1.2, not
+placement or the clock tree. That run did not route either (below).
+
+Full flow on the new RTL
+------------------------
+
+``make signoff`` at commit 1604903, from a clean clone with the start folder copied from the
+verified rebuild above (the start rule accepts it by its checksum), ran the full flow on eight
+threads. The spares (801 cells with their ties) and the eight revision pairs went in after global
+placement as planned. Placement estimated setup at -0.331 ns, on three paths into the gather's
+``dm_wdata``. The clock tree stage took 37 minutes and put in 2,518 hold buffers, against 1,275 in
+release 1.2. Global routing then overflowed far beyond release 1.2::
+
+  [INFO GRT-9038] Overflow of the first routes: 183470 tracks on 53072 gcell edges, 36135 edges short of tracks.
+  [INFO GRT-9038] Overflow: 48259 tracks on 32873 gcell edges, 10433 edges short of tracks.
+  [WARNING GRT-9012] 26% of the die asks for more than detailed routing can fill, up to 419% near (2044.8, 1771.2) um.
+
+The detailed router's first pass left 626,876 violations, and we stopped the run there. The
+floorplan check on the placed database of the same commit (``make ci``) names the cause::
+
+  corridor_mouth ok   u_core.u_dump_mem.gen_macro.u_sram: 491 nets over 676 tracks (73%)
+  corridor_mouth FAIL u_core.u_golden_a.gen_macro.u_sram: 536 nets over 676 tracks (79%)
+  corridor_mouth FAIL u_core.u_loop_state_a.gen_macro.u_sram: 546 nets over 676 tracks (81%)
+
+Release 1.2 had 62%, 67% and 68% at these mouths. The command check sends each wrapper its check
+bit, the second copy of each request enable, the BIST select that it now compares, and returns
+the DOUT address tag and ``command_error``, so about 80 more nets leave every corridor. The
+congestion report's most frequent nets around the top of the macro column include
+``u_mbist.bist_en``, ``u_mbist.bist_men`` and ``u_regs.command_error_q``. The layout ECO and the
+full flow fail for the same reason, which is the wiring of the new RTL on this floorplan, not
+the kept placement.
+
+The way on is a floorplan change, which the die goal leaves little room for (6,943,225 um2 of
+6,944,000), or a check that keeps its nets inside the corridors: the parity could be formed from
+the command register's own inputs beside the macro, and the tag compare could move into the
+wrapper, so that only ``command_error`` leaves it. Neither was tried.
 
 Not done: a patch that copies cones less wholly but still converges, placement of the copied
 cones inside their corridors, and a metal-only route that holds the start wires. The layout ECO
