@@ -143,7 +143,7 @@ floorplan check on the placed database of the same commit (``make ci``) names th
 
 Release 1.2 had 62%, 67% and 68% at these mouths. The command check sends each wrapper its check
 bit, the second copy of each request enable, the BIST select that it now compares, and returns
-the DOUT address tag and ``command_error``, so about 80 more nets leave every corridor. The
+the DOUT address tag and ``command_error``, so 72 to 86 more nets cross each mouth. The
 congestion report's most frequent nets around the top of the macro column include
 ``u_mbist.bist_en``, ``u_mbist.bist_men`` and ``u_regs.command_error_q``. The layout ECO and the
 full flow fail for the same reason, which is the wiring of the new RTL on this floorplan, not
