@@ -26,3 +26,8 @@ verdict. That commit rebuilds it, and its run record holds the figures.
      - SIGNOFF PASS
      - ``runs/2026-12-24-release-1.2.rst``. Clock gates on the register banks, 41.4 mW. The
        start database of the release 1.3 ECO
+
+Release 1.3 (the command check against upsets, spare cells and the metal revision field) has no
+verdict yet. Neither the layout ECO on release 1.2's placement nor the full flow on its RTL routes
+on this floorplan (``runs/2026-12-24-layout-eco-1.3.rst``), so release 1.2 stays the signed-off
+release.
