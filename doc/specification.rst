@@ -1036,9 +1036,12 @@ Spare cells
 
 Release 1.3 adds 620 spare cells in 29 clusters, about 1% of release 1.2's 59,429 cells after
 synthesis, so that a later metal-only change finds free gates near any part of the logic. The
-layout flow places them after global placement, and the detailed placer legalizes them with the
-other cells. They were planned for the layout ECO on release 1.2's placement, which did not route
-(run record Layout ECO of release 1.3).
+layout flow places them once the clock tree and its repair stand, and the detailed placer
+legalizes them with the other cells; from then on they are FIRM, so that later repair and
+legalization leave the clusters where they are. A register with no clock in the database made
+the tree builder keep its buffers out of the placement guides, which is why they come after the
+tree. They were planned for the layout ECO on release 1.2's placement, which did not route. The
+run record Layout ECO of release 1.3 gives both.
 
 .. list-table::
    :header-rows: 1
@@ -1070,6 +1073,9 @@ The clusters are found from the database, not from coordinates:
   cluster.
 - A mouth cluster stands 5 um west of its corridor fence at mid-height. It stays outside the
   fence, so that the corridor's cells and the tracks of its mouth are as they were.
+- A cluster moves wholly into the placement guide that holds its centre, or wholly out of the
+  guides that it overlaps, unless that would put it on a keep-out. So a mouth cluster stands
+  inside the engine guide, west of the gap between that guide and the corridor.
 - Each cell joins the placement guide that it stands in, because the legalizer keeps a cell of no
   group out of every guide, and the guides cover nearly the whole core.
 
@@ -1091,7 +1097,8 @@ A metal-only change takes a spare as follows:
 
 Both cells of every ID revision pair (Metal revision) are dont_touch from the floorplan on, so that
 the tie repair keeps the unread one. After global placement the unread tie is set beside the wired
-one, at its load in the band of the ``host_regs`` cells.
+one, at its load in the band of the ``host_regs`` cells, and again with the spares, when the wired
+tie is FIRM while the unread one is legalized beside it. Both then stay FIRM.
 
 ``make check_spares`` holds a database to these rules: no spare on a keep-out, every input on a
 tie of the right level in its own cluster, no output connected, at most eight loads a tie, no cell

@@ -419,7 +419,29 @@ foreach clock [all_clocks] {
 # REPAIR
 repair_timing_helper
 join_corridors
+
+# SPARE CELLS
+# The planned spares go in once the tree and its repair stand. A register with no clock anywhere in
+# the database made the tree builder keep every new buffer out of the placement guides: on the
+# first full run of release 1.3 the tree of a 73-register DOUT gate took 81,116 um of wire and
+# 2.4 ns, against 2,374 um and 0.57 ns with the spare flops left out. Gates and ties are dont_touch,
+# which keeps repair off their tie nets, and once legalized every spare is FIRM, so that later
+# repair and legalization leave the clusters where they are. The metal revision pairs are set
+# side by side once more, since legalization since placement may have parted them, and are FIRM too.
+source $::env(FLOW_DIR)/spare_cells.tcl
+set spares [add_spares $::env(SPARE_CELLS) $::env(SPARE_HOST_REGS)]
+join_guide_at_place $spares
+foreach inst $spares {
+  if {[[$inst getMaster] getName] ne $::spare_flop} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 932 "[llength $spares] spare cells and ties added"
+set revision_ties [pair_revision_ties $::env(REVISION_TIES) 1]
 detailed_placement
+foreach inst [concat $spares $revision_ties] {
+  $inst setPlacementStatus FIRM
+}
 check_placement
 estimate_parasitics -placement
 

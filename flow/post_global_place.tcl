@@ -68,41 +68,9 @@ utl::info FLW 931 "$moved DOUT register cells moved within [expr {$reach / $dbu}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# SPARE CELLS
-# The planned spares go in after the chains are stitched, so no spare flop joins a chain, and the
-# detailed placer legalizes them with the rest. Gates and ties are dont_touch, which keeps repair
-# off their tie nets. Flops stay free, since the tree builder stops at a dont_touch flop (ODB-0370).
-source $::env(FLOW_DIR)/spare_cells.tcl
-set spares [add_spares $::env(SPARE_CELLS) $::env(SPARE_HOST_REGS)]
-join_guide_at_place $spares
-foreach inst $spares {
-  if {[[$inst getMaster] getName] ne $::spare_flop} {
-    $inst setDoNotTouch 1
-  }
-}
-utl::info FLW 932 "[llength $spares] spare cells and ties added"
-
 # METAL REVISION PAIRS
-# The unread tie of each ID revision bit stands beside the wired one, at the wired tie's load.
-set pairs 0
-foreach high [$block getInsts] {
-  if {![string match $::env(REVISION_TIES) [$high getName]] || [[$high getMaster] getName] ne "sg13g2_tiehi"} continue
-  set low [$block findInst [regsub {u_rev_hi$} [$high getName] u_rev_lo]]
-  if {$low eq "NULL"} {
-    utl::error FLW 934 "[$high getName] has no low tie beside it"
-  }
-  set wired $high
-  set unread $low
-  set net [[$high findITerm L_HI] getNet]
-  if {$net eq "NULL" || [$net getITermCount] < 2} {
-    set wired $low
-    set unread $high
-  }
-  lassign [$wired getLocation] x y
-  $unread setLocation [expr {$x + [[$wired getMaster] getWidth]}] $y
-  incr pairs
-}
-utl::info FLW 935 "$pairs metal revision pairs set side by side"
+source $::env(FLOW_DIR)/spare_cells.tcl
+pair_revision_ties $::env(REVISION_TIES)
 
 # The placed database goes out as DEF, which every later tool reads.
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

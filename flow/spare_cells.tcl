@@ -142,7 +142,58 @@ proc spare_centres {total host_prefix} {
     lappend centres [list logic_$index logic {*}$point]
     incr index
   }
-  return $centres
+  return [lmap centre $centres { spare_fit $centre $keepouts }]
+}
+
+# GUIDE FIT
+# The legalizer keeps a cell of no guide out of every guide, so a cluster that straddles a guide's
+# edge was torn apart: on the first full run of release 1.3 the mouth clusters, which stood across
+# the 10 um gap between the engine guide and the corridor, slid up to 280 um along that gap. A
+# cluster therefore moves wholly into the guide that holds its centre, or wholly out of the guides
+# that it overlaps, unless that would put it on a keep-out.
+proc spare_guides {} {
+  set guides {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} continue
+    foreach box [$region getBoundaries] {
+      lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $guides
+}
+
+proc spare_fit {centre keepouts} {
+  lassign $centre name kind x y
+  set half [expr {[spare_side $kind] / 2 + [spare_um 2]}]
+  set fit_x $x
+  set fit_y $y
+  set home {}
+  foreach guide [spare_guides] {
+    lassign $guide lx ly ux uy
+    if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+      set home $guide
+    }
+  }
+  if {[llength $home]} {
+    lassign $home lx ly ux uy
+    set fit_x [expr {min(max($x, $lx + $half), $ux - $half)}]
+    set fit_y [expr {min(max($y, $ly + $half), $uy - $half)}]
+  } else {
+    foreach guide [spare_guides] {
+      lassign $guide lx ly ux uy
+      if {![spare_overlaps [spare_box $fit_x $fit_y [expr {2 * $half}]] [list $guide]]} continue
+      set moves [list [list [expr {$lx - $half}] $fit_y] [list [expr {$ux + $half}] $fit_y] \
+        [list $fit_x [expr {$ly - $half}]] [list $fit_x [expr {$uy + $half}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {
+        list [expr {abs([lindex $move 0] - $fit_x) + abs([lindex $move 1] - $fit_y)}] {*}$move
+      }]] 0]
+      lassign $best distance fit_x fit_y
+    }
+  }
+  if {[spare_overlaps [spare_box $fit_x $fit_y [expr {2 * $half}]] $keepouts]} {
+    return $centre
+  }
+  list $name $kind [expr {round($fit_x)}] [expr {round($fit_y)}]
 }
 
 # CLUSTER
@@ -241,4 +292,35 @@ proc join_guide_at_place {insts} {
     }
   }
   return $joined
+}
+
+# METAL REVISION PAIRS
+# The unread tie of each ID revision bit stands beside the wired one, at the wired tie's load. The
+# wired tie is FIRM, when asked, while the unread one is legalized beside it. The ties are returned.
+proc pair_revision_ties {pattern {firm 0}} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach high [$block getInsts] {
+    if {![string match $pattern [$high getName]] || [[$high getMaster] getName] ne "sg13g2_tiehi"} continue
+    set low [$block findInst [regsub {u_rev_hi$} [$high getName] u_rev_lo]]
+    if {$low eq "NULL"} {
+      utl::error FLW 934 "[$high getName] has no low tie beside it"
+    }
+    set wired $high
+    set unread $low
+    set net [[$high findITerm L_HI] getNet]
+    if {$net eq "NULL" || [$net getITermCount] < 2} {
+      set wired $low
+      set unread $high
+    }
+    lassign [$wired getLocation] x y
+    $unread setLocation [expr {$x + [[$wired getMaster] getWidth]}] $y
+    $unread setPlacementStatus PLACED
+    if {$firm} {
+      $wired setPlacementStatus FIRM
+    }
+    lappend ties $wired $unread
+  }
+  utl::info FLW 935 "[expr {[llength $ties] / 2}] metal revision pairs set side by side"
+  return $ties
 }
