@@ -120,8 +120,55 @@ proc pin_loads_beside_macros {} {
   utl::info FLW 953 "[dict size $pins] cells on SRAM outputs: $joined joined the macro's corridor, $moved moved beside their pins"
 }
 
+# CORRIDOR DRIVERS
+# A tree of buffers is one cluster with cells of many corridors, so the rule below never joins it,
+# and its leaves stood west of the fence: on the placed layout of the release 1.3 RTL, 110 scan
+# enable leaves, 51 reset leaves, 25 repair fanout buffers and 16 scan links crossed the loop
+# state corridor's mouth, against 46, 45, 7 and 1 in release 1.2, and took it from 67% to 81% of
+# its tracks. A free buffer, inverter or delay cell whose loads all stand in one corridor therefore
+# joins it, round by round up the tree, so that each tree crosses the mouth with the few nets above
+# its corridor's branches.
+proc join_corridor_drivers {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set moved 0
+  for {set round 0} {$round < 16} {incr round} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![free_cell $inst] || ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} continue
+      set loads {}
+      set corridors {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ni {SIGNAL RESET SCAN} || [llength [$net getBTerms]]} {
+          lappend corridors outside
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+          lappend loads $other
+          lappend corridors [corridor_of [$other getInst]]
+        }
+      }
+      set corridors [lsort -unique $corridors]
+      if {![llength $loads] || [llength $corridors] != 1 || ![string match corridor_* $corridors]} continue
+      [$block findGroup $corridors] addInst $inst
+      incr found
+      set fence [lindex [[$block findRegion $corridors] getBoundaries] 0]
+      if {![inside $inst $fence] && [place_beside $inst $fence]} {
+        incr moved
+      }
+    }
+    incr joined $found
+    if {!$found} break
+  }
+  utl::info FLW 954 "$joined buffers, inverters and delay cells joined the corridor of all their loads, $moved of them moved into it"
+}
+
 proc join_corridors {} {
   pin_loads_beside_macros
+  join_corridor_drivers
   set block [ord::get_db_block]
   set seen [dict create]
   set joined 0
