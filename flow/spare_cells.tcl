@@ -42,8 +42,14 @@ proc spare_keepouts {} {
   set core [$block getCoreArea]
   set reserved [spare_um $::env(RESERVED_SQUARE)]
   lappend boxes [list [expr {[$core xMax] - $reserved}] [expr {[$core yMax] - $reserved}] [$core xMax] [$core yMax]]
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  concat $boxes [region_boxes 1]
+}
+
+# Boxes of the exclusive corridor fences, or of the other placement guides.
+proc region_boxes {exclusive} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {([$region getRegionType] eq "EXCLUSIVE") != $exclusive} continue
     foreach box [$region getBoundaries] {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -151,24 +157,13 @@ proc spare_centres {total host_prefix} {
 # the 10 um gap between the engine guide and the corridor, slid up to 280 um along that gap. A
 # cluster therefore moves wholly into the guide that holds its centre, or wholly out of the guides
 # that it overlaps, unless that would put it on a keep-out.
-proc spare_guides {} {
-  set guides {}
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[$region getRegionType] eq "EXCLUSIVE"} continue
-    foreach box [$region getBoundaries] {
-      lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $guides
-}
-
 proc spare_fit {centre keepouts} {
   lassign $centre name kind x y
   set half [expr {[spare_side $kind] / 2 + [spare_um 2]}]
   set fit_x $x
   set fit_y $y
   set home {}
-  foreach guide [spare_guides] {
+  foreach guide [region_boxes 0] {
     lassign $guide lx ly ux uy
     if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
       set home $guide
@@ -179,7 +174,7 @@ proc spare_fit {centre keepouts} {
     set fit_x [expr {min(max($x, $lx + $half), $ux - $half)}]
     set fit_y [expr {min(max($y, $ly + $half), $uy - $half)}]
   } else {
-    foreach guide [spare_guides] {
+    foreach guide [region_boxes 0] {
       lassign $guide lx ly ux uy
       if {![spare_overlaps [spare_box $fit_x $fit_y [expr {2 * $half}]] [list $guide]]} continue
       set moves [list [list [expr {$lx - $half}] $fit_y] [list [expr {$ux + $half}] $fit_y] \
