@@ -11,6 +11,10 @@ if [ -z "$log" ] || [ -z "$cache" ] || [ -z "$rtl_dir" ]; then
 fi
 shift 3
 repo=$(cd "$(dirname "$0")/.." && pwd)
+
+# The injector names the top, by default the one of the memory command path.
+injector=${UPSET_INJECTOR:-tests/paprika_upset_tb.sv}
+top=$(basename "$injector" .sv)
 mkdir -p "$(dirname "$log")" "$cache"
 
 fail() {
@@ -39,14 +43,14 @@ files=(
   "$repo/tb/paprika_spi_host.sv"
   "$repo/tb/paprika_sample_driver.sv"
   "$repo/tb/paprika_tb.sv"
-  "$repo/tests/paprika_upset_tb.sv"
+  "$repo/$injector"
 )
 for file in "${files[@]}"; do
   [ -f "$file" ] || fail "no file $file"
 done
 
 # One run. The exit status closes the log, so that a crash is told from a finished run.
-poppy sim --timescale 1ns/1ps "${files[@]}" --top paprika_upset_tb --seed 1 --threads 1 \
+poppy sim --timescale 1ns/1ps "${files[@]}" --top "$top" --seed 1 --threads 1 \
   --build-threads "${UPSET_THREADS:-3}" --cache "$cache" "$@" > "$log" 2>&1
 status=$?
 echo "exit $status" >> "$log"
