@@ -18,7 +18,7 @@ UPSET_KIT = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/
 
 upset_rtl = $(if $(filter 1.2,$(1)),$(UPSET_OLD_RTL),rtl)
 
-.PHONY: upset upset_runs
+.PHONY: upset upset_runs fill_upset
 
 $(UPSET_OLD_RTL)/.stamp:
 	rm -rf $(UPSET_DIR)/release_1.2
@@ -91,3 +91,66 @@ upset: upset_runs
 	done; done; \
 	if [ $$failed = 0 ]; then echo "upset PASS: $(words $(UPSET_LOGS)) runs as expected"; \
 	else echo "upset FAIL: $$failed runs not as expected (logs in $(UPSET_DIR))"; exit 1; fi
+
+# FILL FLAG UPSET
+# A flip of fill_done_copy stops the fill, and the event log's port is then never granted. The
+# run must pass on the RTL and fail on EVENT_COUNT with a copy of the RTL whose event logger
+# releases its request flops in every cycle, granted or not. No other run tells the two apart.
+FILL_MUTANT_RTL = $(UPSET_DIR)/fill_mutant/rtl
+FILL_INJECTOR = tests/paprika_fill_upset_tb.sv
+FILL_BENCH = $(filter-out tests/paprika_upset_tb.sv,$(UPSET_BENCH)) $(FILL_INJECTOR)
+FILL_PLUSARGS = +test=fillupset +period_ns=$(UPSET_PERIOD)
+
+fill_rtl = $(if $(filter mutant,$(1)),$(FILL_MUTANT_RTL),rtl)
+fill_sources = $(if $(filter mutant,$(1)),$(FILL_MUTANT_RTL)/.stamp,$(RTL_FILES))
+
+$(FILL_MUTANT_RTL)/.stamp: $(RTL_FILES)
+	rm -rf $(FILL_MUTANT_RTL)
+	mkdir -p $(FILL_MUTANT_RTL)
+	cp $(RTL_FILES) $(FILL_MUTANT_RTL)/
+	sed -i "s/^      if (ev_gnt) begin$$/      if (1'b1) begin/" $(FILL_MUTANT_RTL)/event_logger.sv
+	@if cmp -s rtl/event_logger.sv $(FILL_MUTANT_RTL)/event_logger.sv; then \
+	  echo "fill upset: the event logger's release condition was not found"; exit 1; fi
+	touch $@
+
+define fill_run
+$(UPSET_DIR)/fill_build_$(1)/Vpaprika_fill_upset_tb: $(FILL_BENCH) $(call fill_sources,$(1))
+	@echo "fill upset build $$@"
+	@rm -rf $(UPSET_DIR)/fill_build_$(1)
+	@mkdir -p $(UPSET_DIR)/fill_build_$(1)
+	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module paprika_fill_upset_tb --Mdir $(UPSET_DIR)/fill_build_$(1) \
+	  $(UPSET_KIT) $$(sort $$(wildcard $(call fill_rtl,$(1))/*.sv)) $(FILL_BENCH) \
+	  > $(UPSET_DIR)/fill_build_$(1).log 2>&1 || { tail -n 20 $(UPSET_DIR)/fill_build_$(1).log; exit 1; }
+
+$(UPSET_DIR)/fill_verilator_$(1).log: $(UPSET_DIR)/fill_build_$(1)/Vpaprika_fill_upset_tb
+	@echo "fill upset run $$@"
+	@$$< $(FILL_PLUSARGS) > $$@ 2>&1; echo "exit $$$$?" >> $$@
+
+$(UPSET_DIR)/fill_four_state_$(1).log: $(FILL_BENCH) $(call fill_sources,$(1))
+	@echo "fill upset run $$@"
+	@UPSET_THREADS=$(UPSET_THREADS) UPSET_INJECTOR=$(FILL_INJECTOR) tools/upset_sim.sh $$@ \
+	  $(UPSET_DIR)/fill_four_state_cache_$(1) $(call fill_rtl,$(1)) $(FILL_PLUSARGS) > /dev/null || true
+
+FILL_LOGS += $(UPSET_DIR)/fill_verilator_$(1).log $(UPSET_DIR)/fill_four_state_$(1).log
+endef
+
+$(foreach version,rtl mutant,$(eval $(call fill_run,$(version))))
+
+# A mutant run counts as failed only when it reaches its end with an EVENT_COUNT failure, so
+# that a crash or a missing name gives no result.
+fill_upset: $(FILL_LOGS)
+	@failed=0; \
+	printf "%-11s %-10s %s\n" simulator RTL "event logger mutant"; \
+	for simulator in four_state verilator; do \
+	  log=$(UPSET_DIR)/fill_$${simulator}_rtl.log; \
+	  if grep -q "^exit 0$$" $$log && grep -q "^BENCH PASS$$" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    rtl=PASS; else rtl="NO PASS"; failed=$$((failed + 1)); fi; \
+	  log=$(UPSET_DIR)/fill_$${simulator}_mutant.log; \
+	  if grep -q "^BENCH FAIL fillupset: EVENT_COUNT" $$log \
+	     && grep -q "^BENCH FAIL fillupset: [0-9]* checks failed$$" $$log; then \
+	    mutant=FAIL; else mutant="NO RESULT"; failed=$$((failed + 1)); fi; \
+	  printf "%-11s %-10s %s\n" $$simulator "$$rtl" "$$mutant"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "fill_upset PASS: 4 runs as expected"; \
+	else echo "fill_upset FAIL: $$failed runs not as expected (logs in $(UPSET_DIR))"; exit 1; fi

@@ -2093,6 +2093,166 @@ module paprika_tb;
     $display("UPSET %s wrong words %0d", site, wrong_words);
   endtask
 
+  // RUN FILLUPSET
+  // The injector of the upset bench flips the copy of fill_done in mid-traffic. The fill then
+  // stays stopped until CORE_RESET, no client command reaches a macro, and the event log is never
+  // granted, so the logger's request must wait. The run needs the upset bench, as the blocked
+  // runs do.
+  localparam int FILL_RUNNING = NUM_CHANNELS / 2;
+  localparam int FILL_PLANTED = 3;
+  localparam int FILL_POLLS = 8;
+
+  function automatic logic [31:0] single_error(int channel, int word);
+    return {1'b1, 3'b000, 8'(16 * channel + word), 4'(MACRO_LOOP_STATE_A), 8'd0, 2'b00, 6'd7};
+  endfunction
+
+  // Each error is written by the next update of its channel and logged once by the update or
+  // the scrubber that reads it next.
+  task automatic plant_logged(input int channel, inout logic [15:0] wanted [$]);
+    logic [31:0] data;
+    int          polls;
+    write_reg(REG_ERROR_INJECT, single_error(channel, 0));
+    polls = 0;
+    do begin
+      read_reg(REG_ERROR_INJECT, data);
+      polls++;
+    end while (data[31] && polls < 10);
+    check(!data[31], $sformatf("injection into channel %0d never applied", channel));
+    wanted.push_back(event_word(EVENT_CORRECTED, MACRO_LOOP_STATE_A, 16 * channel));
+  endtask
+
+  task automatic wait_logged(input int count, input string when);
+    logic [31:0] data;
+    realtime     began;
+    began = $realtime;
+    do
+      read_reg(REG_EVENT_COUNT, data);
+    while (data[8:0] < 9'(count) && $realtime - began < 100.0 * MICROSECOND);
+    check(data == 32'(count),
+          $sformatf("EVENT_COUNT 0x%08h %s, expected %0d waiting and none dropped", data, when,
+                    count));
+  endtask
+
+  function automatic longint samples_taken();
+    return longint'(samples.epochs) * EPOCH_SAMPLES + samples.since_flag;
+  endfunction
+
+  task automatic run_fillupset();
+    logic [15:0] wanted [$];
+    logic [15:0] events [$];
+    logic [31:0] data;
+    logic [31:0] updates;
+    logic [31:0] rate;
+    logic [31:0] overruns;
+    longint      upset_sample;
+    longint      stopped_samples;
+    int          most_waiting;
+    watchdog_limit = 2.0e6;
+    upset_run = 1'b1;
+
+    chip_reset(300.0);
+    check_id("after rst_n");
+    wait_fill("after rst_n");
+    matched_gains();
+    configure_channels(FILL_RUNNING, MIN_LENGTH);
+    write_reg(REG_SCRUB_INTERVAL, 16);
+    start_channels(FILL_RUNNING);
+    sample_reset_pulse(SCRUB_EN, -1.0);
+    wait_time(10.0 * MICROSECOND);
+
+    // events waiting in the log before the upset
+    for (int c = 0; c < FILL_PLANTED; c++)
+      plant_logged(c, wanted);
+    wait_logged(FILL_PLANTED, "before the upset");
+    write_reg(REG_IRQ_STATUS, 32'hF);
+    expect_reg(REG_FAULT_STATUS, 0, 32'hFFFF_FFFF, "FAULT_STATUS before the upset");
+    expect_reg(REG_COMMAND_ERRORS, 0, 32'hFFFF_FFFF, "COMMAND_ERRORS before the upset");
+    read_reg(REG_UPDATE_COUNT, data);
+    check(data > 0, "no loop update before the upset");
+
+    upset_wanted = 1'b1;
+    wait_upset();
+    upset_sample = samples_taken();
+    wait_time(2.0 * MICROSECOND);
+
+    // the stop is reported once, and the fill stays stopped
+    expect_reg(REG_STATUS, 0, 32'h0000_000F, "STATUS after the upset");
+    expect_reg(REG_COMMAND_ERRORS, 1, 32'hFFFF_FFFF, "COMMAND_ERRORS after the upset");
+    // Bit 2 is left out, because a channel that dumps with no rate since its last dump may be
+    // taken as late although no rate follows.
+    expect_reg(REG_FAULT_STATUS, 32'h8, 32'hFFFF_FFFB, "FAULT_STATUS after the upset");
+    check(fault === 1'b1, "fault low after the upset");
+    expect_reg(REG_IRQ_STATUS, 0, 32'h0000_000F, "IRQ_STATUS after the upset");
+    read_reg(REG_UPDATE_COUNT, updates);
+    read_reg(channel_address(0, CH_CARRIER_RATE), rate);
+    write_reg(REG_ERROR_INJECT, single_error(0, 1));
+    expect_reg(window_address(MACRO_LOOP_STATE_A, 0, 0), 0, 32'hFFFF_FFFF,
+               "window read after the upset");
+
+    // The channels keep dumping, so every dump overruns the one before and raises an event. At
+    // most one more event may be counted, and none is dropped, since the log is not full.
+    most_waiting = 0;
+    for (int i = 0; i < FILL_POLLS; i++) begin
+      read_reg(REG_EVENT_COUNT, data);
+      if (int'(data[8:0]) > most_waiting)
+        most_waiting = int'(data[8:0]);
+      check(data[8:0] >= 9'(FILL_PLANTED) && data[8:0] <= 9'(FILL_PLANTED + 1),
+            $sformatf("EVENT_COUNT shows %0d waiting after the upset, expected %0d or %0d",
+                      data[8:0], FILL_PLANTED, FILL_PLANTED + 1));
+      check(data[31:16] == 0, $sformatf("EVENT_COUNT shows %0d dropped after the upset",
+                                        data[31:16]));
+    end
+    $display("fill upset: at most %0d events waiting after the upset", most_waiting);
+
+    // no update, rate or stored word while the fill is stopped
+    expect_reg(REG_UPDATE_COUNT, updates, 32'hFFFF_FFFF, "UPDATE_COUNT while the fill is stopped");
+    expect_reg(REG_RELOAD_COUNT, 0, 32'hFFFF_FFFF, "RELOAD_COUNT while the fill is stopped");
+    expect_reg(channel_address(0, CH_CARRIER_RATE), rate, 32'hFFFF_FFFF,
+               "CARRIER_RATE of channel 0 while the fill is stopped");
+    read_reg(REG_ERROR_INJECT, data);
+    check(data[31], "ERROR_INJECT applied while the fill is stopped");
+    check_id("while the fill is stopped");
+
+    // every lost dump is counted with its samples
+    samp_stop = 1'b1;
+    stopped_samples = samples_taken() - upset_sample;
+    wait_time(2.0 * MICROSECOND);
+    read_reg(REG_OVERRUN_COUNT, overruns);
+    check(overruns >= FILL_RUNNING
+          && overruns <= FILL_RUNNING * (stopped_samples / MIN_LENGTH + 1),
+          $sformatf("OVERRUN_COUNT %0d after %0d samples with %0d channels at N_min", overruns,
+                    stopped_samples, FILL_RUNNING));
+    expect_reg(REG_LOST_SAMPLES, overruns * MIN_LENGTH, 32'hFFFF_FFFF,
+               "LOST_SAMPLES while the fill is stopped");
+    expect_reg(REG_EVENT_COUNT, 32'(most_waiting), 32'hFFFF_01FF,
+               "EVENT_COUNT with the samples stopped");
+    $display("fill upset: %0d overruns in %0d samples", overruns, stopped_samples);
+
+    // CORE_RESET restarts the fill and clears the log
+    write_reg(REG_ERROR_INJECT, 0);
+    write_reg(REG_FAULT_STATUS, 32'hF);
+    check(fault === 1'b0, "fault high after FAULT_STATUS was cleared");
+    write_reg(REG_CONTROL, CORE_RESET | SCRUB_EN);
+    write_reg(REG_CONTROL, SCRUB_EN);
+    wait_fill("after CORE_RESET");
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0000_0008, "IRQ_STATUS after the new fill");
+    expect_reg(REG_EVENT_COUNT, 0, 32'hFFFF_01FF, "EVENT_COUNT after the new fill");
+
+    // the chip tracks and logs again
+    samp_stop = 1'b0;
+    start_channels(FILL_RUNNING);
+    sample_reset_pulse(SCRUB_EN, -1.0);
+    wait_time(10.0 * MICROSECOND);
+    read_reg(REG_UPDATE_COUNT, data);
+    check(data > 0, "no loop update after CORE_RESET");
+    wanted = {};
+    plant_logged(FILL_RUNNING - 1, wanted);
+    wait_logged(1, "after CORE_RESET");
+    pop_events(events);
+    compare_event_order(events, wanted);
+    expect_reg(REG_FAULT_STATUS, 0, 32'hFFFF_FFFF, "FAULT_STATUS after CORE_RESET");
+  endtask
+
   // TEST MODE
   // With test_mode high clk_core clocks the sample domain through its test clock mux, so the epoch
   // pin pulses once every 16,368 core cycles while clk_samp is stopped.
@@ -2226,6 +2386,8 @@ module paprika_tb;
         run_testmode();
       "blocked":
         run_blocked();
+      "fillupset":
+        run_fillupset();
       default:
         check(1'b0, {"unknown test ", test});
     endcase
