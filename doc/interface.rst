@@ -511,8 +511,8 @@ so the bound is set above that figure for the largest ``|ec|`` expected.
 
 A rate becomes the channel's rate at its next dump. The engine finishes an update within 32
 cycles of the dump when it is idle, and with N at or above N_min it keeps up with every channel.
-If a rate still arrives after the channel's next dump, ``FAULT_STATUS`` bit 2 is set and the rate
-is used from the dump after.
+A dump that finds no rate since the channel's previous dump sets ``FAULT_STATUS`` bit 2, whether
+the rate is late or never comes, and a late rate is used from the dump after.
 
 Measurements
 ~~~~~~~~~~~~

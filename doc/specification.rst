@@ -429,8 +429,9 @@ next dump at cycle 194 or later (one cycle of synchronizer jitter). An overrun t
 happen with legal settings (see the Paprika-TRK testbench, section Limits).
 
 The ratio of the two clocks may fall to 8.0 (1.8% below nominal), the figure that the integration
-notes give. The last rate then still loads 44 cycles before the next dump. A rate that misses its
-dump sets ``FAULT_STATUS`` bit 2 and is used from the dump after.
+notes give. The last rate then still loads 44 cycles before the next dump. A dump that finds no
+rate since the channel's previous dump sets ``FAULT_STATUS`` bit 2, and a late rate is used from
+the dump after.
 
 Clocks and crossings
 --------------------
