@@ -17,9 +17,21 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annot
 }
 set uncovered {}
 set unwired 0
+set spare_outputs 0
 foreach name [split [string trim $listed] \n] {
   set name [string trim $name]
   set port [get_ports -quiet $name]
+
+  # A spare cell's output is left unconnected, so it drives no net to annotate.
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {![llength $port] && [string match spare_* $name] && $inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr spare_outputs
+      continue
+    }
+  }
   set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
   if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getWire] eq "NULL" && [[sta::sta_to_db_net $net] getSWires] eq ""} {
     incr unwired
@@ -27,7 +39,7 @@ foreach name [split [string trim $listed] \n] {
     lappend uncovered $name
   }
 }
-puts "parasitics: $count drivers unannotated, $unwired of them on nets without wires, $partial partially annotated"
+puts "parasitics: $count drivers unannotated, $unwired of them on nets without wires, $spare_outputs unconnected spare outputs, $partial partially annotated"
 if {[llength $uncovered] || $partial > 0} {
   puts "CLOCK FAIL $mode $corner: the parasitics do not cover the layout ([llength $uncovered] drivers, first [lrange $uncovered 0 2])"
   exit 1
