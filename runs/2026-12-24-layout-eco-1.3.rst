@@ -154,6 +154,139 @@ The way on is a floorplan change, which the die goal leaves little room for (6,9
 the command register's own inputs beside the macro, and the tag compare could move into the
 wrapper, so that only ``command_error`` leaves it. Neither was tried.
 
+Second full run: the cause
+--------------------------
+
+The first full run's overflow did not come from the RTL's nets. Its cells at placement were
+close to release 1.2's, but the clock tree stage put in about 16,000 hold buffers by global
+routing (release 1.2 had 1,692 in its final layout), and its setup slack fell from -0.331 ns at
+placement to -4.26 ns after the tree. The tree builder's own report showed why: the trees behind
+the wrappers' command and DOUT gates, 73 registers each along a macro's pin edge, took up to
+81,116 um of wire and 2.4 ns, against about 2,000 um and 0.6 ns in release 1.2. Their buffers
+stood in the narrow gaps between the placement guides, up to 1 mm from their registers.
+
+A trial of the tree builder on one such gate net (the DOUT gate of ``u_loop_state_b``) on the
+first run's placed database narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - buffers
+     - wire (um)
+     - latency (ns)
+   * - release 1.2
+     - 12
+     - 1,847
+     - 0.60
+   * - release 1.3, as placed
+     - 55
+     - 46,638
+     - 1.27 to 1.49
+   * - release 1.3, corridor fences made inclusive
+     - 13
+     - 6,769
+     - 1.21 to 1.29
+   * - release 1.3, spare cells left out
+     - 13
+     - 2,374
+     - 0.56 to 0.57
+   * - release 1.3, spare flops left out
+     - 13
+     - 2,374
+     - 0.56 to 0.57
+   * - release 1.3, one spare flop, unconnected, at the core's corner
+     - 55
+     - 46,699
+     - 1.27 to 1.49
+
+One register with no clock anywhere in the database is enough for the tree builder to keep every
+new buffer out of the placement guides. The spares now go in after the tree and its repair, each
+cluster wholly inside one guide (the mouth clusters had straddled the gap beside the corridor and
+slid up to 280 um along it), and they are FIRM from then on (specification, Spare cells).
+
+The corridor mouths had a second cause. On the first run's placed database, the nets across the
+loop state mouth were, by kind of the first pin inside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across the loop state mouth
+     - release 1.2
+     - release 1.3, first run
+   * - scan enable tree leaves
+     - 46
+     - 110
+   * - reset tree leaves
+     - 45
+     - 51
+   * - repair fanout buffers
+     - 7
+     - 25
+   * - scan links
+     - 1
+     - 16
+   * - other nets
+     - 353
+     - 344
+   * - total
+     - 452 (67%)
+     - 546 (81%)
+
+So the command check's own nets were not the cause: the other nets even fell by nine. The trees'
+leaves stood west of the fence, one net across the mouth for each eight registers. A buffer,
+inverter or delay cell whose loads all stand in one corridor now joins it, round by round up its
+tree (``flow/corridor_members.tcl``). On the same placed database this took the mouths from 73,
+79 and 81% to 54, 59 and 60%.
+
+Second full run
+---------------
+
+``make signoff`` at commit a5856d6 from a clean clone, on eight threads, with the start folder
+copied from the verified rebuild as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3, first run
+     - release 1.3, second run
+   * - corridor mouths at placement
+     - 62, 67, 68%
+     - 73, 79, 81%
+     - 58, 62, 66%
+   * - setup at placement (estimate)
+     - +0.483 ns
+     - -0.331 ns
+     - -0.680 ns
+   * - clock tree stage
+     - 12 minutes
+     - 37 minutes
+     - 14 minutes
+   * - hold buffers of the tree stage
+     - 1,275
+     - 2,518
+     - 1,283
+   * - setup after the tree
+     - +0.408 ns
+     - -4.26 ns
+     - -0.750 ns
+   * - global route, first and final overflow
+     - 52,876 and 983
+     - 183,470 and 48,259
+     - 47,500 and 1,067
+   * - detailed route
+     - 12,546 to 0 violations, 2.5 minutes
+     - 626,876 after the first pass, stopped
+     - 0 violations, 3.1 minutes
+
+The worst path at placement runs from ``u_loop_state_b``'s reset release flop into its BIST clock
+gate's enable: the gate's enable term was placed in the host band beside ``u_mbist``, 1.2 mm from
+the gate, and drove 0.3 pF. Repair after the tree and the routed repair rounds mended it: the sign-off's setup slack of that
+layout is +0.166 ns. Release 1.3 is the clean-checkout rebuild of this layout
+(``runs/2026-12-24-release-1.3.rst``).
+
 Not done: a patch that copies cones less wholly but still converges, placement of the copied
 cones inside their corridors, and a metal-only route that holds the start wires. The layout ECO
 scripts (``make layout_eco``) stay in the project, with the whole-cone patch as default, for a
