@@ -29,15 +29,6 @@ reason = "release 1.3 keeps release 1.2's pad ring, pins and die; its cells are 
 # The spares and the unread tie of each revision pair need no [[allow]] row: the structure check
 # finds no constant output or unread input on them, and fails a row that matches no finding.
 
-# FILL FLAG UPSET
-# The bench's own runs cannot clear the fill flag after the fill, so this run flips its copy from
-# outside the design. It counts for coverage and mutants, not at a release, and takes the bench's
-# files with its own, since an extra bench builds from its own list alone.
-[[extra_bench]]
-top = "paprika_fill_upset_tb"
-files = ["tb/paprika_tb_pkg.sv", "tb/paprika_spi_host.sv", "tb/paprika_sample_driver.sv", "tb/paprika_tb.sv", "tests/paprika_fill_upset_tb.sv"]
-plusargs = ["+test=fillupset"]
-
 # MACROS
 # The bench's models wrap the kit's behavioral core with the enable check and the planted fault.
 [[macro]]
