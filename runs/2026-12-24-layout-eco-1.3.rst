@@ -284,7 +284,7 @@ copied from the verified rebuild as before:
 The worst path at placement runs from ``u_loop_state_b``'s reset release flop into its BIST clock
 gate's enable: the gate's enable term was placed in the host band beside ``u_mbist``, 1.2 mm from
 the gate, and drove 0.3 pF. Repair after the tree and the routed repair rounds mended it: the sign-off's setup slack of that
-layout is +0.166 ns. Release 1.3 is the clean-checkout rebuild of this layout
+layout is +0.166 ns. The release 1.3 candidate is the clean-checkout rebuild of this layout
 (``runs/2026-12-24-release-1.3.rst``).
 
 Not done: a patch that copies cones less wholly but still converges, placement of the copied

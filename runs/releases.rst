@@ -26,8 +26,12 @@ verdict. That commit rebuilds it, and its run record holds the figures.
      - SIGNOFF PASS
      - ``runs/2026-12-24-release-1.2.rst``. Clock gates on the register banks, 41.4 mW. The
        start database of the release 1.3 ECO
+   * - 1.3 (candidate)
+     - de6a26d
+     - SIGNOFF FAIL
+     - ``runs/2026-12-24-release-1.3.rst``. Not signed off: the release run on the layout of
+       54998a3 fails one gate-level simulation item (testmode on the final netlist). Command check against upsets in the SRAM command
+       path, metal revision field, 620 spare cells; a full layout run on release 1.2's floorplan
+       after the layout ECO on its placement did not route, 43.1 mW
 
-Release 1.3 (the command check against upsets, spare cells and the metal revision field) has no
-verdict yet. Neither the layout ECO on release 1.2's placement nor the full flow on its RTL routes
-on this floorplan (``runs/2026-12-24-layout-eco-1.3.rst``), so release 1.2 stays the signed-off
-release.
+Release 1.2 stays the signed-off release until release 1.3 passes.
