@@ -11,6 +11,8 @@ module paprika_sram_check (
   // ENABLES AROUND A CHANGE OF A_BIST_EN
   // A_MEN and A_BIST_MEN must be low at the two edges before and the two edges after the change.
   // The first two edges are not judged, because they may still see the state before reset.
+  // Nor is anything judged during the bench's scan flush (paprika_tb_pkg::scan_flush), nor at
+  // the first two edges after it.
   int         edges;
   logic       en_before;
   logic [1:0] enables_before;
@@ -18,7 +20,7 @@ module paprika_sram_check (
   int         sessions = 0;
 
   always @(posedge clk) begin
-    if ($isunknown(bist_en)) begin
+    if ($isunknown(bist_en) || paprika_tb_pkg::scan_flush) begin
       edges = 0;
       changed_before = 1'b0;
     end else begin

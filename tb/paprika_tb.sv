@@ -39,6 +39,7 @@ module paprika_tb;
   logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
+  logic [5:0] scan_in = 6'b000000;
   wire  [3:0] fe_i_sign;
   wire  [3:0] fe_i_mag;
   wire  [3:0] fe_q_sign;
@@ -71,7 +72,7 @@ module paprika_tb;
     .fault     (fault),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (6'b000000),
+    .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
 
@@ -138,7 +139,7 @@ module paprika_tb;
     reset_seen = 1'b1;
 
   always @(posedge clk_core) begin
-    if (reset_seen && $realtime > POWER_UP) begin
+    if (reset_seen && $realtime > POWER_UP && !scan_flush) begin
       if ($isunknown({fe_agc, epoch, spi_miso, irq, fault})) begin
         pin_errors++;
         if (pin_errors == 1)
@@ -2283,10 +2284,56 @@ module paprika_tb;
     end
     check(pulses == 3, $sformatf("%0d epoch pulses in test mode over %0d core cycles", pulses, cycles));
     check(fe_agc == 4'b0000, "fe_agc high in test mode with the reset levels");
+    flush_chains();
+    if (scanned) begin
+      // The chains have shown that every scanned flop takes clk_core while scan_en is high; the
+      // register check below needs a design whose registers keep their function in shift.
+      wait_fill("after the scan flush and reset");
+      check_id("after the scan flush and reset");
+    end else
+      check_gates_in_shift();
+    samp_stop = 1'b0;
+  endtask
+
+  // SCAN FLUSH
+  // The RTL ties scan_out low and has no chains; on the layout's netlist scan_en also selects
+  // the chains, so the register check of check_gates_in_shift cannot hold there. With test_mode
+  // and scan_en high, ones and then zeros are shifted in at scan_in for FLUSH_EDGES edges each,
+  // more than the longest chain. All six scan_out pins then follow scan_in on a netlist with
+  // chains, and stay low on one without; anything else fails. While the flush runs and until the
+  // reset after it, the SRAM models' enable check and the pin monitors are not judged
+  // (paprika_tb_pkg::scan_flush), since outputs and macro pins then carry chain contents.
+  localparam int FLUSH_EDGES = 4096;
+  bit scanned;
+
+  task automatic flush_chains();
+    logic [5:0] after_ones;
+    logic [5:0] after_zeros;
+    @(negedge clk_core);
+    scan_flush = 1'b1;
+    scan_in = 6'b111111;
+    scan_en = 1'b1;
+    repeat (FLUSH_EDGES)
+      @(negedge clk_core);
+    after_ones = scan_out;
+    scan_in = 6'b000000;
+    repeat (FLUSH_EDGES)
+      @(negedge clk_core);
+    after_zeros = scan_out;
+    scan_en = 1'b0;
     test_mode = 1'b0;
     chip_reset(300.0);
-    check_gates_in_shift();
-    samp_stop = 1'b0;
+    scan_flush = 1'b0;
+    scanned = after_ones === 6'b111111;
+    check((after_ones === 6'b111111 || after_ones === 6'b000000) && after_zeros === 6'b000000,
+          $sformatf("scan_out %b after %0d edges of ones and %b after as many zeros", after_ones,
+                    FLUSH_EDGES, after_zeros));
+    if (scanned)
+      $display("scan flush: scan_out %b after ones, %b after zeros: chains present", after_ones,
+               after_zeros);
+    else
+      $display("scan flush: scan_out %b after ones, %b after zeros: no chains", after_ones,
+               after_zeros);
   endtask
 
   // CLOCK GATES IN SHIFT

@@ -280,4 +280,10 @@ package paprika_tb_pkg;
     return result;
   endfunction
 
+  // SCAN FLUSH
+  // Set by the bench while scan_en is high in test mode and until the reset that follows. On a
+  // netlist with scan chains the flops then hold chain contents, so the SRAM models' enable
+  // check and the bench's pin monitors judge nothing while it is set.
+  bit scan_flush = 1'b0;
+
 endpackage
