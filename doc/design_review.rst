@@ -11,8 +11,9 @@ R41 to R54 come from the review of the release 1.3 function change against relea
 that is, commits 1b0ff76, 84388e5, 1dd990c, 2b6b981 and 64c346b of the RTL and cc4616a and
 85e2d17 of the specification and interface, all read at commit 40402fd. The RTL was then changed
 for R41, R43, R44 and R45 (commits e6be3b2 to 6dd3b2d), and those rows give the change and the
-review case that now passes, with what stays open. The faults of R42 and R46 to R48, R51 and R54
-are open, and each of those rows gives the proposed fix. Rows R32 and R35 describe the scheme of
+review case that now passes, with what stays open. The faults of R42, R46 to R48 and R54 are
+open, and each of those rows gives the proposed fix. R51's fault was met in the released layout
+by the full layout run, and stays open for a layout ECO. Rows R32 and R35 describe the scheme of
 release 1.3. Rows without a fault record what was worked through.
 
 .. list-table::
@@ -622,7 +623,11 @@ release 1.3. Rows without a fault record what was worked through.
      - moderate
      - Swap the new registers for scan flops in the layout ECO and stitch them into the six
        chains, which then hold about 1,964 each, or give them a functional test at production.
-     - none. ``make scan_shift`` covers only the existing chains
+     - for the released layout: release 1.3 is a full layout run (the layout ECO did not route),
+       whose scan swap takes every register. ``make scan_shift`` in the ``make signoff`` of
+       d1667ed flushes six chains of 1,966 and 1,967 flops, 11,797 in all, as many as the
+       registers of synthesis. A layout ECO with the netlist patch would still leave them off
+       the chains
    * - R52
      - ID and metal revision. ``ID`` reads {0x50A7, revision, ``NUM_CHANNELS``}, which is
        0x50A7_1308 at eight channels with revision 0x13, as the interface gives it. The

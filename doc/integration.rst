@@ -254,9 +254,10 @@ the zero fill rewrites every macro when ``CORE_RESET`` is released.
 Scan
 ----
 
-The chip has six scan chains of 1,923 and 1,924 flops (11,543 in all), from ``scan_in[k]`` to
-``scan_out[k]``. The macros are not in the chains. Shift runs on ``clk_core`` at 25 MHz, so a
-load takes 77.0 us.
+The chip has six scan chains of 1,966 and 1,967 flops (11,797 in all), from ``scan_in[k]`` to
+``scan_out[k]``. The macros are not in the chains, but their command pins follow the chain
+contents during shift, since no enable is held off by ``scan_en``: a shift may write the
+memories. Shift runs on ``clk_core`` at 25 MHz, so a load takes 78.7 us.
 
 - ``test_mode`` is held high for the whole test. It routes ``clk_core`` to every register and
   takes every asynchronous reset straight from ``rst_n``.

@@ -654,8 +654,8 @@ as its test enable.
 
 - After the floorplan every flop is swapped for its scan equivalent. After global placement the
   flops are stitched into six chains by location, each chain taking a region of the core. The
-  chains are balanced to one flop, 1,923 or 1,924 flops each at eight channels, so a load takes
-  about 77 us at 25 MHz.
+  chains are balanced to one flop, 1,966 or 1,967 flops each at eight channels in release 1.3
+  (1,923 or 1,924 in release 1.2), so a load takes about 79 us at 25 MHz.
 - ``scan_in[5:0]`` and ``scan_out[5:0]`` sit on the north edge, so every chain starts and ends at
   the north side of its region.
 - No chain ends on the first stage of a synchronizer. The last flop of a chain drives the long
