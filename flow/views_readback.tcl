@@ -17,18 +17,28 @@ link_design paprika_trk
 read_spef $views/paprika_trk_slow.spef
 
 # Each port net joins the bond pad and the pad cell's pad pin with no wire of its own, so it has
-# nothing to extract. Every other driver must be annotated.
+# nothing to extract. An output that drives no other pin (a spare cell's, or the unused tie of a
+# revision pair) has no wire either, and is counted apart. Every other driver must be annotated.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated [lrange [split [string trim $annotation] \n] 1 end]
 set bare {}
+set unloaded 0
 foreach driver $unannotated {
   set driver [string trim $driver]
   if {[regexp {^Found} $driver]} {
     continue
   }
-  if {[llength [get_ports -quiet $driver]] == 0 && ![regexp {^u_pad_\w+/pad$} $driver]} {
+  if {[llength [get_ports -quiet $driver]] > 0 || [regexp {^u_pad_\w+/pad$} $driver]} {
+    continue
+  }
+  set pin [get_pins -quiet $driver]
+  set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : {}}]
+  if {[llength $pin] == 1 && ([llength $net] == 0
+      || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1)} {
+    incr unloaded
+  } else {
     lappend bare $driver
   }
 }
@@ -36,7 +46,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> count] || [llength
   puts $annotation
   fail "the slow SPEF leaves [llength $bare] drivers inside the chip unannotated"
 } else {
-  puts "paprika_trk_slow.spef read, $count port nets without wire"
+  puts "paprika_trk_slow.spef read, [expr {$count - $unloaded}] port nets and $unloaded unloaded outputs without wire"
 }
 read_sdc $views/func.sdc
 set_propagated_clock [all_clocks]
