@@ -1,5 +1,8 @@
-Release 1.3
-===========
+Release 1.3 (candidate)
+=======================
+
+This candidate failed one item of its release run. The bench fault behind it was mended, and
+release 1.3 was signed off on the same layout by the runs of ``runs/2026-12-25-release-1.3.rst``.
 
 The release 1.3 layout was built by ``make signoff`` from a clean checkout of commit 54998a3, with
 eight threads, into an empty build folder, and judged by the sign-off's release run on a

@@ -29,9 +29,15 @@ verdict. That commit rebuilds it, and its run record holds the figures.
    * - 1.3 (candidate)
      - de6a26d
      - SIGNOFF FAIL
-     - ``runs/2026-12-24-release-1.3.rst``. Not signed off: the release run on the layout of
-       54998a3 fails one gate-level simulation item (testmode on the final netlist). Command check against upsets in the SRAM command
+     - ``runs/2026-12-24-release-1.3.rst``. The release run on the layout of 54998a3 failed one
+       gate-level simulation item (testmode on the final netlist), a fault of the bench
+   * - 1.3
+     - d1667ed
+     - SIGNOFF PASS
+     - ``runs/2026-12-25-release-1.3.rst``. Command check against upsets in the SRAM command
        path, metal revision field, 620 spare cells; a full layout run on release 1.2's floorplan
-       after the layout ECO on its placement did not route, 43.1 mW
+       after the layout ECO on its placement did not route, 43.1 mW. The release run on the same
+       build passes too
 
-Release 1.2 stays the signed-off release until release 1.3 passes.
+Release 1.3 is the signed-off release. Release 1.2 stays buildable from fa765d2 and is the
+start database of release 1.3's frozen check.

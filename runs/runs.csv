@@ -66,3 +66,5 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-24-layout-eco-1.3,layout ECO 4e290ca whole cones (every net; 6 threads),,,,46039,,,global route only; fallback to the full flow
 2026-12-24-layout-eco-1.3,full flow 1604903 (make signoff; 8 threads; stopped in detailed route),-0.331,-0.7,,48259,626876,,placement estimate; 2518 hold buffers; corridor mouths 79% and 81% against 75%
 2026-12-24-layout-eco-1.3,full flow a5856d6 (make signoff; 8 threads; spares after the tree; corridor drivers),-0.680,-0.7,,1067,0,,placement estimate; 1283 hold buffers at the tree; corridor mouths 59/63/66% routed; sign-off slack and routing pass
+2026-12-25-release-1.3,make signoff (d1667ed; 8 threads),0.166,0.0,0.087,1067,0,1426860,SIGNOFF PASS; 31 checks passed; views read-back failed on 628 unloaded outputs then passed after bfdf62e; 43.1 mW
+2026-12-25-release-1.3,signoff run --release (d1667ed build; 7 threads),0.166,0.0,0.087,1067,0,1426860,SIGNOFF PASS; 31 checks passed; release run
