@@ -23,8 +23,10 @@ if {[llength [get_clocks -quiet clk_samp]] && [llength [get_clocks -quiet clk_sp
 # In test mode clk_core reaches the sample and SPI registers through the test clock muxes, up to
 # 1.1 ns later than their own clocks do in func, and the tester's hold budget there is 0 ns. The
 # flow times the functional clocks alone, so these inputs get a lower hold budget that covers shift.
+# In shift the tester launches on the rising edge of clk_core, so the SPI inputs' hold budget
+# counts from the rising edge of clk_spi and stands beside their falling-edge budgets.
 set_input_delay -clock clk_samp -min -1.6 $sample_inputs
-set_input_delay -clock clk_spi -min -1.6 $host_inputs
+set_input_delay -clock clk_spi -min -1.6 -add_delay $host_inputs
 
 # SRAM CLOCK SCHEDULE
 # The macros' clock pins join the tree 0.3 ns ahead of the registers. Until the tree exists that

@@ -21,12 +21,16 @@ if {[llength [get_clocks -quiet clk_samp]]} {
 }
 
 # SPI
-# spi_miso leaves a falling-edge register and the host samples it on the next rising edge, so the
-# 35 ns output budget leaves it 15 ns after the falling edge.
+# Mode 0: the host launches spi_cs_n and spi_mosi on a falling edge of clk_spi and holds them valid
+# from 40 ns after it, and the shifter takes them on the next rising edge, so their budgets count
+# from the falling edge and leave the chip 10 ns at 10 MHz. The recovery of the shifter's clear,
+# which spi_cs_n releases, is timed from the same edge. spi_miso leaves a falling-edge register
+# and the host samples it on the next rising edge, so the 35 ns output budget leaves it 15 ns
+# after the falling edge.
 if {[llength [get_clocks -quiet clk_spi]]} {
   set spi [list -clock clk_spi]
-  set_input_delay {*}$spi -min 0.0 $host_inputs
-  set_input_delay {*}$spi -max 40.0 $host_inputs
+  set_input_delay {*}$spi -clock_fall -min 0.0 $host_inputs
+  set_input_delay {*}$spi -clock_fall -max 40.0 $host_inputs
   set_output_delay {*}$spi -min 0.0 $host_outputs
   set_output_delay {*}$spi -max 35.0 $host_outputs
 }
@@ -89,7 +93,7 @@ if {[llength [get_clocks -quiet clk_spi]]} {
   set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_clocks clk_spi]
   # Read word held through the dummy byte
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
-  # spi_cs_n also reaches the core through a two-flop synchronizer. Its input delay counts from
-  # clk_spi, so that path is bounded by the SPI input budget plus one core period.
+  # spi_cs_n also reaches the core through a two-flop synchronizer. That path is bounded from
+  # its launching edge of clk_spi by the SPI input budget plus one core period.
   set_max_delay -ignore_clock_latency [expr {40.0 + $async_bound}] -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 }

@@ -130,13 +130,21 @@ lib = { slow = "signoff/views/bondpad_70x70_slow_1p08V_125C.lib", typical = "sig
 model = ["signoff/views/bondpad_70x70.v"]
 
 # CROSSINGS
-# clk_spi runs only during a frame, so the SPI side has no reset synchronizer.
+# clk_spi runs only during a frame, so the SPI side has no reset synchronizer. The interface lets
+# rst_n be released during a frame, with clk_spi running.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.armed", "u_core.u_spi.bit_count", "u_core.u_spi.shift_data", "u_core.u_spi.sending", "u_core.u_spi.miso_bit", "u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata", "u_core.u_spi.request_toggle", "u_core.u_spi.u_ack_sync.stage_first", "u_core.u_spi.u_ack_sync.q"]
+to = ["u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata", "u_core.u_spi.request_toggle", "u_core.u_spi.u_ack_sync.stage_first", "u_core.u_spi.u_ack_sync.q"]
 modes = ["func", "mbist"]
-reason = "the clk_spi flops take rst_n directly and are released only while clk_spi is stopped, and armed on clk_core still holds its reset value at the release because the chip-select synchronizer that sets it is held for two more cycles by the synchronized core reset"
+reason = "rst_n releases five clk_spi flops directly: held_write, held_addr, held_wdata, request_toggle and the acknowledge synchronizer. armed is 0 at that release and holds the shifter in reset, so the bit counter stays 0 and enables no load, and ack_toggle is still held by the synchronized core reset, so each of them has its reset value at its D input"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.armed", "u_core.u_spi.bit_count", "u_core.u_spi.shift_data", "u_core.u_spi.sending", "u_core.u_spi.miso_bit"]
+modes = ["func", "mbist"]
+reason = "rst_n does not release the shifter flops (bit_count, shift_data, sending, miso_bit): armed is 0 at the release and holds their clear until spi_cs_n has been seen high, and spi_cs_n then releases them at the start of a frame. armed on clk_core still holds its reset value at the release because the chip-select synchronizer that sets it is held for two more cycles by the synchronized core reset"
 
 [[crossing]]
 scheme = "reset"
