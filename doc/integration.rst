@@ -68,7 +68,9 @@ Clocks
        ``clk_core``. The front ends must sample on this same clock
    * - ``clk_spi``
      - 10 MHz or less
-     - no lower limit. Idle low between frames, as in SPI mode 0
+     - 100 ns is the shortest period, and the period must also be at least 13.3 ``clk_core``
+       periods, so that the core answers a read in time. No lower limit. Idle low between
+       frames, as in SPI mode 0
 
 The three clocks come from their own pads and need no phase relation. Every transfer between them
 goes through a synchronizer inside the chip, so the board may derive them from unrelated
@@ -152,7 +154,8 @@ The bring-up order is reset, configuration and then channel start:
 2. Release ``rst_n`` and wait at least 100 ns before the first frame. A frame that is under way
    at the release is ignored, and the first frame that starts after it is accepted.
 3. Wait for the memory fill: ``STATUS`` bit 0 is set about 2 us after the release, and
-   ``IRQ_STATUS`` bit 3 records it. ``ID`` reads 0x50A7_0008, the eight channels of this build.
+   ``IRQ_STATUS`` bit 3 records it. ``ID`` reads 0x50A7_1308 in release 1.3 at eight channels
+   (0x50A7_0000 + 256 x revision + ``NUM_CHANNELS``).
 4. Write the global settings: loop gains, discriminator and reference shifts, divergence bounds,
    ``AGC_LEVEL``, ``MEAS_PERIOD``, ``SCRUB_INTERVAL``, ``SCRUB_EN`` in ``CONTROL`` and
    ``IRQ_ENABLE``.
@@ -189,6 +192,7 @@ What the host must not do
   ``INT_LENGTH``, ``CARRIER_CENTER``, ``CODE_CENTER`` or ``CODE_INIT``). An update that meets
   such a write may use either value. Stop the channel by clearing enable, or write the new
   settings and start it again.
+- Change a channel's settings while its start is pending (``CH_STATUS`` bit 1).
 - Start a frame within 100 ns of the previous one or of the release of ``rst_n``.
 - Expect a measurement at an epoch that comes within 0.3 us of a ``MEAS_PERIOD`` write.
 - Drive ``test_mode`` or ``scan_en`` high in use.
@@ -281,43 +285,10 @@ rail are the sources. The limits are 24 mV (2%) of static drop per rail and a cu
 within 60% of the DC limits of the SG13G2 Process Specification (section Maximum Current
 Densities), pad connections and macro pins included.
 
-The figures below come from ``make ir_em`` on the release 1.2 layout (commit fa765d2), held
-against the sign-off's power table of the same layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - load at 1.25 times
-     - power (mW)
-     - drop on ``VDD`` (mV)
-     - drop on ``VSS`` (mV)
-     - worst current, share of the 60% limit
-   * - sustained workload
-     - 48.77
-     - 7.31
-     - 5.29
-     - 0.480
-   * - MBIST, group 1
-     - 49.53
-     - 7.14
-     - 5.05
-     - 0.466
-   * - MBIST, group 2
-     - 45.75
-     - 7.72
-     - 5.70
-     - 0.476
-   * - MBIST, group 3
-     - 36.39
-     - 6.97
-     - 5.26
-     - 0.466
-
-Every load passes both limits, and the worst drop (7.72 mV on ``VDD`` in MBIST group 2) is 32% of
-the limit. The worst current is a Metal1 follow-pin under the clock tree's root, where the trunk's
-last buffer and the feeds of the tree's branches stand side by side. The highest current of one
-core pad at 1.25 times is 15.0 mA (``u_pad_vss_0``, workload), and the supply current per rail in the workload is
-40.6 mA (48.77 mW at 1.2 V). The Paprika-TRK power integrity note gives the figures in full.
+The figures of the current release (the worst drop on each rail for the workload and for each
+MBIST group, and the worst current against its limit) stand in the README's table of targets and
+results, from that release's ``make signoff``, and the release's run record gives the whole table
+of ``make ir_em``. The Paprika-TRK power integrity note describes the load and the extraction.
 
 Reserved area
 -------------
@@ -380,43 +351,24 @@ The read-back holds the views to each other and to the sign-off:
   fast SPEF, the netlist with supply pins (same instances, four more ports) and the three Liberty
   views, whose pins match the netlist's 44 ports.
 
-In the release 1.2 run (``make signoff`` of commit fa765d2) the views come from this DEF
-(``source.sha256``), the same one that the sign-off report of that run timed::
-
-   e8b2940e47519b085c23b40e9d63dd6e2aa17fea624c5d8120ee452915c70b1e  6_final.def
-
-The read-back passed. It gave setup +0.1536 ns and hold +0.2566 ns in func at the slow corner,
-equal to the sign-off's figures to 0.1 ps. From ``views_check.log``::
-
-   check      views ns     ref ns    diff ps  verdict
-   setup        0.1536     0.1536        0.0  pass
-   hold         0.2566     0.2566        0.0  pass
-
-The check was seen to fail on views with the wrong corner's SPEF and an older LEF (setup 1,487 ps
-off, outline 2,631 um), on a truncated Liberty, on an SDC line that matches no port and on a
-missing view. Those cases were run on views of an earlier layout and not repeated on the release
-1.1 or 1.2 views. The scripts that write and read back the views are the same at fa765d2 as at
-d549f95. Each corner's Liberty is written in a session with that corner alone loaded.
+Each release's run record gives the checksum of the DEF that its views come from and the setup
+and hold that the read-back found against the sign-off's. The check was seen to fail on views
+with the wrong corner's SPEF and an older LEF (setup 1,487 ps off, outline 2,631 um), on a
+truncated Liberty, on an SDC line that matches no port, on a missing view, and on a slow SPEF
+with one loaded net taken out. Outputs that drive no pin (the spare cells' and the unused
+revision ties') have no wire and are counted apart. Each corner's Liberty is written in a
+session with that corner alone loaded.
 
 Open items
 ----------
 
-The release 1.2 run ends ``SIGNOFF PASS paprika_trk: 30 passed; not applicable: frozen, rebuilt,
-levels, faults``, and every check of our own passes in it (scan shift, four-state reset
-simulation, floorplan, clock report, drop and current, views read-back). Release 1.2 gates the
-clock of the register banks; the gates are transparent in shift and need nothing from the
-integrator beyond ``test_mode`` and ``scan_en`` as before.
+The README gives the signed-off release, its sign-off verdict and its figures, and lists what
+stays open. For integration:
 
-What remains for integration is this:
-
-- Setup at the slow corner holds by +0.154 ns, in func and mbist, on the path from
-  ``u_core.u_engine.start_step[1]`` to ``u_core.u_engine.lsb_wdata[21]``. At the typical corner
-  func setup holds 1.885 ns of slack. Hold slack is at least +0.079 ns (shift, fast corner).
-- The skew of ``clk_core`` is 0.344 ns in shift and 0.313 ns in func at the slow corner against
-  the 0.6 ns limit, by our clock report. The insertion delay is at most 2.985 ns against 3.5 ns.
-- The typical Liberty comes from a session that reads 0.029 ns less setup slack (1.856 against
-  1.885 ns) and 0.005 ns less hold slack than the sign-off's typical corner, and the cause is not
-  found. At the fast corner the same session agrees with the sign-off within 0.2 ps and at the
-  slow corner within 0.1 ps. The read-back compares only the slow corner with the sign-off.
+- The typical Liberty of release 1.2 came from a session that read 0.029 ns less setup slack
+  (1.856 against 1.885 ns) and 0.005 ns less hold slack than the sign-off's typical corner, and
+  the cause was not found. At the fast and slow corners the same session agreed with the
+  sign-off within 0.2 ps. The read-back compares only the slow corner with the sign-off, and
+  the typical view was not compared again on release 1.3.
 - The Liberty views leave out exceptions that name ``-through`` or ``-to`` points, so they can
   be tighter than the chip.

@@ -32,7 +32,8 @@ Ports
    * - ``clk_spi``
      - in
      - own
-     - SPI clock, 100 ns or slower, runs only while ``spi_cs_n`` is low
+     - SPI clock, 100 ns or slower and at least 13.3 ``clk_core`` periods, runs only while
+       ``spi_cs_n`` is low
    * - ``rst_n``
      - in
      - none
@@ -95,9 +96,11 @@ Automatic gain control
 ``fe_agc[k]`` is a first-order sigma-delta stream of the 8-bit level ``AGC_LEVEL`` byte ``k``.
 At each rising edge of ``clk_samp`` an 8-bit accumulator adds the level, and ``fe_agc[k]`` is the
 carry of that addition. The density of ones is therefore level / 256. A new level reaches the
-sample domain within 10 sample periods of the SPI write. The core counts, for each front end, the
-magnitude bits that are set in the I and Q samples of each 1 ms epoch, and holds the last
-complete count in ``MAG_COUNT``. The host closes the gain loop from those counts.
+sample domain within 10 sample periods of the SPI write. The core counts, for each front end, the magnitude bits that are set in the I
+and Q samples of each 1 ms epoch, and holds the last complete count in ``MAG_COUNT``. The count
+keeps running across ``SAMPLE_RESET``, so the first flagged sample after its release loads only
+the part of the epoch before the reset, and the count after that is complete again. The host
+closes the gain loop from those counts.
 
 SPI
 ---
@@ -122,8 +125,8 @@ most significant bit first.
 - A write takes effect after its 48th rising edge. A frame that ends before its 48th edge makes
   no request.
 - A read request is made after the 16th rising edge. The read word is loaded at the 24th rising
-  edge and shifted out from the falling edge after it. If the core has not answered by then
-  (only while ``rst_n`` is low, which cannot happen in a frame that is accepted), the word is 0.
+  edge and shifted out from the falling edge after it. If the core has not answered by then, the
+  word is 0. The limits of ``clk_spi`` under Ports leave the core the time to answer.
 - Bits after the 48th (write) or 56th (read) edge are ignored.
 - ``spi_cs_n`` must stay high for at least 100 ns between frames, and for 100 ns after ``rst_n``
   is released before the first frame. A frame that is under way when ``rst_n`` is released is
@@ -136,8 +139,10 @@ Registers
 
 Addresses are word addresses of 32-bit registers. Unused bits read 0 and ignore writes.
 Addresses that are not listed read 0. RO registers ignore writes. W1C bits clear where a 1 is
-written. Registers in ``host_regs`` are reset by ``rst_n`` only. ``CORE_RESET`` clears only
-the channel enables and the counters.
+written. Registers in ``host_regs`` are reset by ``rst_n`` only. ``CORE_RESET`` clears the
+channel enables, ``CH_STATUS``, ``CARRIER_RATE``, ``CODE_RATE``, ``MEAS_STATUS``, ``MAG_COUNT``,
+``EVENT_COUNT``, ``EPOCH_COUNT`` and 0x0020 to 0x0025 and 0x0027. Every other register keeps its
+value.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -169,7 +174,8 @@ Global registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] measurement ready, [1] event logged, [2] MBIST done, [3] fill done
+     - [0] measurement ready, [1] event logged (set when an event is written to the log, not
+       by a dropped one), [2] MBIST done, [3] fill done
    * - 0x0004
      - ``IRQ_ENABLE``
      - RW
@@ -240,12 +246,14 @@ Global registers
      - RW
      - 0
      - [5:0] bit A, [13:8] bit B, [14] flip bit B too, [19:16] macro, [27:20] address,
-       [31] armed (cleared when applied)
+       [31] armed (cleared when applied). Bit B equal to bit A leaves the word unchanged, and a
+       bit beyond the macro's width is not flipped
    * - 0x0012
      - ``MEAS_PERIOD``
      - RW
      - 0
-     - [7:0] epochs between measurement epochs, 0 stops measurements
+     - [7:0] epochs between measurement epochs, 0 stops measurements. A write of the value
+       that it already holds changes nothing
    * - 0x0013
      - ``MEAS_STATUS``
      - RO
@@ -265,12 +273,14 @@ Global registers
      - ``EVENT_COUNT``
      - RO
      - 0
-     - [8:0] events waiting, [31:16] events dropped because the log was full
+     - [8:0] events waiting, [31:16] events dropped because the log was full, saturating at
+       65,535
    * - 0x0018
      - ``EVENT_POP``
      - RO
      - 0
-     - reading removes the oldest event: [15:0] the event, [16] valid
+     - reading removes the oldest event: [15:0] the event, [16] valid. Reads 0 when the log is
+       empty
    * - 0x0019
      - ``EPOCH_COUNT``
      - RO
@@ -290,7 +300,8 @@ Global registers
      - ``DUMP_TO_RATE``
      - RO
      - 0
-     - longest uncontended dump to rate load, in ``clk_core`` cycles
+     - longest uncontended dump to rate load, in ``clk_core`` cycles. A ``CH_START`` of
+       another channel that reaches the engine before the take adds up to 4 cycles
    * - 0x0023
      - ``LOST_SAMPLES``
      - RO
@@ -320,7 +331,8 @@ Global registers
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-Channel ``c`` has 16 registers at 0x0100 + 16 c.
+Channel ``c`` has 16 registers at 0x0100 + 16 c. They reset to 0, except ``INT_LENGTH``, which
+resets to N_min.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +349,9 @@ Channel ``c`` has 16 registers at 0x0100 + 16 c.
    * - 0x1
      - ``CH_START``
      - W
-     - writing [0] = 1 starts the channel with the settings below
+     - writing [0] = 1 starts the channel with the settings below. A write while
+       ``CORE_RESET`` is set (MBIST included) is ignored, and one during the fill waits for
+       the fill to end
    * - 0x2
      - ``INT_LENGTH``
      - RW
@@ -367,9 +381,9 @@ Channel ``c`` has 16 registers at 0x0100 + 16 c.
      - RO
      - [0] running, [1] start pending
 
-N_min is ceil(24 NUM_CHANNELS / 8.146): 24 at 8 channels, 36 at 12 and 48 at 16. A write of a
-smaller value stores N_min and reads back as N_min, and a larger value than 16,368 stores
-16,368.
+N_min is ceil(24 NUM_CHANNELS / 8.146): 24 at 8 channels, 36 at 12 and 48 at 16. The whole
+written word is clamped: a write of a smaller value stores N_min and reads back as N_min, and a
+larger value than 16,368 stores 16,368, so 0x0001_0010 stores 16,368.
 
 Memory window
 ~~~~~~~~~~~~~
@@ -414,8 +428,9 @@ The host writes the channel's settings and then ``CH_START``. The chip then:
 
 At the start the carrier phase, the code phase fraction, the accumulators and the counts are 0.
 The half-chip index and the code generator take ``CODE_INIT``, and the early, prompt and late
-chips are all set to the generator's output. Clearing ``enable`` stops the channel at once. A
-start with ``enable`` clear leaves the channel stopped, with the state written.
+chips are all set to the generator's output. Setting ``enable`` does not start a channel, since
+only ``CH_START`` does. Clearing ``enable`` stops the channel at once and also cancels a pending
+start. A start with ``enable`` clear leaves the channel stopped, with the state written.
 
 Correlation
 ~~~~~~~~~~~
@@ -521,7 +536,8 @@ A new ``MEAS_PERIOD`` takes effect within 40 ``clk_core`` cycles of its write, a
 in that time makes no measurement. With ``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's
 release, the P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of the
 state with which it correlates that sample (a channel that starts at that sample shows its start
-state), and the chip writes the snapshots to the bank that does
+state, and a channel that is not running shows the state at which it stopped, or 0 if it has not
+run since the datapath's release), and the chip writes the snapshots to the bank that does
 not hold the newest record, then makes it the newest, sets ``IRQ_STATUS`` bit 0 and adds 1 to the
 count in ``MEAS_STATUS``. The record of channel ``c`` is at words 4c to 4c + 3, and word 255
 holds the measurement epoch number (the count after this record, [23:0]). Each word holds 31
@@ -544,7 +560,8 @@ bits of data and an even parity bit in bit 31.
 Events
 ~~~~~~
 
-The event log holds 256 events of 15 bits with even parity in bit 15. A full log drops new
+The event log holds 256 events of 15 bits with even parity in bit 15. It is a ring in
+``event_log`` that starts at address 0 at each release of the datapath. A full log drops new
 events and counts them in ``EVENT_COUNT``.
 
 .. list-table::
@@ -618,9 +635,12 @@ Protection
   ``ref_state`` in turn. It skips the channel whose update or start is in flight. A single-bit
   error is written back corrected and logged as event 2. If an update or a start of that channel
   begins between the scrub read and its write-back, the write-back is cancelled and the word is
-  read again later. A double error is logged as event 3 and sets ``FAULT_STATUS`` bit 0. The scrubber logs a double error
-  again only after it has logged one at another address, so its repeated passes over one bad word
-  log it once.
+  read again later. A double error is logged as event 3 and sets ``FAULT_STATUS`` bit 0. The
+  scrubber logs a double error again only after it has logged one at another address, so its
+  repeated passes over one bad word log it once. Two uncorrectable words that no update rewrites,
+  such as words of unused addresses, are logged in turn on every pass, about two events per
+  1,280 x ``SCRUB_INTERVAL`` cycles, and can fill the event log. ``CORE_RESET`` ends this, since
+  the zero fill at its release rewrites every word.
 - Every update reads the eight state words of its channel and writes all of them back, the golden
   words with their corrected value where the golden copy is unchanged. A single-bit error that
   the update finds is logged once as event 2, and so is each error, whichever of the update and
@@ -628,7 +648,11 @@ Protection
   reload. A double error in the golden copy makes the update write the golden copy from the
   update's own result. Each double error is logged as event 3 and sets ``FAULT_STATUS`` bit 0.
   A parity error in a dump word makes the update load no rate and write the state back
-  unchanged, and is logged as event 3 with macro 4.
+  unchanged, and is logged as event 3 with macro 4. Where the two rules meet, the dump's parity
+  error wins over a double error in the loop state or reference: the update writes the state
+  back as decoded and loads no rate. A reload whose golden words are uncorrectable loads them as
+  decoded. Both cases log event 3 and set ``FAULT_STATUS`` bit 0, and the channel's state is not
+  valid until the host starts it again.
   The events of one update come in read order (``loop_state_a`` words 0 and 1,
   ``loop_state_b``, ``golden_a`` words 0 and 1, ``golden_b``, ``ref_state`` words 0 and 1,
   ``dump_mem`` words 0 and 1) and the reload event last. Events from different sources are logged
@@ -670,14 +694,18 @@ Resets
    * - ``SAMPLE_RESET``
      - sample capture, epoch counter, AGC accumulators and the AGC receive side
      - one SPI write
-     - ``epoch`` and ``fe_agc`` low; the core receives no samples, and its channels wait
+     - ``epoch`` and ``fe_agc`` low at once. Capture and the epoch counter stop at the second
+       rising edge of ``clk_samp`` after ``SAMPLE_RESET`` asserts, and the samples of those two
+       edges still reach the core; after them the core receives no samples, and its channels
+       wait
 
 - ``rst_n`` asserts asynchronously in every domain and is released through two flops of each
   free-running clock. Registers that send a toggle across clocks are reset by ``rst_n`` alone.
   The receiving side of a crossing that is reset alone takes the current synchronized toggle as
   seen, so its release makes no phantom request.
-- After ``SAMPLE_RESET`` is released the core sends ``AGC_LEVEL`` again, and the first captured
-  sample carries the epoch flag.
+- After ``SAMPLE_RESET`` is released the core sends ``AGC_LEVEL`` again, which reaches the sample
+  domain within 10 sample periods of the write that clears ``SAMPLE_RESET``, and the first
+  captured sample carries the epoch flag.
 - When ``CORE_RESET`` is released the zero fill runs again, and ``STATUS`` bit 0 is set when it
   ends.
 - ``spi_cs_n`` resets only the SPI bit counter and shift register. The SPI request toggle, its

@@ -11,14 +11,14 @@ result strays from that prediction for three updates in a row is reloaded from a
 The host configures the chip and reads measurements over SPI.
 
 The chip top ``paprika_trk`` holds the core ``trk_core`` inside a ring of 72 pads. The core is
-flat, with about 62,000 cells (10,223 of them registers) and nine single-port SRAM macros, and
-runs at 133 MHz from ``clk_core``. Everything that can be seen at the pins and registers is
-specified in the Paprika-TRK interface note, and this note gives the design behind that
-behaviour.
+flat, with nine single-port SRAM macros, and runs at 133 MHz from ``clk_core``. Everything that
+can be seen at the pins and registers is specified in the Paprika-TRK interface note, and this
+note gives the design behind that behaviour.
 
-The RTL and its testbench are complete, and the layout flow runs through placement and the clock
-tree. Timing closure, routing and the supply checks are in progress. Figures that come only from
-the plan are marked as the plan's estimates.
+The chip is laid out to a filled GDS and signed off. The README's table of targets and results
+gives the current release's figures (cells, registers, timing, power, drop and current), each
+with the run that made it, and the releases table of the run records names each release by its
+commit. Figures that come only from the plan are marked as the plan's estimates.
 
 Data flow
 ---------
@@ -205,9 +205,13 @@ write-back is cancelled and the word is read again on a later pass, so a scrub c
 a word older than an update. The assertion ``scrub_write_after_update`` in ``state_store`` holds
 this rule.
 
-The scrubber remembers the last double error it logged and does not log the same word again, so
-a double error is logged once however often the scrubber passes it. An update that reads the word
-logs it once more and rewrites it with its own result.
+The scrubber remembers only the last double error it logged and does not log that word again
+while no other double error comes between. One uncorrectable word is therefore logged once
+however often the scrubber passes it, but two that no update rewrites, such as words of unused
+addresses, are logged in turn on every pass, about two events per 1,280 x ``SCRUB_INTERVAL``
+cycles, and can fill the event log. The remedy is ``CORE_RESET``: the zero fill at its release
+rewrites every word. An update that reads an uncorrectable word logs it once more and rewrites it
+with its own result.
 
 Error handling
 --------------
@@ -392,7 +396,9 @@ slices of the second operand, the top slice signed, and the last stage adds them
 
 Dump to rate load is therefore 21 cycles (4 + 17) with or without a reload, 11 below the limit of
 32. The gather measures it from ``dump_valid`` to ``rate_load`` whenever a dump finds the engine
-idle and the queue empty, and ``DUMP_TO_RATE`` keeps the longest.
+idle and the queue empty, and ``DUMP_TO_RATE`` keeps the longest. A ``CH_START`` of another
+channel that reaches the engine before the take goes first and holds the engine for 4 cycles, so
+such a start adds up to 4 cycles and the register can read 22 to 25, within the limit of 32.
 
 The engine works on one update at a time and never overlaps two, so at most one channel is busy.
 The scrubber exclusion and the start rule rely on that. An update occupies the engine for 18
@@ -509,7 +515,10 @@ check.
    * - ``rst_n``
      - pad to every domain
      - reset synchronizer per free-running clock (two on ``clk_core``, two on ``clk_samp``).
-       The ``clk_spi`` flops are cleared directly and released only while ``clk_spi`` is stopped
+       The ``clk_spi`` flops are cleared directly, and ``rst_n`` may be released during a frame
+       with ``clk_spi`` running. ``armed`` is 0 at that release and holds the shifter in reset,
+       so the bit counter stays 0, and the held request, its toggle and the acknowledge
+       synchronizer have their reset value at their D inputs
      - not applicable
    * - ``SAMPLE_RESET``
      - ``clk_core`` to ``clk_samp``
@@ -527,13 +536,18 @@ check.
 ``CORE_RESET`` drives the datapath's reset synchronizer from a ``clk_core`` flop and is not a
 crossing.
 
-The SPI response has a fixed budget. A read request is made at the 16th rising edge of
-``clk_spi``, and the acknowledge must reach the first synchronizer stage before the 22nd edge so
-that it is seen at the 24th. At 10 MHz that leaves 600 ns, or 80 core cycles, less about four for
-the request synchronizer. The longest wait is a window read of a measurement bank while
-``meas_writer`` writes a record, 4 ``NUM_CHANNELS`` + 1 = 33 cycles, plus the three registered
-steps of the register read and the handshake. That fits with ample margin at eight channels, as
-long as the measurement writer never holds a bank for longer than one record.
+The SPI response has a fixed budget, set in SPI time and spent in core cycles. A read request
+is made at the 16th rising edge of ``clk_spi``, and the acknowledge must reach the first
+synchronizer stage before the 22nd edge so that it is seen at the 24th. That is six ``clk_spi``
+periods: at 10 MHz and 7.5 ns, 600 ns or 80 core cycles, less about four for the request
+synchronizer. The longest wait is a window read of the measurement bank that ``meas_writer`` is
+filling: it waits for the record, 4 ``NUM_CHANNELS`` + 1 cycles (33 at eight channels, 65 at
+sixteen), then for the three registered steps of the register read and the handshake. At the
+rated clocks that fits at eight channels with about 40 cycles to spare, and at sixteen with about
+eight, as long as the measurement writer never holds a bank for longer than one record. A slower
+``clk_core`` against ``clk_spi`` shrinks the budget in cycles, so the interface requires
+``clk_spi`` to be at least 13.3 ``clk_core`` periods as well as 100 ns or slower. A read that is
+not answered in time returns 0.
 
 Resets
 ------
@@ -559,7 +573,9 @@ Resets
    * - ``SAMPLE_RESET``
      - sample capture, epoch counter, AGC accumulators and AGC receive registers
      - one SPI write
-     - ``epoch`` and ``fe_agc`` low. The core gets no samples, and its channels wait
+     - ``epoch`` and ``fe_agc`` low at once. Capture and the epoch counter stop at the second
+       rising edge of ``clk_samp`` after ``SAMPLE_RESET`` asserts, and the samples of those two
+       edges still reach the core. After them the core gets no samples, and its channels wait
    * - ``spi_cs_n`` high
      - SPI bit counter and shift register
      - 100 ns between frames
@@ -568,8 +584,15 @@ Resets
 The core has four reset nets. ``rst_core_n`` (``rst_n`` only) resets ``host_regs``, ``mbist_ctrl``,
 the flops of the SRAM wrappers and the core side of the crossings. ``rst_dp_n`` (``rst_n`` or
 ``CORE_RESET``) resets the datapath. ``rst_samp_hard_n`` (``rst_n`` only) resets the sample side of
-the toggles, and ``rst_samp_n`` (``rst_n`` or ``SAMPLE_RESET``) the rest of the sample domain. All
-are asserted asynchronously and released through ``reset_sync`` on their own clock. Each SRAM
+the toggles and the capture path: the epoch counter, the held sample word and its toggle.
+``rst_samp_n`` (``rst_n`` or ``SAMPLE_RESET``) resets the rest of the sample domain (AGC
+accumulators and receive registers, ``epoch`` and ``fe_agc``). All four nets are asserted
+asynchronously and released through ``reset_sync`` on their own clock. The capture path sees
+``SAMPLE_RESET`` only through ``capture_live``, a two-flop synchronizer of ``rst_samp_n`` on
+``clk_samp``, because an asynchronous clear of the held word could hand the core a torn word.
+Capture and the epoch counter therefore stop at the second rising edge of ``clk_samp`` after
+``SAMPLE_RESET`` asserts, the samples of those two edges still reach the core, and ``epoch`` and
+``fe_agc`` go low at once. Each SRAM
 wrapper releases its flops one cycle after ``rst_core_n``, from a single reset flop beside the
 macro, the only flop in the wrapper that ``rst_core_n`` reaches. In test mode every synchronizer
 and SRAM wrapper passes ``rst_n`` straight through, and ``CORE_RESET`` and ``SAMPLE_RESET`` are
@@ -614,8 +637,9 @@ Modes
      - timed clocks
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0
-     - ``clk_core`` 7.5 ns, ``clk_samp`` 61.09 ns, ``clk_spi`` 100 ns (``spi_miso`` launched on
-       the falling edge)
+     - ``clk_core`` 7.5 ns, ``clk_samp`` 61.09 ns, ``clk_spi`` 100 ns (``spi_mosi`` and
+       ``spi_cs_n`` timed from the falling edge, on which the host launches them, and
+       ``spi_miso`` launched on the falling edge)
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` free
      - ``clk_core`` 40 ns (25 MHz), which reaches every flop through the test clock muxes, so
@@ -1282,14 +1306,15 @@ update or start of its channel has begun.
 
 Our own scripts cover what the sign-off command does not measure:
 
-- ``make reset_x``, a four-state simulation of the RTL, the synthesized netlist and the placed
-  netlist, each in use and in test mode, in which no control output is unknown after reset
-- ``make scan_shift``, a shift simulation of the placed netlist through every chain with
+- ``make reset_x``, a four-state simulation of the RTL, the synthesized netlist and the netlist
+  of a placed or routed database (the final one in ``make signoff``), each in use and in test
+  mode, in which no control output is unknown after reset
+- ``make scan_shift``, a shift simulation of that database's netlist through every chain with
   ``spi_cs_n`` high; the stitching puts the one falling-edge flop (``spi_miso``) at the head of
   its chain, where it takes the scan input pad half a cycle after the tester drives it
 - ``make check_floorplan``, the floorplan check, which also runs in CI
-- the drop and current-density scripts at 1.25 times, for the workload and the MBIST run, which
-  have not yet run on a routed database
+- ``make ir_em``, the drop and current-density scripts at 1.25 times, for the workload and each
+  MBIST group, on the final routed database and against the sign-off's power table
 
 Each of the first two was seen to fail on a bad input. The sign-off command checks timing in every
 mode at the slow and fast corners with extracted parasitics, and its crossings check holds every
