@@ -56,6 +56,21 @@ views_check:
 	grep -q "^VIEWS PASS timing" $(VIEWS_CHECK)/timing.log && [ $$status = 0 ] || failed=1; \
 	[ $$failed = 0 ] && echo "views_check PASS" || { echo "views_check FAIL"; exit 1; }
 
+# SPI PORT PATHS
+# A report of the worst SPI input paths of each corner from the views, with their clock edges.
+SPI_PATHS = build/checks/spi_paths
+
+.PHONY: spi_paths
+spi_paths:
+	@mkdir -p $(SPI_PATHS); \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) FLOW_CONFIG=flow/config.mk \
+	    sta -no_splash -exit -threads $(NUM_CORES) flow/spi_paths.tcl > $(SPI_PATHS)/$$corner.log 2>&1 \
+	    || { tail -20 $(SPI_PATHS)/$$corner.log; exit 1; }; \
+	  grep -q "^SPI PATHS DONE" $(SPI_PATHS)/$$corner.log || { tail -20 $(SPI_PATHS)/$$corner.log; exit 1; }; \
+	  grep -E "^== " $(SPI_PATHS)/$$corner.log; \
+	done
+
 # PINOUT
 # doc/pinout.rst is written from the final routed database.
 pinout:
