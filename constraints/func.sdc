@@ -8,3 +8,4 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] scan_links.sdc]

@@ -13,3 +13,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $mbist_select_pins
 
 source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] scan_links.sdc]
