@@ -331,8 +331,8 @@ Hand-off views
      - parasitics of the routed layout. The kit has one set of extraction rules, and the slow and
        fast files take its capacitance 12% up and down, as the sign-off's RC corners do
    * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
-     - the constraints of the three modes, with ``clocks.sdc`` and ``interfaces.sdc``, which they
-       source
+     - the constraints of the three modes, with ``clocks.sdc``, ``interfaces.sdc`` and
+       ``scan_links.sdc``, which they source
    * - ``source.sha256``
      - checksum of the DEF that the views come from
 
