@@ -1,6 +1,9 @@
 Release 1.3
 ===========
 
+This sign-off was replaced as release 1.3 by the ``make signoff`` of a50f28b, with the SPI inputs
+timed from the falling edge (``runs/2026-12-25-release-1.3-spi-inputs.rst``).
+
 Release 1.3 is the ``make signoff`` of commit d1667ed, run from a clean checkout with eight
 threads into an empty build folder, and the sign-off's release run on that build. Both end
 ``SIGNOFF PASS``. The build folder was seeded only with release 1.2's start database, which

@@ -31,13 +31,20 @@ verdict. That commit rebuilds it, and its run record holds the figures.
      - SIGNOFF FAIL
      - ``runs/2026-12-24-release-1.3.rst``. The release run on the layout of 54998a3 failed one
        gate-level simulation item (testmode on the final netlist), a fault of the bench
-   * - 1.3
+   * - 1.3 (first sign-off)
      - d1667ed
      - SIGNOFF PASS
      - ``runs/2026-12-25-release-1.3.rst``. Command check against upsets in the SRAM command
        path, metal revision field, 620 spare cells; a full layout run on release 1.2's floorplan
        after the layout ECO on its placement did not route, 43.1 mW. The release run on the same
-       build passes too
+       build passes too. Replaced by the row below
+   * - 1.3
+     - a50f28b
+     - SIGNOFF PASS
+     - ``runs/2026-12-25-release-1.3-spi-inputs.rst``. The same RTL with ``spi_mosi`` and
+       ``spi_cs_n`` timed from the falling edge of ``clk_spi`` and the scan link between
+       ``clk_spi`` and ``clk_samp`` bounded; a new full layout run, 43.8 mW. The release run on
+       the same build passes too
 
 Release 1.3 is the signed-off release. Release 1.2 stays buildable from fa765d2 and is the
 start database of release 1.3's frozen check.

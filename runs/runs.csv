@@ -68,3 +68,6 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-24-layout-eco-1.3,full flow a5856d6 (make signoff; 8 threads; spares after the tree; corridor drivers),-0.680,-0.7,,1067,0,,placement estimate; 1283 hold buffers at the tree; corridor mouths 59/63/66% routed; sign-off slack and routing pass
 2026-12-25-release-1.3,make signoff (d1667ed; 8 threads),0.166,0.0,0.087,1067,0,1426860,SIGNOFF PASS; 31 checks passed; views read-back failed on 628 unloaded outputs then passed after bfdf62e; 43.1 mW
 2026-12-25-release-1.3,signoff run --release (d1667ed build; 7 threads),0.166,0.0,0.087,1067,0,1426860,SIGNOFF PASS; 31 checks passed; release run
+2026-12-25-release-1.3-spi-inputs,make signoff (e4582c4; 8 threads; stopped after the slack verdict),-0.883,-0.883,0.087,1350,0,1430710,slack failed on one scan link from clk_spi to clk_samp timed at the closest edges; own checks to check_spares passed
+2026-12-25-release-1.3-spi-inputs,make signoff (a50f28b; 8 threads),0.165,0.0,0.087,1350,0,1430710,SIGNOFF PASS; 31 checks passed; layout bit for bit that of e4582c4; every own check passed; 43.8 mW
+2026-12-25-release-1.3-spi-inputs,signoff run --release (a50f28b build; 7 threads),0.165,0.0,0.087,1350,0,1430710,SIGNOFF PASS; 31 checks passed; release run
