@@ -12,9 +12,11 @@ fi
 shift 3
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
-# The injector names the top, by default the one of the memory command path.
-injector=${UPSET_INJECTOR:-tests/paprika_upset_tb.sv}
-top=$(basename "$injector" .sv)
+# The injector names the top, by default the one of the memory command path. An empty
+# UPSET_INJECTOR runs the bench's own top.
+injector=${UPSET_INJECTOR-tests/paprika_upset_tb.sv}
+top=paprika_tb
+[ -z "$injector" ] || top=$(basename "$injector" .sv)
 mkdir -p "$(dirname "$log")" "$cache"
 
 fail() {
@@ -43,7 +45,7 @@ files=(
   "$repo/tb/paprika_spi_host.sv"
   "$repo/tb/paprika_sample_driver.sv"
   "$repo/tb/paprika_tb.sv"
-  "$repo/$injector"
+  ${injector:+"$repo/$injector"}
 )
 for file in "${files[@]}"; do
   [ -f "$file" ] || fail "no file $file"
