@@ -18,7 +18,7 @@ UPSET_KIT = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/
 
 upset_rtl = $(if $(filter 1.2,$(1)),$(UPSET_OLD_RTL),rtl)
 
-.PHONY: upset upset_runs fill_upset
+.PHONY: upset upset_runs fill_upset reset_mutant
 
 $(UPSET_OLD_RTL)/.stamp:
 	rm -rf $(UPSET_DIR)/release_1.2
@@ -154,3 +154,66 @@ fill_upset: $(FILL_LOGS)
 	done; \
 	if [ $$failed = 0 ]; then echo "fill_upset PASS: 4 runs as expected"; \
 	else echo "fill_upset FAIL: $$failed runs not as expected (logs in $(UPSET_DIR))"; exit 1; fi
+
+# RESET DURING A READ REQUEST
+# The spi run must pass on the RTL and fail on its check of rst_n during a read request with a
+# copy of the RTL whose read group flag keeps its value through the reset.
+MUTANT_DIR ?= build/mutant
+MUTANT_RTL = $(MUTANT_DIR)/rtl
+MUTANT_BENCH = $(filter-out tests/paprika_upset_tb.sv,$(UPSET_BENCH))
+MUTANT_PLUSARGS = +test=spi +period_ns=$(UPSET_PERIOD)
+
+mutant_rtl = $(if $(filter mutant,$(1)),$(MUTANT_RTL),rtl)
+mutant_sources = $(if $(filter mutant,$(1)),$(MUTANT_RTL)/.stamp,$(RTL_FILES))
+
+$(MUTANT_RTL)/.stamp: $(RTL_FILES)
+	rm -rf $(MUTANT_RTL)
+	mkdir -p $(MUTANT_RTL)
+	cp $(RTL_FILES) $(MUTANT_RTL)/
+	sed -i "/^      read_group_valid <= 1'b0;$$/d" $(MUTANT_RTL)/host_regs.sv
+	@if cmp -s $(filter %/host_regs.sv,$(RTL_FILES)) $(MUTANT_RTL)/host_regs.sv; then \
+	  echo "reset mutant: the reset of read_group_valid was not found"; exit 1; fi
+	touch $@
+
+define mutant_run
+$(MUTANT_DIR)/build_$(1)/Vpaprika_tb: $(MUTANT_BENCH) $(call mutant_sources,$(1))
+	@echo "reset mutant build $$@"
+	@rm -rf $(MUTANT_DIR)/build_$(1)
+	@mkdir -p $(MUTANT_DIR)/build_$(1)
+	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module paprika_tb --Mdir $(MUTANT_DIR)/build_$(1) \
+	  $(UPSET_KIT) $$(sort $$(wildcard $(call mutant_rtl,$(1))/*.sv)) $(MUTANT_BENCH) \
+	  > $(MUTANT_DIR)/build_$(1).log 2>&1 || { tail -n 20 $(MUTANT_DIR)/build_$(1).log; exit 1; }
+
+$(MUTANT_DIR)/verilator_$(1).log: $(MUTANT_DIR)/build_$(1)/Vpaprika_tb
+	@echo "reset mutant run $$@"
+	@$$< $(MUTANT_PLUSARGS) > $$@ 2>&1; echo "exit $$$$?" >> $$@
+
+$(MUTANT_DIR)/four_state_$(1).log: $(MUTANT_BENCH) $(call mutant_sources,$(1))
+	@echo "reset mutant run $$@"
+	@UPSET_THREADS=$(UPSET_THREADS) UPSET_INJECTOR= tools/upset_sim.sh $$@ \
+	  $(MUTANT_DIR)/four_state_cache_$(1) $(call mutant_rtl,$(1)) $(MUTANT_PLUSARGS) > /dev/null || true
+
+MUTANT_LOGS += $(MUTANT_DIR)/verilator_$(1).log $(MUTANT_DIR)/four_state_$(1).log
+endef
+
+$(foreach version,rtl mutant,$(eval $(call mutant_run,$(version))))
+
+# A mutant run counts as failed only when it reaches its end with a wrong ID after the reset,
+# so that a crash or a missing name gives no result.
+reset_mutant: $(MUTANT_LOGS)
+	@failed=0; \
+	printf "%-11s %-10s %s\n" simulator RTL "read group mutant"; \
+	for simulator in four_state verilator; do \
+	  log=$(MUTANT_DIR)/$${simulator}_rtl.log; \
+	  if grep -q "^exit 0$$" $$log && grep -q "^BENCH PASS$$" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    rtl=PASS; else rtl="NO PASS"; failed=$$((failed + 1)); fi; \
+	  log=$(MUTANT_DIR)/$${simulator}_mutant.log; \
+	  falls=$$(sed -n "s/^BENCH FAIL spi: ID after rst_n at clk_core fall \([0-9]*\) of a read request .*/\1/p" $$log); \
+	  if [ -n "$$falls" ] && grep -q "^BENCH FAIL spi: [0-9]* checks failed$$" $$log; then \
+	    mutant="FAIL at fall "$$(echo $$falls | tr ' ' ','); \
+	  else mutant="NO RESULT"; failed=$$((failed + 1)); fi; \
+	  printf "%-11s %-10s %s\n" $$simulator "$$rtl" "$$mutant"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "reset_mutant PASS: 4 runs as expected"; \
+	else echo "reset_mutant FAIL: $$failed runs not as expected (logs in $(MUTANT_DIR))"; exit 1; fi

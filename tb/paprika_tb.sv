@@ -1090,6 +1090,36 @@ module paprika_tb;
                $sformatf("GAIN_CARRIER_2 written after rst_n released at edge %0d", release_edge));
   endtask
 
+  // rst_n falls at clk_core fall `k` after the 16th rising clk_spi edge of a read, which makes
+  // the request, and is held past the end of the frame. The request is in the read group stage
+  // at fall 5 or 6, by phase, and must not be answered after the release.
+  task automatic reset_after_request(input int k);
+    logic [63:0] sampled;
+    logic [31:0] value;
+    samples.expect_restart();
+    fork
+      host.raw({1'b1, REG_ID, 8'h00, 32'h0, 8'h00}, 16, sampled);
+      begin
+        wait (!spi_cs_n);
+        repeat (16)
+          @(posedge clk_spi);
+        repeat (k)
+          @(negedge clk_core);
+        rst_n = 1'b0;
+        #(250.0);
+      end
+    join
+    rst_n = 1'b1;
+    host.last_rise = $realtime;
+
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF,
+               $sformatf("ID after rst_n at clk_core fall %0d of a read request", k));
+    value = 32'h0002_0F00 | k;
+    write_reg(REG_GAIN_CARRIER_2, value);
+    expect_reg(REG_GAIN_CARRIER_2, value, 32'hFFFF_FFFF,
+               $sformatf("GAIN_CARRIER_2 after rst_n at clk_core fall %0d of a read request", k));
+  endtask
+
   task automatic run_spi();
     logic [31:0] value;
     int          release_edges [4] = '{3, 12, 30, 47};
@@ -1123,6 +1153,10 @@ module paprika_tb;
       reset_during_frame(release_edges[i], 1'b0);
     reset_during_frame(10, 1'b1);
     reset_during_frame(20, 1'b1);
+
+    // rst_n while a read request crosses into the core
+    for (int k = 4; k <= 7; k++)
+      reset_after_request(k);
 
     // back-to-back pairs at random gaps
     host.jitter = 80.0;
