@@ -81,6 +81,18 @@ finish: eco $(SEAL_RING)
 	$(FLOW) SEAL_GDS=$(abspath $(SEAL_RING)) finish
 	$(MAKE) --no-print-directory fill
 
+# WIDE LINE SPACE
+# TM2.bR on the final GDS, which the kit's deck does not report (flow/wide_space.drc).
+WIDE_SPACE_GDS ?= $(FINAL_RESULTS)/6_final.gds
+
+.PHONY: wide_space
+wide_space:
+	@test -s $(WIDE_SPACE_GDS) || { echo "wide_space: $(WIDE_SPACE_GDS) missing"; echo "WIDE SPACE FAIL"; exit 1; }
+	@mkdir -p build/checks
+	klayout -b -r flow/wide_space.drc -rd input=$(abspath $(WIDE_SPACE_GDS)) > build/checks/wide_space.txt 2>&1; \
+	  status=$$?; cat build/checks/wide_space.txt; \
+	  [ $$status = 0 ] && tail -n 1 build/checks/wide_space.txt | grep -q "^WIDE SPACE PASS$$"
+
 # CLOCK INSERTION AND SKEW
 # Each corner is read alone with its own parasitics from the hand-off views, in the functional
 # and the shift mode. Skew is the spread of the registers' clock arrivals.
@@ -109,7 +121,7 @@ clock_report:
 # views are read back against the sign-off's slack. Every step runs, and the target fails at the
 # end if any of them failed.
 SIGNOFF_OUT = build/signoff_full
-OWN_CHECKS = scan_shift reset_x final_utilization clock_report check_spares
+OWN_CHECKS = scan_shift reset_x final_utilization clock_report check_spares wide_space
 
 .PHONY: final_utilization
 final_utilization:

@@ -34,8 +34,10 @@ set strap_offset [expr {fmod($column_west + $mouth / 2.0 - $core_lx - $half_pitc
 utl::info FLW 940 [format "corridor mouths at x %.2f um, TopMetal1 straps offset %.2f um" $column_west $strap_offset]
 
 # CORE GRID
+# The ring's 10 um lines run the length of the core side by side, and TopMetal2 wants 5 um beside a
+# line over 5 um wide on a run of more than 50 um (TM2.bR), so the pair stands 5 um apart.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
   -core_offsets {5.0 5.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
