@@ -92,6 +92,34 @@ upset: upset_runs
 	if [ $$failed = 0 ]; then echo "upset PASS: $(words $(UPSET_LOGS)) runs as expected"; \
 	else echo "upset FAIL: $$failed runs not as expected (logs in $(UPSET_DIR))"; exit 1; fi
 
+# A bench copy on the RTL or on its mutant copy: the build and run in Verilator, and the run in
+# the four-state simulator. Arguments: folder and file prefix, rtl or mutant, top module, bench
+# files, plusargs, injector file (empty for the bench's own top), mutant RTL folder, log list.
+copy_rtl = $(if $(filter mutant,$(1)),$(2),rtl)
+copy_sources = $(if $(filter mutant,$(1)),$(2)/.stamp,$(RTL_FILES))
+
+define copy_run
+$(1)build_$(2)/V$(3): $(4) $(call copy_sources,$(2),$(7))
+	@echo "build $$@"
+	@rm -rf $(1)build_$(2)
+	@mkdir -p $(1)build_$(2)
+	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module $(3) --Mdir $(1)build_$(2) \
+	  $(UPSET_KIT) $$(sort $$(wildcard $(call copy_rtl,$(2),$(7))/*.sv)) $(4) \
+	  > $(1)build_$(2).log 2>&1 || { tail -n 20 $(1)build_$(2).log; exit 1; }
+
+$(1)verilator_$(2).log: $(1)build_$(2)/V$(3)
+	@echo "run $$@"
+	@$$< $(5) > $$@ 2>&1; echo "exit $$$$?" >> $$@
+
+$(1)four_state_$(2).log: $(4) $(call copy_sources,$(2),$(7))
+	@echo "run $$@"
+	@UPSET_THREADS=$(UPSET_THREADS) UPSET_INJECTOR=$(6) tools/upset_sim.sh $$@ \
+	  $(1)four_state_cache_$(2) $(call copy_rtl,$(2),$(7)) $(5) > /dev/null || true
+
+$(8) += $(1)verilator_$(2).log $(1)four_state_$(2).log
+endef
+
 # FILL FLAG UPSET
 # A flip of fill_done_copy stops the fill, and the event log's port is then never granted. The
 # run must pass on the RTL and fail on EVENT_COUNT with a copy of the RTL whose event logger
@@ -100,9 +128,6 @@ FILL_MUTANT_RTL = $(UPSET_DIR)/fill_mutant/rtl
 FILL_INJECTOR = tests/paprika_fill_upset_tb.sv
 FILL_BENCH = $(filter-out tests/paprika_upset_tb.sv,$(UPSET_BENCH)) $(FILL_INJECTOR)
 FILL_PLUSARGS = +test=fillupset +period_ns=$(UPSET_PERIOD)
-
-fill_rtl = $(if $(filter mutant,$(1)),$(FILL_MUTANT_RTL),rtl)
-fill_sources = $(if $(filter mutant,$(1)),$(FILL_MUTANT_RTL)/.stamp,$(RTL_FILES))
 
 $(FILL_MUTANT_RTL)/.stamp: $(RTL_FILES)
 	rm -rf $(FILL_MUTANT_RTL)
@@ -113,29 +138,7 @@ $(FILL_MUTANT_RTL)/.stamp: $(RTL_FILES)
 	  echo "fill upset: the event logger's release condition was not found"; exit 1; fi
 	touch $@
 
-define fill_run
-$(UPSET_DIR)/fill_build_$(1)/Vpaprika_fill_upset_tb: $(FILL_BENCH) $(call fill_sources,$(1))
-	@echo "fill upset build $$@"
-	@rm -rf $(UPSET_DIR)/fill_build_$(1)
-	@mkdir -p $(UPSET_DIR)/fill_build_$(1)
-	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module paprika_fill_upset_tb --Mdir $(UPSET_DIR)/fill_build_$(1) \
-	  $(UPSET_KIT) $$(sort $$(wildcard $(call fill_rtl,$(1))/*.sv)) $(FILL_BENCH) \
-	  > $(UPSET_DIR)/fill_build_$(1).log 2>&1 || { tail -n 20 $(UPSET_DIR)/fill_build_$(1).log; exit 1; }
-
-$(UPSET_DIR)/fill_verilator_$(1).log: $(UPSET_DIR)/fill_build_$(1)/Vpaprika_fill_upset_tb
-	@echo "fill upset run $$@"
-	@$$< $(FILL_PLUSARGS) > $$@ 2>&1; echo "exit $$$$?" >> $$@
-
-$(UPSET_DIR)/fill_four_state_$(1).log: $(FILL_BENCH) $(call fill_sources,$(1))
-	@echo "fill upset run $$@"
-	@UPSET_THREADS=$(UPSET_THREADS) UPSET_INJECTOR=$(FILL_INJECTOR) tools/upset_sim.sh $$@ \
-	  $(UPSET_DIR)/fill_four_state_cache_$(1) $(call fill_rtl,$(1)) $(FILL_PLUSARGS) > /dev/null || true
-
-FILL_LOGS += $(UPSET_DIR)/fill_verilator_$(1).log $(UPSET_DIR)/fill_four_state_$(1).log
-endef
-
-$(foreach version,rtl mutant,$(eval $(call fill_run,$(version))))
+$(foreach version,rtl mutant,$(eval $(call copy_run,$(UPSET_DIR)/fill_,$(version),paprika_fill_upset_tb,$(FILL_BENCH),$(FILL_PLUSARGS),$(FILL_INJECTOR),$(FILL_MUTANT_RTL),FILL_LOGS)))
 
 # A mutant run counts as failed only when it reaches its end with an EVENT_COUNT failure, so
 # that a crash or a missing name gives no result.
@@ -163,9 +166,6 @@ MUTANT_RTL = $(MUTANT_DIR)/rtl
 MUTANT_BENCH = $(filter-out tests/paprika_upset_tb.sv,$(UPSET_BENCH))
 MUTANT_PLUSARGS = +test=spi +period_ns=$(UPSET_PERIOD)
 
-mutant_rtl = $(if $(filter mutant,$(1)),$(MUTANT_RTL),rtl)
-mutant_sources = $(if $(filter mutant,$(1)),$(MUTANT_RTL)/.stamp,$(RTL_FILES))
-
 $(MUTANT_RTL)/.stamp: $(RTL_FILES)
 	rm -rf $(MUTANT_RTL)
 	mkdir -p $(MUTANT_RTL)
@@ -175,29 +175,7 @@ $(MUTANT_RTL)/.stamp: $(RTL_FILES)
 	  echo "reset mutant: the reset of read_group_valid was not found"; exit 1; fi
 	touch $@
 
-define mutant_run
-$(MUTANT_DIR)/build_$(1)/Vpaprika_tb: $(MUTANT_BENCH) $(call mutant_sources,$(1))
-	@echo "reset mutant build $$@"
-	@rm -rf $(MUTANT_DIR)/build_$(1)
-	@mkdir -p $(MUTANT_DIR)/build_$(1)
-	@verilator --binary --timing -j $(UPSET_THREADS) $(UPSET_VERILATOR_OPT) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-ASSIGNIN --timescale 1ns/1ps --top-module paprika_tb --Mdir $(MUTANT_DIR)/build_$(1) \
-	  $(UPSET_KIT) $$(sort $$(wildcard $(call mutant_rtl,$(1))/*.sv)) $(MUTANT_BENCH) \
-	  > $(MUTANT_DIR)/build_$(1).log 2>&1 || { tail -n 20 $(MUTANT_DIR)/build_$(1).log; exit 1; }
-
-$(MUTANT_DIR)/verilator_$(1).log: $(MUTANT_DIR)/build_$(1)/Vpaprika_tb
-	@echo "reset mutant run $$@"
-	@$$< $(MUTANT_PLUSARGS) > $$@ 2>&1; echo "exit $$$$?" >> $$@
-
-$(MUTANT_DIR)/four_state_$(1).log: $(MUTANT_BENCH) $(call mutant_sources,$(1))
-	@echo "reset mutant run $$@"
-	@UPSET_THREADS=$(UPSET_THREADS) UPSET_INJECTOR= tools/upset_sim.sh $$@ \
-	  $(MUTANT_DIR)/four_state_cache_$(1) $(call mutant_rtl,$(1)) $(MUTANT_PLUSARGS) > /dev/null || true
-
-MUTANT_LOGS += $(MUTANT_DIR)/verilator_$(1).log $(MUTANT_DIR)/four_state_$(1).log
-endef
-
-$(foreach version,rtl mutant,$(eval $(call mutant_run,$(version))))
+$(foreach version,rtl mutant,$(eval $(call copy_run,$(MUTANT_DIR)/,$(version),paprika_tb,$(MUTANT_BENCH),$(MUTANT_PLUSARGS),,$(MUTANT_RTL),MUTANT_LOGS)))
 
 # A mutant run counts as failed only when it reaches its end with a wrong ID after the reset,
 # so that a crash or a missing name gives no result.
