@@ -36,6 +36,8 @@ connections and macro pins included. ``make ir_em`` checks both.
      - 2
      - 12
 
+The ring's two rails stand 5 um apart (TM2.bR, checked by ``make wide_space``).
+
 The TopMetal2 straps run out past the ring on the east and west edges and land on the pad ring's
 own rails, so the pads of those edges reach the ring through these stubs. The TopMetal1 straps end
 at the ring, so the north and south pads feed the core only through the pad ring's rails.

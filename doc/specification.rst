@@ -1139,6 +1139,8 @@ east-west and TopMetal1 straps north-south. Metal1 follow-pin rails are tied to 
 stacks. Over each SRAM, Metal5 straps cross every Metal4 supply stripe of the macro (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on ``VDD``) and are tied up to TopMetal1. The straps
 keep running over the reserved square, so that no current has to turn through the ring beside it.
+The ring's two rails are 10 um wide and stand 5 um apart, because TopMetal2 needs 5 um beside a
+line over 5 um wide on a parallel run of more than 50 um (TM2.bR).
 
 The limit is 24 mV (2%) per rail at 1.25 times the sustained-workload power. The plan's estimate is
 80 mW at the typical corner, which at 1.25 times is 83 mA per rail, or 13.9 mA per pad if the

@@ -44,7 +44,14 @@ verdict. That commit rebuilds it, and its run record holds the figures.
      - ``runs/2026-12-25-release-1.3-spi-inputs.rst``. The same RTL with ``spi_mosi`` and
        ``spi_cs_n`` timed from the falling edge of ``clk_spi`` and the scan link between
        ``clk_spi`` and ``clk_samp`` bounded; a new full layout run, 43.8 mW. The release run on
-       the same build passes too
+       the same build passes too. Its core ring's rails stood 4 um apart on TopMetal2, against the
+       5 um of TM2.bR, which the sign-off's drc check did not report. Replaced by the row below
+   * - 1.3
+     - 654b560
+     - SIGNOFF PASS
+     - ``runs/2026-12-26-release-1.3-ring.rst``. The same RTL, constraints and netlist with the
+       core ring's rails 5 um apart, held by ``make wide_space``; a new full layout run, 43.8 mW.
+       The release run on the same build passes too
 
 Release 1.3 is the signed-off release. Release 1.2 stays buildable from fa765d2 and is the
 start database of release 1.3's frozen check.

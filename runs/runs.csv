@@ -71,3 +71,6 @@ run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 2026-12-25-release-1.3-spi-inputs,make signoff (e4582c4; 8 threads; stopped after the slack verdict),-0.883,-0.883,0.087,1350,0,1430710,slack failed on one scan link from clk_spi to clk_samp timed at the closest edges; own checks to check_spares passed
 2026-12-25-release-1.3-spi-inputs,make signoff (a50f28b; 8 threads),0.165,0.0,0.087,1350,0,1430710,SIGNOFF PASS; 31 checks passed; layout bit for bit that of e4582c4; every own check passed; 43.8 mW
 2026-12-25-release-1.3-spi-inputs,signoff run --release (a50f28b build; 7 threads),0.165,0.0,0.087,1350,0,1430710,SIGNOFF PASS; 31 checks passed; release run
+2026-12-26-release-1.3-ring,signoff run (working checkout ahead of 654b560; 8 threads),0.164,0.0,0.086,1350,0,1430665,SIGNOFF PASS; 31 checks passed; core ring rails 5 um apart; make wide_space 0 markers (2 on release 1.2's GDS)
+2026-12-26-release-1.3-ring,make signoff (654b560; 8 threads),0.164,0.0,0.086,1350,0,1430665,SIGNOFF PASS; 31 checks passed; 6_final.def equal to the run above; every own check passed; 43.8 mW
+2026-12-26-release-1.3-ring,signoff run --release (654b560 build; 6 threads),0.164,0.0,0.086,1350,0,1430665,SIGNOFF PASS; 31 checks passed; release run
