@@ -169,10 +169,12 @@ correlates, so ``CODE_INIT`` must hold the code state for that sample. The start
 within a few microseconds of the ``CH_START`` frame, so a frame that ends at least 10 us before an
 ``epoch`` pulse starts the channel at that epoch.
 
-Measurement epochs are every ``MEAS_PERIOD``-th epoch counted from the release of the core
-datapath (``rst_n`` or ``CORE_RESET``), not from the write. A new ``MEAS_PERIOD`` takes effect
-within 40 ``clk_core`` cycles (0.3 us) of the end of its frame, and an epoch in that time is not
-measured. A period written during step 4 is therefore in effect long before the first channel
+Measurement epochs are every ``MEAS_PERIOD``-th epoch counted from the release of the core datapath
+(``rst_n`` or ``CORE_RESET``), not from the write. A new ``MEAS_PERIOD`` takes effect within 40
+``clk_core`` cycles (0.3 us) of the 48th rising ``clk_spi`` edge of its write, not of the end of its
+frame. An epoch whose flagged sample is captured in that time is not measured, except when the
+sample is captured less than two ``clk_core`` cycles after that edge: it can still be measured under
+the old period. A period written during step 4 is therefore in effect long before the first channel
 runs.
 
 In operation the host reads each measurement record through the memory window after

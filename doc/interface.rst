@@ -532,16 +532,18 @@ the rate is late or never comes, and a late rate is used from the dump after.
 Measurements
 ~~~~~~~~~~~~
 
-A new ``MEAS_PERIOD`` takes effect within 40 ``clk_core`` cycles of its write, and a flagged sample
-in that time makes no measurement. With ``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's
-release, the P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of the
-state with which it correlates that sample (a channel that starts at that sample shows its start
-state, and a channel that is not running shows the state at which it stopped, or 0 if it has not
-run since the datapath's release), and the chip writes the snapshots to the bank that does
-not hold the newest record, then makes it the newest, sets ``IRQ_STATUS`` bit 0 and adds 1 to the
-count in ``MEAS_STATUS``. The record of channel ``c`` is at words 4c to 4c + 3, and word 255
-holds the measurement epoch number (the count after this record, [23:0]). Each word holds 31
-bits of data and an even parity bit in bit 31.
+A new ``MEAS_PERIOD`` takes effect within 40 ``clk_core`` cycles of the 48th rising ``clk_spi`` edge
+of its write. A flagged sample captured less than two ``clk_core`` cycles after that edge can still
+be measured under the old period; one captured later in that time makes no measurement. With
+``MEAS_PERIOD`` = P above 0, every P-th flagged sample (counting from the datapath's release, the
+P-th, 2P-th and so on) is a measurement epoch. Every channel takes a snapshot of the state with
+which it correlates that sample (a channel that starts at that sample shows its start state, and a
+channel that is not running shows the state at which it stopped, or 0 if it has not run since the
+datapath's release), and the chip writes the snapshots to the bank that does not hold the newest
+record, then makes it the newest, sets ``IRQ_STATUS`` bit 0 and adds 1 to the count in
+``MEAS_STATUS``. The record of channel ``c`` is at words 4c to 4c + 3, and word 255 holds the
+measurement epoch number (the count after this record, [23:0]). Each word holds 31 bits of data and
+an even parity bit in bit 31.
 
 .. list-table::
    :header-rows: 1

@@ -112,8 +112,9 @@ points of the design were settled with the interface and replace the first plan:
   that sample has loaded the start state, so a channel that starts there reports its start state.
 - A new ``MEAS_PERIOD`` restarts a serial division of the epoch count in ``meas_writer``, which
   keeps the measurement epochs on multiples of the period counted from the datapath's release.
-  The division ends within 40 cycles of the write, and a flagged sample before that makes no
-  measurement.
+  The division ends within 40 cycles of the write's 48th rising ``clk_spi`` edge, and a flagged
+  sample before that makes no measurement, except one captured less than two cycles after that
+  edge, which can still be measured under the old period.
 - The dump sequence number (bits 59:54 of a ``dump_mem`` word) counts every dump of the channel
   since the datapath left reset, modulo 64. The first dump carries 1, and a start does not reset
   the count.
